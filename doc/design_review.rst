@@ -1,0 +1,77 @@
+==========================================
+PDSCH_JD Design Review
+==========================================
+
+1 Scope
+=======
+
+The plan was reviewed before design work by working concrete cases through
+it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. A second review of the plan against the requirements followed, whose
+cases are S1 to S6. Each finding below was fixed in the plan or the
+specification. The last column names the testbench run, assertion or layout
+run that covers it; where that run does not exist yet or fails, section 2 says
+so.
+
+2 Findings
+==========
+
+The findings of the first review are R1 to R12, those of the second S1 to S6.
+
+====  ==========================================  ========  ==========================================  ==============================
+ID    Failing case                                Severity  Fix                                         Covered by
+====  ==========================================  ========  ==========================================  ==============================
+R1    A reset of the front end alone cleared its  high      Either reset empties the history; the       runs reset_core, reset_fe,
+      Gray pointer while the core sampled it,               front end resynchronises at the next        reset_all, reset_cross
+      so the core could take stale slots as                 frame start; each reset has a stated
+      written and send 75 stale words.                      minimum length.
+R2    Output back-pressure past about 14          high      5-bit Gray pointers, whole symbols          run stall
+      symbols let the front end overwrite the               dropped when full and counted, the
+      slot being read.                                      tolerated stall stated (12 symbols).
+R3    The matched-filter estimates of n+1         high      The diagonal and its reciprocals are        every run compares with the
+      needed reciprocals that were ready only               formed two symbols ahead, and the           reference model, which
+      near cycle 240 of the same period.                    sequencer starts n once n+2 is whole.       follows the same schedule
+R4    The cycle budget counted 14 broadcasts      medium    300 cycles (308 with start-up); the         assertion in jd_est; run
+      per row, not 15, and ignored the drain                column order hides the seven-cycle loop.    workload (symbol_cycles)
+      of the estimate loop (329 cycles).
+R5    A fifth lane would need a seventh SRAM.     medium    LANES = 4, six macros.                      first synthesis cell count
+R6    A soft slicer output would lose the         medium    The output is the last iteration's value    run large
+      reliability that the demapper needs.                  ahead of the slicer.
+R7    A channel update near a slot start          medium    Updates carry their slot tag and are        run channel
+      applied to different symbols depending                held in a four-entry table; no output
+      on synchroniser timing; zero gains at                 before the first update.
+      start-up divided by zero.
+R8    Path lags more than 15 chips apart put      medium    Cross terms of such an antenna are left     run mixed (lags of 15 and 16
+      symbol n-2 into n; a narrow lag field                 out and counted; the chip window covers     chips, frame boundaries)
+      wrapped.                                              three symbols across frame starts.
+R9    Hold delay cells would use up the ECO       high      Hold repaired with buffers only; the        ECO estimate in every layout
+      budget (about 410 of them fill 8%).                   weighted ECO estimate is reported and       run
+                                                            fails above 5%.
+R10   History SRAMs turned R270 left their        high      Every macro is placed R0 or MX.             floorplan check in CI;
+      met4 supply bars parallel to met5.                                                                sign-off grid check
+R11   A 39.5 um channel where read pins faced     medium    History column ends at 560 um, lane         floorplan check in CI
+      a lane SRAM.                                          columns start at 640 um.
+R12   The IR budget was worked at 1.8 V.          medium    Judged at ss_100C_1v60: 32 mV, 3.75 mA      sign-off ir check
+                                                            per SRAM.
+S1    After an overflow the demapper could not    high      After a drop the front end discards up      run stall
+      tell where the gap was, and misplaced the             to the next frame start, so the output
+      rest of the frame.                                    resumes with a frame-start symbol.
+S2    A front-end reset alone emptied the         high      The front-end reset, synchronised into      runs reset_fe, reset_cross
+      history under an engine that kept                     the core, aborts the sequencer, the
+      running and later released a symbol                   builder, the lanes and the estimates,
+      that was never written.                               and uncommitted output words.
+S3    An allowed output stall changed which       medium    Slot tags on channel words, a table of      run channel (with
+      slot's gains a symbol used, and the                   four updates, gains latched per symbol      back-pressure)
+      diagonal and matrix stages could use                  and carried from the diagonal to the
+      different gains for one symbol.                       matrix stage.
+S4    A domain's asynchronous reset cleared       medium    Each foreign reset is synchronised into     run reset_cross; sign-off
+      flops that another running domain                     the receiving clock and applied as a        crossings check
+      sampled.                                              synchronous clear.
+S5    No rule said from which symbol a new        medium    A modulation write is held until the        run mixed
+      modulation applied.                                   next slot start enters the diagonal
+                                                            stage and travels with each symbol.
+S6    The symbol before a gap was corrected       medium    The follows bit marks a gap; the symbol     run stall (exp_last)
+      with the estimates of the symbol after                before it uses zero next-symbol
+      the gap.                                              estimates.
+====  ==========================================  ========  ==========================================  ==============================

@@ -1,0 +1,422 @@
+==========================================
+PDSCH_JD Specification
+==========================================
+
+1 Design
+========
+
+PDSCH_JD is the HS-PDSCH multicode joint detector of a two-antenna HSPA+
+modem on sky130, closed at 78.125 MHz. For every 16-chip symbol it takes the
+despread values of the fifteen SF16 codes from each antenna's rake, removes the
+interference between codes and from the previous and next symbols by parallel
+interference cancellation (PIC), and sends fifteen soft symbols to the
+demapper. Once per slot it takes the two strongest path gains and delays of
+each antenna from the channel estimator.
+
+The detector solves
+
+  y[n] = R-1 x[n-1] + R0 x[n] + R+1 x[n+1] + noise
+
+where y[n] is the sum of the two antennas' despread vectors. The three 15x15
+blocks depend on the scrambling code of the symbols involved, the path lags
+and the path gains, so they are built again for every symbol.
+
+The block is built flat as one level, pdsch_jd, of about 36,000 standard cells
+and six SRAM macros. The ports, word formats, registers and resets are given
+in the PDSCH_JD Interface.
+
+2 Units
+=======
+
+The units and their clocks are listed below.
+
+===========  ===========================================================  =========
+Module       Function                                                     Clock
+===========  ===========================================================  =========
+jd_in        despread capture, symbol numbering, history writes           clk_fe
+jd_hist      history read pointer, antenna sum, marker decode             clk_core
+jd_ctrl      symbol sequencer, period schedule, lane SRAM addresses       clk_core
+jd_corr      scrambling and OVSF codes, chip window, code correlation     clk_core
+jd_build     gain products, matrix entries, diagonal, reciprocals,        clk_core
+             matched-filter estimates, lane SRAM writes
+jd_est       estimate banks and the broadcast port to the lanes           clk_core
+jd_lane      coefficient read, complex multiply-accumulate, scaling,      clk_core
+             soft slicer (four instances)
+jd_out       output formatter, 32-word FIFO                               clk_core
+jd_regs      register-port handshake and register bank                    clk_reg,
+                                                                          clk_core
+===========  ===========================================================  =========
+
+Wrappers hold every kit cell that the RTL names: ram_lane (512x32), ram_hist
+(256x32), clock_gate (sdlclkp), sync_bits (two-flop synchroniser) and
+reset_sync. The sizing parameter LANES is 4.
+
+3 Memories
+==========
+
+3.1 Lane SRAMs
+--------------
+
+Each lane has one sky130_sram_2kbyte_1rw1r_32x512_8. Port 0 takes the matrix
+builder's writes and port 1 the lane's reads, both on clk_core. Address bit 8
+selects the bank: the builder fills one bank with the next symbol while the
+lane reads the other. Within a bank, row slot s (0 to 3) of the lane takes the
+45 words from 45 s, in this order:
+
+=========  ===================================================
+Offset     Word
+=========  ===================================================
+0 to 14    R-1 (i, k), k = 0 to 14
+15 to 29   R+1 (i, k), k = 0 to 14
+30 to 44   R0 (i, k), k = 0 to 14; at k = i the reciprocal
+=========  ===================================================
+
+Lane l holds rows i = l + 4 s, so lanes 0 to 2 have four rows and lane 3
+three. Rows and columns are numbered i = code - 1. A coefficient word is
+[15:0] real part and [31:16] imaginary part. The reciprocal word is [15:0]
+mantissa q and [20:16] exponent e (section 4.5). Each bank uses 180 of its
+256 words.
+
+3.2 History SRAMs
+-----------------
+
+Each antenna has one sky130_sram_1kbyte_1rw1r_32x256_8. Port 0 writes on
+clk_fe and port 1 reads on clk_core, so the SRAM carries the data across the
+clock boundary. Sixteen symbol slots of sixteen words are held. Word c
+(1 to 15) of a slot is code c, as [15:0] i and [31:16] q. Word 0 of the slot is
+the marker, written in both SRAMs:
+
+=========  ============  ===============================================
+Bits       Field         Meaning
+=========  ============  ===============================================
+11:0       number        symbol number in its frame
+12         slot_start    first symbol of a slot
+13         frame_start   first symbol of a frame
+14         follows       stored directly after its predecessor
+16:15      tag           slot number modulo 4
+=========  ============  ===============================================
+
+Only the 5-bit Gray symbol pointers cross by synchroniser: the write pointer to
+the core once a symbol is whole in both SRAMs, and the read pointer back to
+the front end once the lanes have finished a symbol.
+
+3.3 Read timing
+---------------
+
+Read data of every SRAM appears after the falling edge of its clock, so each
+read data bus is registered in the first flop after the macro, with no logic
+between. The read path therefore has half a period, and the SRAM clock pins
+are sinks of the same tree as those flops.
+
+4 Arithmetic
+============
+
+Every operation below is exact integer arithmetic unless a shift, a
+saturation or a rounding is named. ">>" is an arithmetic right shift (floor),
+sat_N clamps to the N-bit two's-complement range, and the reference model
+follows these definitions bit for bit.
+
+4.1 Codes
+---------
+
+The OVSF code of code number c (1 to 15) is w_c[m] = (-1)^popcount(rev4(c) AND
+m) for chip m = 0 to 15, where rev4 reverses the four bits.
+
+The downlink scrambling code of code number N is the Gold code of the 3GPP
+specification TS 25.213, section 5.2.2. The x sequence starts from
+x(0) = 1, x(1..17) = 0 and runs x(i+18) = x(i+7) + x(i) mod 2. The y sequence
+starts from all ones and runs y(i+18) = y(i+10) + y(i+7) + y(i+5) + y(i) mod
+2. The chip bits are z(i) = x(i+N) + y(i) for the in-phase part and
+z(i+131072) for the quadrature part. In hardware the quadrature bit is taken
+from the same two registers, as x(4)+x(6)+x(15) and
+y(5)+y(6)+y(8)+y(9)+...+y(15), all mod 2. Chip i of a frame is
+S(i) = ((1-2 zI) + j (1-2 zQ)) / sqrt(2), and the code restarts at chip 0 of
+every frame.
+
+4.2 Number formats
+------------------
+
+======================  =======================================  ==========
+Quantity                Format                                   Bits
+======================  =======================================  ==========
+despread value          complex, integer                         16 + 16
+antenna sum y           y0 + y1                                  17 + 17
+path gain g             complex, integer                         18 + 18
+gain product G          complex                                  12 + 12
+path power sum P        unsigned                                 13
+correlation rho         complex, -16 to 16                       6 + 6
+coefficient C           complex, sat_16                          16 + 16
+diagonal D              signed                                   20
+reciprocal              mantissa q, exponent e                   16, 5
+estimate, soft value    complex, 512 = 1.0                       12 + 12
+accumulator A           complex                                  36 + 36
+======================  =======================================  ==========
+
+4.3 Correlation
+---------------
+
+For a lag difference delta and a block l (-1, 0 or +1), the correlation of
+symbol n between row code j and column code k is
+
+  rho_l,delta(j, k) = sum over m = 0..15 with 0 <= m + delta - 16 l <= 15 of
+  w_j[m] w_k[m + delta - 16 l] conj(S_n[m]) S_n+l[m + delta - 16 l]
+
+where S_n[m] is chip m of symbol n. conj(S) S' is always 1, j, -1 or -j. For
+delta = 0 the correlation is 16 on the diagonal of block 0 and 0 elsewhere.
+
+4.4 Matrix entries
+------------------
+
+For antenna a with paths 0 and 1, delta_a = d_a,0 - d_a,1, and
+
+  G_a,01 = (sat_12((g0r g1r + g0i g1i) >> 24), sat_12((g0r g1i - g0i g1r) >> 24))
+  G_a,10 = (sat_12((g0r g1r + g0i g1i) >> 24), sat_12((g0i g1r - g0r g1i) >> 24))
+  P_a    = ((g0r^2 + g0i^2) >> 24) + ((g1r^2 + g1i^2) >> 24)
+
+The cross terms of antenna a are used only when |delta_a| <= 15 (cross_a).
+For every block l and every entry off the diagonal of R0,
+
+  C_l(j, k) = sat_16( sum over a with cross_a of
+              G_a,01 rho_l,delta_a(j, k) + G_a,10 rho_l,-delta_a(j, k) )
+
+with the complex products exact, and the real and imaginary parts saturated
+apart. The diagonal is
+
+  D_j = 16 (P_0 + P_1) + Re( sum over a with cross_a of
+        G_a,01 rho_0,delta_a(j, j) + G_a,10 rho_0,-delta_a(j, j) )
+
+A symbol in which some antenna lacks cross_a increments LAG_COUNT once.
+
+4.5 Reciprocal and scaling
+--------------------------
+
+For D_j > 0, e = floor(log2 D_j), the mantissa is m = D_j << (15 - e) for
+e <= 15 and D_j >> (e - 15) otherwise, so 2^15 <= m < 2^16, and
+q = min(floor(2^31 / m), 65535). For D_j <= 0 the reciprocal saturates to
+q = 65535, e = 0 and STATUS.zero_diagonal is set.
+
+An accumulator value A, at 2^9 times the units of y, is scaled to a soft value
+by
+
+  A'  = clamp(A, -2^27, 2^27 - 1)
+  z   = sat_12((A' q + 2^(s-1)) >> s),   s = 16 + e
+
+for each of the real and imaginary parts.
+
+4.6 Soft slicer
+---------------
+
+The slicer acts on each part of z alone. The level spacing d and the number of
+levels L per part are: QPSK d = 362, L = 2; 16QAM d = 162, L = 4; 64QAM d = 79,
+L = 8. With h = d >> 1, k = floor((z + d) / (2 d)) and u = z - 2 d k:
+
+  v = 2 d k + 2 u   if |u| < h
+  v = 2 d k + d     if u >= h
+  v = 2 d k - d     if u <= -h
+
+and the slicer's output is v clamped to [-(L-1) d, (L-1) d]. It is linear with
+slope 2 around each decision threshold and flat at each constellation level.
+
+4.7 Detection of one symbol
+---------------------------
+
+With y_i the antenna sum of code i + 1, the matched-filter estimate of symbol
+n is slice(z) of A = y_i 2^9. The lane then forms, for each row i,
+
+  B_i = y_i 2^9 - sum_k C-1(i, k) xf_k[n-1] - sum_k C+1(i, k) xm_k[n+1]
+
+where xf[n-1] are the final decisions of the previous symbol and xm[n+1] the
+matched-filter estimates of the next. Three iterations t = 1, 2, 3 follow:
+
+  A_i(t) = B_i - sum over k != i of C0(i, k) x_k(t-1),   x_i(t) = slice(z_i(t))
+
+with x(0) = xm[n]. Iteration t reads only the estimates of iteration t-1. The
+soft value sent for code i + 1 is z_i(3), and x(3) is kept as xf[n].
+
+A symbol slices with its own modulation everywhere: xm[n+1] with that of n+1,
+xf[n-1] with that of n-1.
+
+5 Pipeline and Schedule
+=======================
+
+5.1 Stages
+----------
+
+The engine advances in periods. In the period in which the lanes process
+symbol n:
+
+1. The diagonal stage takes symbol n+2. It latches the gain entry of n+2's
+   slot tag, forms the gain products, generates the 16 scrambling chips of
+   n+2, computes D_j and the fifteen reciprocals, and forms xm[n+2].
+2. The matrix stage takes symbol n+1. It computes C-1, C+1 and C0 of n+1 and
+   writes them with n+1's reciprocals into the idle bank of each lane SRAM.
+3. The lanes take symbol n, as in section 4.7.
+
+The sequencer starts a period when the history holds n+2 whole, when the
+previous period has finished, and when the output FIFO has room for the
+fifteen words of n beyond those already promised. A symbol's modulation, gain
+entry, number, flags and neighbour flags travel with it through the stages.
+
+5.2 Lane schedule
+-----------------
+
+One broadcast port of jd_est serves the four lanes, and in every cycle each
+lane multiplies the broadcast estimate by its coefficient for the same column.
+The four lanes work on the four rows of one row slot at a time. For each row
+slot the ISI pass broadcasts xf[n-1] of columns 0 to 14 and then xm[n+1] of
+columns 0 to 14 (30 cycles); each iteration broadcasts its estimates of
+columns 0 to 14 (15 cycles). A symbol takes 4 x (30 + 3 x 15) = 300 broadcast
+cycles, and about 308 with start-up, against the 325 cycles of one symbol
+period at the nominal rate.
+
+The estimate loop (bank read, broadcast register at jd_est, broadcast register
+at the lane, two multiply stages, accumulate, two scaling stages, slicer,
+write-back) takes seven cycles from the read of a column to the write of the
+same row's new estimate. Iteration t+1 starts right after iteration t with no
+drain. The rows written last in iteration t are those of row slot 3, columns
+12 to 14, which iteration t+1 reads at its cycles 12 to 14, five cycles after
+their write-back. The same holds for the final decisions that the next
+symbol's ISI pass reads. The testbench asserts that no estimate is read
+before its write-back.
+
+5.3 Estimate banks
+------------------
+
+jd_est holds the matched-filter estimates of three symbols (n, n+1, n+2), and
+two iteration banks. Iteration 1 writes bank A, iteration 2 bank B and
+iteration 3 bank A again, which then holds xf[n] for the next symbol's ISI
+pass.
+
+5.4 Gaps
+--------
+
+A stored symbol whose follows bit is 0 has no predecessor: its xf[n-1] is
+taken as zero. The symbol stored before it has no successor: its xm[n+1] is
+taken as zero. A gap can only end at a frame start, since the front end
+resynchronises after every drop and reset.
+
+5.5 Start-up
+------------
+
+After reset, and after a history reset, the sequencer releases stored symbols
+without processing until it finds a frame-start symbol whose gain entry has
+been written. That symbol enters the diagonal stage, and the lanes take it two
+periods later. No output is sent before then. A symbol stays in the history
+until the lanes have finished with it, so the last two symbols before a pause
+in the despread stream are held until the stream resumes.
+
+6 Clocking and Resets
+=====================
+
+The clock and reset rules are in sections 7.1 and 7.2 of the PDSCH_JD
+Interface. Clock gates (clock_gate, an sdlclkp with scan_en on its test
+enable) stop the clock of each lane, of jd_corr with jd_build, of the estimate
+banks and of the FIFO storage while these units idle. Every domain crossing is
+a two-flop synchroniser of a Gray pointer, a level or a reset, or data held
+stable under a synchronised qualifier.
+
+7 Cycle Budget
+==============
+
+A symbol arrives every 128 clk_fe cycles, which is 325.5 clk_core cycles, and
+the engine must finish one in at most 325. The lanes need 300 broadcast cycles
+a symbol (section 5.2). The period adds the start of the first row slot (the
+first SRAM read, the broadcast registers and the multiplier, about 5 cycles) and
+the hand-over between periods (about 3 cycles), so a period takes about 308
+cycles and leaves a margin of 17.
+
+The margin drains a backlog. After a stall of the output, the history holds up
+to 13 more symbols than in steady state, and the engine gains one symbol in
+about 325.5 / 17.5 = 19 symbol periods. The workload run of the testbench
+measures the largest distance between the starts of two output symbols while
+the engine waits for neither side, and reports it as symbol_cycles.
+
+The matrix stage writes 180 words into each lane SRAM, one a cycle, and the
+diagonal stage forms fifteen reciprocals and matched-filter estimates. Both
+finish well inside the lanes' 300 cycles, so the lanes set the period.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline is a rectangle at 1.5:1 sized for 45% utilization of standard
+cells and macros over the core. The six macros take 1,519,579 um2 (four
+683.1 x 416.54 um lane SRAMs and two 479.78 x 397.5 um history SRAMs). With the
+first estimate of 400,000 um2 of standard cells, a core of 2540 x 1680 um
+(4,267,200 um2) gives 45.0%, and a core inset of 20 um gives a die of
+2580 x 1720 um. The outline is fixed again from the synthesized area at RTL
+freeze.
+
+8.2 Macro placement
+-------------------
+
+The data flows from west to east, and the lanes sit near the centre of the
+core, because the clock insertion limit binds. Every macro keeps its met4
+supply bars upright (orientation R0 or MX), so the met5 straps cross them.
+The positions below are in core coordinates.
+
+===============  ======================  ===========  ==============================
+Macro            Place (um)              Orientation  Reason
+===============  ======================  ===========  ==============================
+History H0       x 80-560, y 312-710     R0           read port faces the gap to H1
+History H1       x 80-560, y 970-1368    MX           read port faces the same gap
+Lane L0, L1      x 640-1323, 1423-2106,  MX           read port faces the central
+                 y 1143-1560                          channel
+Lane L2, L3      same columns,           R0           read port faces the central
+                 y 120-537                            channel
+===============  ======================  ===========  ==============================
+
+The history column ends at x 560 and the lane columns start at x 640, so 80 um
+separate the read pins of the history SRAMs from the lane SRAMs. The central
+channel between the lane rows is 606 um high and holds jd_corr, jd_build,
+jd_est, the lanes and jd_out, with the four lanes beside their SRAMs' read
+pins. The 100 um gap between the lane columns carries the clock trunk. The
+builder reaches port 0 of the upper and lower lane SRAMs through the north and
+south channels (120 um each), with a register stage beside each SRAM.
+
+8.3 Pins
+--------
+
+Both inputs enter on the west edge, the soft-symbol output leaves on the east
+edge, and the register port, the clocks, the resets and the test ports are on
+the south edge. clk_core is below the gap between the lane columns. Signals
+route on met1 to met4, and met5 carries only the power grid, so no signal
+crosses a macro.
+
+9 Clock Plan
+============
+
+The clk_core pin is on the south edge below the gap between the lane columns
+(core x about 1373). A trunk of clkbuf_16 runs north in that gap to the centre
+of the central channel, and a balanced tree reaches the four lanes, the
+estimate banks, the west units and the SRAM clock pins, about 2,300 um from the
+pin at the farthest. The insertion limit at ss with OCV is 3.5 ns to every flop
+and SRAM clock pin, planned as 1.5 ns of trunk, 1.5 ns of branches and 0.5 ns
+of margin, and the skew limit is 0.7 ns. clk_fe and clk_reg enter on the south
+edge near their logic and have small trees of their own.
+
+10 Power Plan
+=============
+
+The grid has met1 rails, met4 upright straps and met5 horizontal straps. met5
+straps cross every SRAM and join its met4 supply bars. The static IR drop limit
+is 2% of 1.60 V, 32 mV per rail, at ss_100C_1v60, counting 6 mW for each SRAM,
+which is 3.75 mA at 1.60 V.
+
+11 Kit Update
+=============
+
+After sign-off, an updated copy of the kit bans dlygate4sd1_1, dlygate4sd2_1,
+dlygate4sd3_1, dlymetal6s2s_1, dlymetal6s4s_1, dlymetal6s6s_1, mux2i_1 and
+mux4_1, and raises the capacitance per unit length of met1 to met3 by 15%. The
+ECO replaces every banned instance, repairs the timing that the capacitance
+rise breaks, and closes hold with buffers only, changing at most 8% of all
+instances.
+
+The base flow prepares for it. A delay cell replaced by buffers costs up to
+seven changes (one removal and about six buf_1 at ff), a banned mux one resize,
+and about 1,000 changes are kept for the capacitance rise. The base flow
+therefore repairs hold with buffers only, reports the weighted ECO estimate
+after each layout stage, and fails above 5% of instances.
