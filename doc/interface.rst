@@ -83,16 +83,16 @@ Bits       Field         Meaning
 =========  ============  ===============================================
 
 The value is the rake output after path combining for the antenna, in the
-units of section 4.3 of the PDSCH_JD Specification. A word with code 0 is
+units of section 4.4 of the PDSCH_JD Specification. A word with code 0 is
 ignored and not counted.
 
 3.3 Symbol numbering and acceptance
 -----------------------------------
 
 The block numbers the symbols and the slots of a frame from the flags. A
-symbol with frame_start is symbol 0 of slot 0. Every other symbol is the
-previous symbol's number plus one, and every slot_start advances the slot
-number by one. The number of a slot modulo 4 is its slot tag.
+symbol with frame_start is symbol 0 of slot 0 and also starts a slot. Every
+other symbol is the previous symbol's number plus one, and every slot_start
+advances the slot number by one. The number of a slot modulo 4 is its slot tag.
 
 A symbol is stored in the history when its thirtieth word is taken. A word
 with sym_start before thirty words are counted abandons the symbol in
@@ -145,7 +145,9 @@ symbol enters the diagonal stage (section 5 of the PDSCH_JD Specification),
 and keeps those gains through the matrix stage and the lanes. An update for
 slot S is therefore used by every symbol of S if its last word is taken
 before the first symbol of S is stored in the history, and after the last
-symbol of slot S-4 has entered the diagonal stage. Within that window the
+symbol of the previous slot with the same tag has entered the diagonal stage.
+Slot numbers restart at every frame start, so that slot can be three or four
+slots earlier. Within that window the
 result does not depend on when the update arrives, nor on sym_ready. An update
 that arrives later applies from the next symbol of S that enters the diagonal
 stage.

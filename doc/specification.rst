@@ -301,7 +301,7 @@ resynchronises after every drop and reset.
 After reset, and after a history reset, the sequencer releases stored symbols
 without processing until it finds a frame-start symbol whose gain entry has
 been written. That symbol enters the diagonal stage, and the lanes take it two
-periods later. No output is sent before then. A symbol stays in the history
+periods later. It has no predecessor, so its xf[n-1] is zero. No output is sent before then. A symbol stays in the history
 until the lanes have finished with it, so the last two symbols before a pause
 in the despread stream are held until the stream resumes.
 
