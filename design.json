@@ -9,6 +9,12 @@
     "rtl/jd_slicer.sv",
     "rtl/jd_scale.sv",
     "rtl/jd_corr.sv",
+    "rtl/jd_build_table.sv",
+    "rtl/jd_build_gain.sv",
+    "rtl/jd_build_recip.sv",
+    "rtl/jd_build_estimate.sv",
+    "rtl/jd_build_mac.sv",
+    "rtl/jd_build_matrix.sv",
     "rtl/jd_build.sv",
     "rtl/jd_in.sv",
     "rtl/jd_hist.sv",
@@ -21,14 +27,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 12.8, "target_ns": 12.8},
-    {"port": "clk_fe", "period_ns": 32.552, "target_ns": 32.552},
-    {"port": "clk_reg", "period_ns": 52.083, "target_ns": 52.083}
+    {
+      "port": "clk_core",
+      "period_ns": 12.8,
+      "target_ns": 12.8
+    },
+    {
+      "port": "clk_fe",
+      "period_ns": 32.552,
+      "target_ns": 32.552
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 52.083,
+      "target_ns": 52.083
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_fe_n", "active": "low", "sync": false},
-    {"port": "rst_reg_n", "active": "low", "sync": false}
+    {
+      "port": "rst_fe_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "pdsch_jd_tb",
@@ -38,16 +68,34 @@
       "tb/pdsch_jd_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/jd_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_symbol_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbol_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
