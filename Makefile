@@ -1,0 +1,84 @@
+# ---------------------------------------------------------------
+# Makefile  synthesis and layout of pdsch_jd
+# ---------------------------------------------------------------
+include tools/tools.mk
+
+PYTHON   ?= python3
+PNR_DIR  ?= build/pnr
+FLOW_SDC ?= constraints/flow.sdc
+NETLIST  ?= $(SYNTH_NETLIST)
+
+export PNR_DIR KIT_DIR FLOW_SDC NETLIST
+
+FLOW_COMMON := flow/settings.tcl flow/common.tcl flow/report_eco.tcl
+
+.PHONY: floorplan pdn scan place placed ci-flow check-floorplan early picture clean
+.DELETE_ON_ERROR:
+
+# ---------------------------------------------------------------
+# Layout stages
+# ---------------------------------------------------------------
+# Each stage reads the database of the one before; its log and reports go
+# beside the databases, and the last lines of the log show on failure.
+define run_stage
+	@mkdir -p $(PNR_DIR)
+	@echo "stage $(1)"
+	@start=$$(date +%s); \
+	if $(PNR) $(PNR_FLAGS) flow/$(2).tcl > $(PNR_DIR)/$(1).log 2>&1; then \
+	  echo "stage $(1) done in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  tail -n 30 $(PNR_DIR)/$(1).log; echo "stage $(1) failed, see $(PNR_DIR)/$(1).log"; exit 1; \
+	fi
+endef
+
+$(PNR_DIR)/1_floorplan.odb: $(NETLIST) $(FLOW_SDC) $(wildcard constraints/*.sdc) $(SRAM_LEFS) $(SRAM_LIBS) flow/floorplan.tcl $(FLOW_COMMON)
+	$(call run_stage,1_floorplan,floorplan)
+
+$(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/1_floorplan.odb flow/pdn.tcl
+	$(call run_stage,2_pdn,pdn)
+
+$(PNR_DIR)/3_scan_swap.odb: $(PNR_DIR)/2_pdn.odb flow/scan_swap.tcl
+	$(call run_stage,3_scan_swap,scan_swap)
+
+$(PNR_DIR)/4_global_place.odb: $(PNR_DIR)/3_scan_swap.odb flow/global_place.tcl
+	$(call run_stage,4_global_place,global_place)
+
+$(PNR_DIR)/5_scan_stitch.odb: $(PNR_DIR)/4_global_place.odb flow/scan_stitch.tcl
+	$(call run_stage,5_scan_stitch,scan_stitch)
+
+$(PNR_DIR)/6_detail_place.odb: $(PNR_DIR)/5_scan_stitch.odb flow/detail_place.tcl
+	$(call run_stage,6_detail_place,detail_place)
+
+$(PNR_DIR)/placed.def: $(PNR_DIR)/6_detail_place.odb flow/write_views.tcl
+	$(call run_stage,placed_views,write_views)
+
+floorplan: $(PNR_DIR)/1_floorplan.odb
+pdn:       $(PNR_DIR)/2_pdn.odb
+scan:      $(PNR_DIR)/3_scan_swap.odb
+place:     $(PNR_DIR)/6_detail_place.odb
+placed:    $(PNR_DIR)/placed.def
+
+# ---------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------
+SIGNOFF_CONFIG ?= signoff/pdsch_jd.toml
+
+check-floorplan: $(PNR_DIR)/placed.def
+	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/placed.def --netlist $(NETLIST) \
+	  --settings flow/settings.tcl
+
+early: $(PNR_DIR)/placed.def
+	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(PNR_DIR)/placed.def --out $(PNR_DIR)/early
+
+ci-flow: check-floorplan early
+
+# ---------------------------------------------------------------
+# Picture
+# ---------------------------------------------------------------
+picture: $(PNR_DIR)/placed.png
+
+$(PNR_DIR)/placed.png: $(PNR_DIR)/placed.def scripts/picture.py
+	$(PYTHON) scripts/picture.py --def $(PNR_DIR)/placed.def --out $@
+
+clean:
+	rm -rf $(PNR_DIR)

@@ -1,0 +1,281 @@
+# ---------------------------------------------------------------
+# common.tcl  procedures shared by the layout stages
+# ---------------------------------------------------------------
+
+# ---------------------------------------------------------------
+# Views and databases
+# ---------------------------------------------------------------
+proc read_timing_views {} {
+  read_liberty $::cell_liberty
+  foreach liberty $::sram_liberties {
+    read_liberty $liberty
+  }
+}
+
+proc open_stage {database} {
+  set_thread_count $::thread_count
+  read_db $::pnr_dir/$database
+  read_timing_views
+  read_constraints_strict $::sdc_file
+  source $::layer_rc_file
+  set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
+  set_dont_use $::repair_dont_use
+}
+
+proc close_stage {stage} {
+  set ::stage_name $stage
+  write_db $::pnr_dir/$stage.odb
+}
+
+# ---------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------
+# OpenSTA only warns when a get_* query matches nothing, and the command
+# then applies to an empty list. Capture the warnings and stop on them.
+proc read_constraints_strict {file} {
+  utl::teeStringBegin
+  set failed [catch {read_sdc $file} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    utl::error FLW 101 "reading $file failed: $message"
+  }
+  set unmatched [regexp -all -inline -line {^\[WARNING STA-[0-9]+\] .* not found\..*$} $log]
+  if {[llength $unmatched] > 0} {
+    utl::error FLW 102 "[llength $unmatched] queries in $file match nothing"
+  }
+}
+
+proc check_constraints {report} {
+  utl::teeStringBegin
+  check_setup -verbose
+  set log [utl::teeStringEnd]
+  set output [open $report w]
+  puts $output $log
+  close $output
+  set problems [regexp -all -inline -line {^Warning: There (?:are|is) [0-9]+ .*$} $log]
+  if {[llength $problems] > 0} {
+    utl::error FLW 103 "constraint check: [join $problems {; }] (see $report)"
+  }
+}
+
+# ---------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return $names
+}
+
+# Every pin but the fixed clk_core goes to its edge, placed by connectivity
+proc place_io_pins {} {
+  set_io_pin_constraint -pin_names [port_names $::pins_west]  -region left:*
+  set_io_pin_constraint -pin_names [port_names $::pins_east]  -region right:*
+  set_io_pin_constraint -pin_names [port_names $::pins_south] -region bottom:*
+  place_pins \
+    -hor_layers       $::pin_hor_layer \
+    -ver_layers       $::pin_ver_layer \
+    -min_distance     $::pin_min_distance \
+    -corner_avoidance $::pin_corner_avoid
+}
+
+# ---------------------------------------------------------------
+# Cell use
+# ---------------------------------------------------------------
+proc set_repair_dont_use {} {
+  set_dont_use [concat $::banned_delay_cells $::banned_mux_cells]
+}
+
+# ---------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------
+proc sram_instances {} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  return $macros
+}
+
+proc lane_index {inst} {
+  if {![regexp {gen_lane\\?\[([0-9]+)\\?\]} [$inst getName] -> index]} {
+    utl::error FLW 110 "lane SRAM [$inst getName] has no lane index in its name"
+  }
+  return $index
+}
+
+proc hist_index {inst} {
+  if {![regexp {u_hist_ram([0-9]+)} [$inst getName] -> index]} {
+    utl::error FLW 111 "history SRAM [$inst getName] has no antenna index in its name"
+  }
+  return $index
+}
+
+# Every macro placed and fixed, R0 or MX, inside the core, on the site grid,
+# with the top edge on its grid offset, and clear of the others
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set pitch [expr {round($::macro_grid_pitch * $dbu)}]
+  set offset [expr {round($::macro_grid_offset * $dbu)}]
+  set macros [sram_instances]
+  if {[llength $macros] != 6} {
+    utl::error FLW 120 "found [llength $macros] SRAM macros, expected 6"
+  }
+  set faults 0
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      utl::warn FLW 121 "$name is not fixed"
+      incr faults
+    }
+    if {[$inst getOrient] ni {R0 MX}} {
+      utl::warn FLW 122 "$name is turned [$inst getOrient], so its supply bars leave the upright"
+      incr faults
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      utl::warn FLW 123 "$name lies outside the core"
+      incr faults
+    }
+    if {([$box xMin] - [$core xMin]) % $site_width != 0} {
+      utl::warn FLW 124 "$name is off the site grid"
+      incr faults
+    }
+    if {([$box yMax] - $offset) % $pitch != 0} {
+      utl::warn FLW 125 "$name has its top edge off the macro grid"
+      incr faults
+    }
+    foreach other $macros {
+      if {$other eq $inst} {
+        continue
+      }
+      set rect [$other getBBox]
+      if {[$box xMin] < [$rect xMax] && [$rect xMin] < [$box xMax]
+          && [$box yMin] < [$rect yMax] && [$rect yMin] < [$box yMax]} {
+        utl::warn FLW 126 "$name overlaps [$other getName]"
+        incr faults
+      }
+    }
+  }
+  if {$faults > 0} {
+    utl::error FLW 127 "$faults macro placement faults"
+  }
+}
+
+# ---------------------------------------------------------------
+# Supplies
+# ---------------------------------------------------------------
+# Before legalisation the cells sit off the rails, so the grid alone is
+# checked until then
+proc check_supplies {{cells_legal 1}} {
+  set unconnected 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        if {$unconnected < 10} {
+          utl::warn FLW 130 "[$inst getName]/[[$iterm getMTerm] getName] has no supply"
+        }
+        incr unconnected
+      }
+    }
+  }
+  if {$unconnected > 0} {
+    utl::error FLW 131 "$unconnected supply pins are unconnected"
+  }
+  foreach net [list $::power_net $::ground_net] {
+    if {$cells_legal} {
+      check_power_grid -net $net -error_file $::pnr_dir/grid_$net.rpt
+    } else {
+      check_power_grid -net $net -error_file $::pnr_dir/grid_$net.rpt -floorplanning
+    }
+  }
+}
+
+# ---------------------------------------------------------------
+# Timing
+# ---------------------------------------------------------------
+# Worst slack and total negative slack of each clock's setup paths
+proc report_clock_slack {report} {
+  set output [open $report w]
+  foreach channel [list stdout $output] {
+    puts $channel [format "%-10s %10s %12s %10s" clock "WNS (ns)" "TNS (ns)" failing]
+  }
+  set clocks {}
+  foreach clock [all_clocks] {
+    lappend clocks [get_name $clock]
+  }
+  foreach clock [lsort $clocks] {
+    set worst "-"
+    set total 0.0
+    set failing 0
+    set paths [find_timing_paths -path_group $clock -path_delay max \
+                 -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
+    foreach path $paths {
+      set slack [$path slack]
+      if {$worst eq "-"} {
+        set worst $slack
+      }
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+        incr failing
+      }
+    }
+    if {$worst ne "-"} {
+      set worst [format %.3f [sta::time_sta_ui $worst]]
+    }
+    set total [format %.3f [sta::time_sta_ui $total]]
+    foreach channel [list stdout $output] {
+      puts $channel [format "%-10s %10s %12s %10d" $clock $worst $total $failing]
+    }
+  }
+  puts $output ""
+  close $output
+  report_checks -path_delay max -group_path_count 3 >> $report
+}
+
+# ---------------------------------------------------------------
+# Utilization
+# ---------------------------------------------------------------
+# Cells, taps and macros over the core, as sign-off counts it
+proc report_utilization {report} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set core  [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set areas [dict create cells 0.0 taps 0.0 macros 0.0]
+  set counts [dict create cells 0 taps 0 macros 0]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set kind macros
+    } elseif {[regexp {__(tap|decap|fill)} [$master getName]]} {
+      set kind taps
+    } else {
+      set kind cells
+    }
+    dict set areas $kind [expr {[dict get $areas $kind] + $area}]
+    dict incr counts $kind
+  }
+  set used [expr {[dict get $areas cells] + [dict get $areas taps] + [dict get $areas macros]}]
+  set output [open $report w]
+  foreach channel [list stdout $output] {
+    foreach kind {cells taps macros} {
+      puts $channel [format "%-22s %8d %12.0f um2" $kind [dict get $counts $kind] [dict get $areas $kind]]
+    }
+    puts $channel [format "%-22s %8s %12.0f um2" core "" $core_area]
+    puts $channel [format "%-22s %8s %11.1f%%" utilization "" [expr {100.0 * $used / $core_area}]]
+  }
+  close $output
+}

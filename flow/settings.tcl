@@ -1,0 +1,134 @@
+# ---------------------------------------------------------------
+# settings.tcl  layout flow settings by stage
+# ---------------------------------------------------------------
+
+# ---------------------------------------------------------------
+# Design and views
+# ---------------------------------------------------------------
+set design_top       pdsch_jd
+set netlist_file     $::env(NETLIST)
+set sdc_file         $::env(FLOW_SDC)
+set pnr_dir          $::env(PNR_DIR)
+set kit_copy_dir     $::env(KIT_DIR)
+set thread_count     4
+
+set platform_dir     $::env(FLOW_HOME)/platforms/sky130hd
+set kit_dir          $::env(PDK_ROOT)/sky130A/libs.ref
+set tech_lef         $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef         $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set cell_liberty     $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set layer_rc_file    $platform_dir/setRC.tcl
+
+set lane_sram        sky130_sram_2kbyte_1rw1r_32x512_8
+set hist_sram        sky130_sram_1kbyte_1rw1r_32x256_8
+
+# The SRAMs have a typical view only. The run-time copies drop the 0.04 ns
+# pin slew limit and add antenna gate area; the kit's own views serve until
+# they are made.
+set sram_lefs        {}
+set sram_liberties   {}
+foreach master [list $lane_sram $hist_sram] {
+  set lef $kit_copy_dir/$master.lef
+  set lib $kit_copy_dir/${master}_TT_1p8V_25C.lib
+  if {![file exists $lef]} { set lef $kit_dir/sky130_sram_macros/lef/$master.lef }
+  if {![file exists $lib]} { set lib $kit_dir/sky130_sram_macros/lib/${master}_TT_1p8V_25C.lib }
+  lappend sram_lefs $lef
+  lappend sram_liberties $lib
+}
+
+# ---------------------------------------------------------------
+# Cell use
+# ---------------------------------------------------------------
+# Banned by the kit update: repairs add none, and every stage counts them
+set banned_delay_cells {
+  sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd2_1
+  sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlymetal6s2s_1
+  sky130_fd_sc_hd__dlymetal6s4s_1 sky130_fd_sc_hd__dlymetal6s6s_1
+}
+set banned_mux_cells {sky130_fd_sc_hd__mux2i_1 sky130_fd_sc_hd__mux4_1}
+set repair_dont_use {
+  sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+}
+
+# ECO estimate: changes per banned cell, and the share of instances allowed
+set eco_delay_weight   7
+set eco_mux_weight     1
+set eco_cap_changes    1000
+set eco_limit          0.05
+
+# ---------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------
+set site_name          unithd
+set target_utilization 0.45
+set aspect_ratio       1.5
+set core_margin        20.0
+set plan_die           {2580.0 1720.0}
+
+# Macro columns and channels, in core coordinates (um)
+set hist_x             80.0
+set hist_gap           260.0
+set lane_columns       {640.0 1423.0}
+set edge_channel       120.0
+set min_channel        60.0
+
+# A macro's top edge sits this far above a line of the 6.9 um grid, where
+# its pins routed; 2.5 and 3.6 um overflowed.
+set macro_grid_pitch   6.9
+set macro_grid_offset  0.8
+set macro_halo         10.0
+
+set tap_master         sky130_fd_sc_hd__tapvpwrvgnd_1
+set endcap_master      sky130_fd_sc_hd__decap_3
+set tap_distance       14.0
+
+# Pins by edge: inputs west, output east, register port and test south
+set pin_hor_layer      met3
+set pin_ver_layer      met2
+set pins_west          {des_* ch_*}
+set pins_east          {sym_*}
+set pins_south         {reg_* clk_* rst_* scan_* test_mode}
+set clk_core_x         1373.0
+set pin_min_distance   10.0
+set pin_corner_avoid   100.0
+
+# Channels between macro columns up to this width get a soft blockage, so
+# the placer leaves their mouths to the router
+set blockage_channel_max 200.0
+
+# ---------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------
+set power_net          VPWR
+set ground_net         VGND
+set rail_width         0.48
+set strap4_width       1.6
+set strap4_pitch       27.6
+set strap4_offset      13.8
+set strap5_width       1.6
+set strap5_pitch       27.2
+set strap5_offset      13.6
+set macro_grid_halo    2.0
+
+# ---------------------------------------------------------------
+# Routing layers
+# ---------------------------------------------------------------
+set min_routing_layer  met1
+set max_routing_layer  met4
+
+# ---------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------
+set place_density      0.5
+set place_seed         1
+set conb_padding       1
+set placed_utilization_max 0.60
+
+# ---------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------
+set scan_chain_count   8
+set core_chain_count   6
+set scan_clocks        {clk_core clk_fe clk_reg}
+set scan_band_height   27.2
+set sync_first_stage   {first_stage}
