@@ -343,11 +343,14 @@ finish well inside the lanes' 300 cycles, so the lanes set the period.
 
 The outline is a rectangle at 1.5:1 sized for 45% utilization of standard
 cells and macros over the core. The six macros take 1,519,579 um2 (four
-683.1 x 416.54 um lane SRAMs and two 479.78 x 397.5 um history SRAMs). With the
-first estimate of 400,000 um2 of standard cells, a core of 2540 x 1680 um
-(4,267,200 um2) gives 45.0%, and a core inset of 20 um gives a die of
-2580 x 1720 um. The outline is fixed again from the synthesized area at RTL
-freeze.
+683.1 x 416.54 um lane SRAMs and two 479.78 x 397.5 um history SRAMs). The
+planning estimate of 400,000 um2 of standard cells gave a core of
+2540 x 1680 um. The floorplan stage sizes the core from the synthesized cell
+area instead: the first synthesis gave about 557,000 um2, so the core is
+2641 x 1746 um (45.0%) and, with a core inset of about 20 um, the die is
+2682 x 1790 um. The channel widths below stay as planned; the extra height
+goes to the central channel and the extra width to the east. The outline is
+fixed at RTL freeze.
 
 8.2 Macro placement
 -------------------
