@@ -66,19 +66,21 @@ module jd_regs (
     .q     (ack_seen)
   );
 
-  assign take     = req_sampled && !request && !reg_ack && !ack_seen;
-  assign complete = request && ack_seen && !reg_ack;
+  assign take     = req_sampled && !request && !reg_ack && !ack_seen && !core_reset_reg;
+  assign complete = request && ack_seen && !reg_ack && !core_reset_reg;
 
+  // A core reset drops a request that is not yet acknowledged, which is
+  // then taken again after the reset. An acknowledged access finishes its
+  // four phases, since the host may still hold reg_req.
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
-      request <= 1'b0;
-      reg_ack <= 1'b0;
-    end else if (core_reset_reg) begin
       request <= 1'b0;
       reg_ack <= 1'b0;
     end else begin
       if (take)
         request <= 1'b1;
+      else if (core_reset_reg && !reg_ack)
+        request <= 1'b0;
       else if (reg_ack && !req_sampled)
         request <= 1'b0;
 
