@@ -74,7 +74,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_fe",
+      "+test=reset_reg",
+      "+test=reset_all +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_all +seed=2 +verilator+rand+reset+2 +verilator+seed+29",
+      "+test=reset_cross",
+      "+test=stall",
+      "+test=channel",
+      "+test=mixed",
+      "+test=large",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",

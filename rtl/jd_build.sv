@@ -376,7 +376,7 @@ module jd_build (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!period_start || (diag_done_q && build_done_q))
         else $error("period start while a stage is busy");

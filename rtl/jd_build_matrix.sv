@@ -435,7 +435,7 @@ module jd_build_matrix (
   // ---------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(sum_valid && sum_group == 2'd3) || !use_valid || use_step == 2'd3)
         else $error("column store loaded while its rows are read");
