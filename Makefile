@@ -52,11 +52,16 @@ $(PNR_DIR)/6_detail_place.odb: $(PNR_DIR)/5_scan_stitch.odb flow/detail_place.tc
 $(PNR_DIR)/placed.def: $(PNR_DIR)/6_detail_place.odb flow/write_views.tcl
 	$(call run_stage,placed_views,write_views)
 
+# placed timing in each sign-off mode, with estimated wires
+$(PNR_DIR)/6_detail_place_timing_%.rpt: export MODE = $*
+$(PNR_DIR)/6_detail_place_timing_%.rpt: $(PNR_DIR)/6_detail_place.odb flow/mode_timing.tcl constraints/%.sdc constraints/common.sdc
+	$(call run_stage,6_detail_place_timing_$*,mode_timing)
+
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn:       $(PNR_DIR)/2_pdn.odb
 scan:      $(PNR_DIR)/3_scan_swap.odb
 place:     $(PNR_DIR)/6_detail_place.odb
-placed:    $(PNR_DIR)/placed.def
+placed:    $(PNR_DIR)/placed.def $(PNR_DIR)/6_detail_place_timing_func.rpt $(PNR_DIR)/6_detail_place_timing_shift.rpt
 
 # ---------------------------------------------------------------
 # Checks
@@ -70,7 +75,7 @@ check-floorplan: $(PNR_DIR)/placed.def
 early: $(PNR_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(PNR_DIR)/placed.def --out $(PNR_DIR)/early
 
-ci-flow: check-floorplan early
+ci-flow: check-floorplan early placed
 
 # ---------------------------------------------------------------
 # Picture
@@ -82,3 +87,20 @@ $(PNR_DIR)/placed.png: $(PNR_DIR)/placed.def scripts/picture.py
 
 clean:
 	rm -rf $(PNR_DIR)
+
+# ---------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------
+# The model's own checks, the bench against the model, synthesis and its
+# equivalence to the RTL, and the flow through placement with the
+# floorplan check and the early sign-off check.
+CI_CHECKS ?= lock,design,bench
+
+.PHONY: ci model-check bench
+model-check:
+	$(PYTHON) -m pytest model/ -q
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only $(CI_CHECKS) --out build/signoff/bench
+
+ci: model-check bench synth eqcheck ci-flow

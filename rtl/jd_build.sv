@@ -71,7 +71,7 @@ module jd_build (
 
   clock_gate u_datapath_gate (
     .clk         (clk),
-    .enable      (period_start || abort || !diag_done_q || !build_done_q),
+    .enable      (!rst_n || (period_start || abort || !diag_done_q || !build_done_q)),
     .test_enable (scan_en),
     .gated_clk   (datapath_clk)
   );
@@ -220,7 +220,7 @@ module jd_build (
 
     clock_gate u_recip_gate (
       .clk         (clk),
-      .enable      (result_taken && recip_row == 4'(row)),
+      .enable      (!rst_n || (result_taken && recip_row == 4'(row))),
       .test_enable (scan_en),
       .gated_clk   (recip_clk[row])
     );
@@ -275,7 +275,7 @@ module jd_build (
 
     clock_gate u_y_gate (
       .clk         (clk),
-      .enable      (y_valid && y_index == 4'(row)),
+      .enable      (!rst_n || (y_valid && y_index == 4'(row))),
       .test_enable (scan_en),
       .gated_clk   (y_clk[row])
     );

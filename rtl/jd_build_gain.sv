@@ -51,7 +51,7 @@ module jd_build_gain (
 
   clock_gate u_latch_gate (
     .clk         (clk),
-    .enable      (start),
+    .enable      (!rst_n || start),
     .test_enable (scan_en),
     .gated_clk   (latch_clk)
   );

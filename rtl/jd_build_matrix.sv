@@ -64,7 +64,7 @@ module jd_build_matrix (
 
   clock_gate u_set_gate (
     .clk         (clk),
-    .enable      (start),
+    .enable      (!rst_n || start),
     .test_enable (scan_en),
     .gated_clk   (set_clk)
   );
@@ -203,7 +203,7 @@ module jd_build_matrix (
 
     clock_gate u_stage_gate (
       .clk         (clk),
-      .enable      (sum_valid && sum_group == 2'(group)),
+      .enable      (!rst_n || (sum_valid && sum_group == 2'(group))),
       .test_enable (scan_en),
       .gated_clk   (stage_clk[group])
     );
@@ -216,7 +216,7 @@ module jd_build_matrix (
 
   clock_gate u_active_gate (
     .clk         (clk),
-    .enable      (sum_valid && sum_group == 2'd3),
+    .enable      (!rst_n || (sum_valid && sum_group == 2'd3)),
     .test_enable (scan_en),
     .gated_clk   (active_clk)
   );

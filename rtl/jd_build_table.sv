@@ -41,7 +41,7 @@ module jd_build_table (
   for (genvar slot = 0; slot < 4; slot++) begin : g_stage
     clock_gate u_stage_gate (
       .clk         (clk),
-      .enable      (word_valid && word[43:42] == 2'(slot)),
+      .enable      (!rst_n || (word_valid && word[43:42] == 2'(slot))),
       .test_enable (scan_en),
       .gated_clk   (stage_clk[slot])
     );
@@ -77,7 +77,7 @@ module jd_build_table (
   for (genvar tag = 0; tag < 4; tag++) begin : g_entry
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (commit && commit_tag == 2'(tag)),
+      .enable      (!rst_n || (commit && commit_tag == 2'(tag))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[tag])
     );

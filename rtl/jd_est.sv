@@ -65,7 +65,7 @@ module jd_est (
 
       clock_gate u_mf_gate (
         .clk         (clk),
-        .enable      (mf_write && (mf_diag == 2'(bank)) && (mf_index == 4'(row))),
+        .enable      (!rst_n || (mf_write && (mf_diag == 2'(bank)) && (mf_index == 4'(row)))),
         .test_enable (scan_en),
         .gated_clk   (mf_clk)
       );
@@ -81,14 +81,14 @@ module jd_est (
 
     clock_gate u_a_gate (
       .clk         (clk),
-      .enable      (row_written && (wb_pass != 2'd2)),
+      .enable      (!rst_n || (row_written && (wb_pass != 2'd2))),
       .test_enable (scan_en),
       .gated_clk   (a_clk)
     );
 
     clock_gate u_b_gate (
       .clk         (clk),
-      .enable      (row_written && (wb_pass == 2'd2)),
+      .enable      (!rst_n || (row_written && (wb_pass == 2'd2))),
       .test_enable (scan_en),
       .gated_clk   (b_clk)
     );

@@ -46,7 +46,7 @@ module jd_lane #(
 
   clock_gate u_lane_gate (
     .clk         (clk),
-    .enable      (issue_valid || (valid != 7'd0)),
+    .enable      (!rst_n || (issue_valid || (valid != 7'd0))),
     .test_enable (scan_en),
     .gated_clk   (lane_clk)
   );
@@ -181,7 +181,7 @@ module jd_lane #(
 
   clock_gate u_y_gate (
     .clk         (clk),
-    .enable      (y_load),
+    .enable      (!rst_n || y_load),
     .test_enable (scan_en),
     .gated_clk   (y_clk)
   );
@@ -231,7 +231,7 @@ module jd_lane #(
 
     clock_gate u_base_gate (
       .clk         (clk),
-      .enable      (valid[6] && control[6].isi && control[6].last && (control[6].slot == 2'(row))),
+      .enable      (!rst_n || (valid[6] && control[6].isi && control[6].last && (control[6].slot == 2'(row)))),
       .test_enable (scan_en),
       .gated_clk   (base_clk)
     );

@@ -66,7 +66,7 @@ module jd_out (
 
   clock_gate u_stage_gate (
     .clk         (clk),
-    .enable      (capture),
+    .enable      (!rst_n || capture),
     .test_enable (scan_en),
     .gated_clk   (stage_clk)
   );
@@ -93,7 +93,7 @@ module jd_out (
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (store && (write_pointer[4:0] == 5'(entry))),
+      .enable      (!rst_n || (store && (write_pointer[4:0] == 5'(entry)))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
