@@ -7,6 +7,7 @@
 # ---------------------------------------------------------------
 GATESYN ?= gatesyn
 PNR     ?= laypnr
+PNR_FLAGS ?= -exit
 SIM     ?= poppy
 EQCHECK ?= eqcheck
 
