@@ -24,7 +24,7 @@ define run_stage
 	@mkdir -p $(PNR_DIR)
 	@echo "stage $(1)"
 	@start=$$(date +%s); \
-	if $(PNR) $(PNR_FLAGS) flow/$(2).tcl > $(PNR_DIR)/$(1).log 2>&1; then \
+	if $(PNR) $(PNR_FLAGS) flow/$(2).tcl < /dev/null > $(PNR_DIR)/$(1).log 2>&1; then \
 	  echo "stage $(1) done in $$(( $$(date +%s) - start )) s"; \
 	else \
 	  tail -n 30 $(PNR_DIR)/$(1).log; echo "stage $(1) failed, see $(PNR_DIR)/$(1).log"; exit 1; \
@@ -94,7 +94,7 @@ clean:
 # The model's own checks, the bench against the model, synthesis and its
 # equivalence to the RTL, and the flow through placement with the
 # floorplan check and the early sign-off check.
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci model-check bench
 model-check:
@@ -104,3 +104,8 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only $(CI_CHECKS) --out build/signoff/bench
 
 ci: model-check bench synth eqcheck ci-flow
+
+# ---------------------------------------------------------------
+# Clock tree to GDS and the sign-off run
+# ---------------------------------------------------------------
+include flow/backend.mk

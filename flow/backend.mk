@@ -1,0 +1,128 @@
+# ---------------------------------------------------------------
+# backend.mk  clock tree to GDS, and the sign-off run
+# ---------------------------------------------------------------
+# Included by the Makefile, which sets PNR_DIR, NETLIST and the tools.
+include tools/checks.mk
+
+PYTHON_EXE    ?= python3
+ROUTE_THREADS ?= 4
+CHECK_DIR     ?= build/backend/checks
+SIGNOFF_TOML  ?= signoff/pdsch_jd.toml
+
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/sky130hd
+CELL_LEF      := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+TECH_LEF      := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_GDS      := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
+SRAM_GDS      := $(foreach sram,$(SRAMS),$(PDK_LIBS)/sky130_sram_macros/gds/$(sram).gds)
+KIT_VERILOG   := $(PDK_LIBS)/sky130_fd_sc_hd/verilog
+SRAM_MODELS   := $(foreach sram,$(SRAMS),tb/models/$(sram).v)
+
+BACKEND_COMMON := flow/settings.tcl flow/common.tcl flow/corners.tcl flow/report_eco.tcl
+FINAL_VIEWS    := $(addprefix $(PNR_DIR)/,11_final.odb final.def final.v final_pg.v)
+
+export ROUTE_THREADS
+
+.PHONY: cts repair groute route final gds signoff signoff-run clock-check hold-area scan-sim xprop
+
+# ---------------------------------------------------------------
+# Layout stages
+# ---------------------------------------------------------------
+# Each stage reads the database of the one before and leaves its log,
+# report and ECO estimate beside it; the log's end shows on failure.
+define backend_stage
+	@mkdir -p $(PNR_DIR)
+	@echo "stage $(1)"
+	@start=$$(date +%s); \
+	if $(PNR) -exit flow/$(2).tcl < /dev/null > $(PNR_DIR)/$(1).log 2>&1; then \
+	  echo "stage $(1) done in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  tail -n 30 $(PNR_DIR)/$(1).log; echo "stage $(1) failed, see $(PNR_DIR)/$(1).log"; exit 1; \
+	fi
+endef
+
+$(PNR_DIR)/7_cts.odb: $(PNR_DIR)/6_detail_place.odb flow/cts.tcl flow/clock_trunk.tcl flow/clock_tree.tcl $(BACKEND_COMMON)
+	$(call backend_stage,7_cts,cts)
+
+$(PNR_DIR)/8_repair.odb: $(PNR_DIR)/7_cts.odb flow/repair_post_cts.tcl
+	$(call backend_stage,8_repair,repair_post_cts)
+
+$(PNR_DIR)/9_groute.odb: $(PNR_DIR)/8_repair.odb flow/global_route.tcl
+	$(call backend_stage,9_groute,global_route)
+
+$(PNR_DIR)/10_droute.odb: $(PNR_DIR)/9_groute.odb flow/detail_route.tcl
+	$(call backend_stage,10_droute,detail_route)
+
+$(FINAL_VIEWS) &: $(PNR_DIR)/10_droute.odb flow/finish.tcl
+	$(call backend_stage,11_final,finish)
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds.py $(SRAM_LEFS)
+	$(PYTHON_EXE) flow/gds.py --def $< --tech $(PLATFORM_DIR)/sky130hd.lyt \
+	  --lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(SRAM_LEFS)) \
+	  --gds $(CELL_GDS) $(addprefix --gds ,$(SRAM_GDS)) --top $(DESIGN_TOP) --out $@
+
+cts:    $(PNR_DIR)/7_cts.odb
+repair: $(PNR_DIR)/8_repair.odb
+groute: $(PNR_DIR)/9_groute.odb
+route:  $(PNR_DIR)/10_droute.odb
+final:  $(FINAL_VIEWS)
+gds:    $(PNR_DIR)/final.gds
+
+# ---------------------------------------------------------------
+# Own checks of the final layout
+# ---------------------------------------------------------------
+# clk_core insertion and skew, one session per mode and corner
+CLOCK_MODES   := func shift
+CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+clock-check: $(PNR_DIR)/final.def scripts/clock_check.tcl
+	@mkdir -p $(CHECK_DIR)
+	rm -f $(CHECK_DIR)/clock_check.tsv
+	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DEF=$(PNR_DIR)/final.def CLOCK_REPORT=$(CHECK_DIR)/clock_check.tsv \
+	    $(PNR) -exit scripts/clock_check.tcl < /dev/null > $(CHECK_DIR)/clock_check_$${mode}_$${corner}.log 2>&1 \
+	    || { tail -n 20 $(CHECK_DIR)/clock_check_$${mode}_$${corner}.log; exit 1; }; \
+	done; done
+	tclsh scripts/clock_check.tcl judge $(CHECK_DIR)/clock_check.tsv | tee $(CHECK_DIR)/clock_check.rpt
+
+# Buffers that hold repair added, against the cell area
+hold-area: $(PNR_DIR)/final.def scripts/hold_area.py
+	$(PYTHON) scripts/hold_area.py --def $(PNR_DIR)/final.def --lef $(CELL_LEF) $(addprefix --lef ,$(SRAM_LEFS)) \
+	  --list $(PNR_DIR)/hold_buffers.txt
+
+# Scan shift through all eight chains of the routed netlist
+scan-sim: $(PNR_DIR)/final.v tb/scan/scan_tb.sv $(SRAM_MODELS)
+	@mkdir -p $(CHECK_DIR)
+	rm -rf $(CHECK_DIR)/scan
+	$(call sim_netlist_build,scan_tb,$(CHECK_DIR)/scan,$(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v \
+	  $(SRAM_MODELS) $(PNR_DIR)/final.v tb/scan/scan_tb.sv) \
+	  > $(CHECK_DIR)/scan_build.log 2>&1 || { tail -n 20 $(CHECK_DIR)/scan_build.log; exit 1; }
+	$(CHECK_DIR)/scan/scan_tb +scan_flops=$$(grep -cE '^ *sky130_fd_sc_hd__s(e)?df' $(PNR_DIR)/final.v) \
+	  +verilator+rand+reset+2 > $(CHECK_DIR)/scan_sim.log 2>&1; status=$$?; \
+	  grep -E '^chain|SCAN' $(CHECK_DIR)/scan_sim.log; exit $$status
+
+# Four-state run of the RTL: the control outputs must be known after reset
+xprop: tb/xprop/xprop_tb.sv $(RTL_FILES) $(SRAM_MODELS)
+	@mkdir -p $(CHECK_DIR)
+	$(call sim_four_state,xprop_tb,$(RTL_FILES) $(SRAM_MODELS) tb/xprop/xprop_tb.sv,\
+	  $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v) > $(CHECK_DIR)/xprop.log 2>&1; status=$$?; \
+	  grep -E 'XPROP|unknown control output' $(CHECK_DIR)/xprop.log; exit $$status
+
+# ---------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------
+# Every result is built first (from a clean checkout, everything). Each
+# check then runs, whatever the ones before gave, and any failure fails
+# the target. The sign-off command takes up to an hour and 30 GB.
+signoff: $(SYNTH_NETLIST) $(PNR_DIR)/placed.def $(FINAL_VIEWS) $(PNR_DIR)/final.gds
+	@status=0; \
+	for check in check-floorplan scan-sim xprop clock-check hold-area signoff-run; do \
+	  echo "=== $$check"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || { echo "=== $$check FAILED"; status=1; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "signoff: all checks passed"; else echo "signoff: checks failed"; fi; \
+	exit $$status
+
+signoff-run:
+	@mkdir -p $(CHECK_DIR)
+	signoff run $(SIGNOFF_TOML) > $(CHECK_DIR)/signoff.log 2>&1; status=$$?; \
+	  tail -n 40 $(CHECK_DIR)/signoff.log; exit $$status

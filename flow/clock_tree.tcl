@@ -1,0 +1,316 @@
+# ---------------------------------------------------------------
+# clock_tree.tcl  clk_core branches, gate copies and leaf clusters
+# ---------------------------------------------------------------
+
+# ---------------------------------------------------------------
+# Levels and cells
+# ---------------------------------------------------------------
+# Every sink sits the same number of stages below the trunk's tap: the
+# branch levels, a cluster driver (a clock gate or a clock buffer) and a
+# leaf buffer. At the slow corner a stage costs 0.3 to 0.7 ns, so the
+# depth and the load of each stage set the insertion delay.
+
+# Cells by the load they drive (pF): the smallest that takes it
+set inverters {
+  sky130_fd_sc_hd__clkinv_4  0.05
+  sky130_fd_sc_hd__clkinv_8  0.10
+  sky130_fd_sc_hd__clkinv_16 1e9
+}
+set buffers {
+  sky130_fd_sc_hd__clkbuf_8  0.06
+  sky130_fd_sc_hd__clkbuf_16 1e9
+}
+set gate_cell     sky130_fd_sc_hd__sdlclkp_4
+set wire_cap      0.00019
+set leaf_fanout   20
+set leaf_span     100.0
+set driver_fanout 4
+set driver_span   150.0
+set branch_fanout 6
+set branch_spans  {400.0 800.0}
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set tree_insts {}
+set tree_count 0
+
+# ---------------------------------------------------------------
+# Geometry
+# ---------------------------------------------------------------
+# An item is {x y iterm}, with the pin's centre in database units
+proc clock_item {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm
+}
+
+# Halve along the longer side until no group holds more than the limit
+# or spans more than the span (um); the cut keeps the groups near equal
+# in size.
+proc bisect {items limit span} {
+  set count [llength $items]
+  if {$count == 0} {
+    return {}
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count <= 1 || ($count <= $limit && max($span_x, $span_y) <= $span * $::dbu)} {
+    return [list $items]
+  }
+  set sorted [lsort -integer -index [expr {$span_x >= $span_y ? 0 : 1}] $items]
+  set groups [expr {max(2, int(ceil(double($count) / $limit)))}]
+  set cut    [expr {int(round(double($count) * ($groups / 2) / $groups))}]
+  concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $limit $span] [bisect [lrange $sorted $cut end] $limit $span]
+}
+
+# Pin capacitance and the wire of a group, estimated from its box
+proc pin_cap {iterm} {
+  global pin_caps
+  set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+  if {![info exists pin_caps($key)]} {
+    set pin_caps($key) [get_property [get_lib_pins */$key] capacitance]
+  }
+  return $pin_caps($key)
+}
+
+proc group_load {group} {
+  set xs [lmap item $group {lindex $item 0}]
+  set ys [lmap item $group {lindex $item 1}]
+  set half_perimeter [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                             + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+  set load [expr {$half_perimeter * (0.5 + 0.3 * sqrt([llength $group])) * $::wire_cap}]
+  foreach item $group {
+    set load [expr {$load + [pin_cap [lindex $item 2]]}]
+  }
+  return $load
+}
+
+proc pick_cell {ladder load} {
+  foreach {cell limit} $ladder {
+    if {$load <= $limit} {
+      return $cell
+    }
+  }
+}
+
+proc centre {group} {
+  set x 0.0
+  set y 0.0
+  foreach item $group {
+    set x [expr {$x + [lindex $item 0]}]
+    set y [expr {$y + [lindex $item 1]}]
+  }
+  list [expr {int($x / [llength $group])}] [expr {int($y / [llength $group])}]
+}
+
+# ---------------------------------------------------------------
+# One level of buffers
+# ---------------------------------------------------------------
+# Each group gets a cell of the ladder at its centre, which drives the
+# group's pins from a new net. The cells' inputs are the items of the
+# next level.
+proc drive_groups {groups ladder prefix} {
+  global block tree_insts tree_count
+  set inputs {}
+  foreach group $groups {
+    incr tree_count
+    set master [[ord::get_db] findMaster [pick_cell $ladder [group_load $group]]]
+    set inst [odb::dbInst_create $block $master ${prefix}_$tree_count]
+    set net  [odb::dbNet_create $block ${prefix}_net_$tree_count]
+    $net setSigType CLOCK
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $net
+      }
+    }
+    foreach item $group {
+      set iterm [lindex $item 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $inst setLocation {*}[centre $group]
+    $inst setPlacementStatus PLACED
+    lappend tree_insts $inst
+    lappend inputs [list {*}[centre $group] [$inst findITerm A]]
+  }
+  return $inputs
+}
+
+# ---------------------------------------------------------------
+# Sinks by clock gate
+# ---------------------------------------------------------------
+set tap_net    [$block findNet $clock_tap_net]
+set free_sinks {}
+set gates      {}
+foreach iterm [$tap_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  } else {
+    lappend free_sinks [clock_item $iterm]
+  }
+}
+
+# ---------------------------------------------------------------
+# Leaves and cluster drivers
+# ---------------------------------------------------------------
+# A gate with more leaves than one driver takes is copied, and each copy
+# gates one cluster next to its registers. The copies share the enable
+# and test enable of the gate, so the registers see the same clock.
+set driver_inputs {}
+
+set leaves [drive_groups [bisect $free_sinks $leaf_fanout $leaf_span] $buffers clk_core_leaf]
+lappend driver_inputs {*}[drive_groups [bisect $leaves $driver_fanout $driver_span] $buffers clk_core_drive]
+
+set gate_copies 0
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {[string match *__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} {
+        utl::error FLW 212 "[$gate getName] drives another clock gate, which this tree does not build"
+      }
+      lappend sinks [clock_item $iterm]
+    }
+  }
+  set leaves [drive_groups [bisect $sinks $leaf_fanout $leaf_span] $buffers clk_core_leaf]
+  $gate swapMaster [[ord::get_db] findMaster $gate_cell]
+  set part 0
+  foreach group [bisect $leaves $driver_fanout $driver_span] {
+    if {$part == 0} {
+      set copy $gate
+      set net  $gated_net
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$part]
+      set net  [odb::dbNet_create $block [$gated_net getName]_copy$part]
+      $net setSigType CLOCK
+      foreach pin {GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$copy findITerm CLK] connect $tap_net
+      [$copy findITerm GCLK] connect $net
+      incr gate_copies
+    }
+    foreach item $group {
+      set iterm [lindex $item 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation {*}[centre $group]
+    $copy setPlacementStatus PLACED
+    lappend tree_insts $copy
+    lappend driver_inputs [list {*}[centre $group] [$copy findITerm CLK]]
+    incr part
+  }
+}
+
+# ---------------------------------------------------------------
+# Branches up to the tap
+# ---------------------------------------------------------------
+# The lower branch levels keep to a span each, so that no buffer drives
+# far more wire than its neighbours; the upper levels go by count alone,
+# up to a single root. The branches invert, so their levels are even in
+# number, and the gates and registers see the clock upright.
+set items $driver_inputs
+set level 0
+while {[llength $items] > 1 || $level % 2 == 1} {
+  set span [lindex [concat $branch_spans 1e9] [expr {min($level, [llength $branch_spans])}]]
+  set items [drive_groups [bisect $items $branch_fanout $span] $inverters clk_core_branch]
+  incr level
+}
+# The root inverter stands at the trunk's end
+set root [[lindex $items 0 2] getInst]
+$root setLocation [expr {int($trunk_x * $dbu)}] [expr {int($trunk_top * $dbu)}]
+[lindex $items 0 2] disconnect
+[lindex $items 0 2] connect $tap_net
+
+# ---------------------------------------------------------------
+# Balance
+# ---------------------------------------------------------------
+# A clock gate is slower than the clock buffer that drives an ungated
+# cluster, so the faster clusters get padding buffers (at most three)
+# ahead of their driver, until every leaf output arrives within one
+# padding step of the latest one.
+set pad_cell  sky130_fd_sc_hd__clkbuf_4
+set pad_delay 0.3
+set pad_count 0
+
+proc leaf_arrival {driver} {
+  set latest 0.0
+  foreach driven [$driver getITerms] {
+    if {![$driven isOutputSignal]} {
+      continue
+    }
+    foreach load [[$driven getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set leaf [$load getInst]
+      foreach output [$leaf getITerms] {
+        if {[$output isOutputSignal]} {
+          set time [get_property [get_pins [$leaf getName]/[[$output getMTerm] getName]] arrival_max_rise]
+          set latest [expr {max($latest, $time)}]
+        }
+      }
+    }
+  }
+  return $latest
+}
+
+proc pad_input {iterm cell} {
+  global block tree_insts tree_count
+  incr tree_count
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clk_core_pad_$tree_count]
+  set net [odb::dbNet_create $block clk_core_pad_net_$tree_count]
+  $net setSigType CLOCK
+  set feed [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  [$pad findITerm A] connect $feed
+  [$pad findITerm X] connect $net
+  $pad setLocation {*}[lrange [clock_item $iterm] 0 1]
+  $pad setPlacementStatus PLACED
+  lappend tree_insts $pad
+}
+
+global_connect
+detailed_placement
+set_propagated_clock [all_clocks]
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach item $driver_inputs {
+    lappend arrivals [leaf_arrival [[lindex $item 2] getInst]]
+  }
+  set target [tcl::mathfunc::max {*}$arrivals]
+  set padded 0
+  foreach item $driver_inputs arrival $arrivals {
+    set gap [expr {$target - $arrival}]
+    for {set count 0} {$count < min(3, int($gap / $pad_delay))} {incr count} {
+      pad_input [lindex $item 2] $pad_cell
+      incr padded
+    }
+  }
+  incr pad_count $padded
+  global_connect
+  detailed_placement
+  if {$padded == 0} {
+    break
+  }
+}
+
+# ---------------------------------------------------------------
+# Fix in place
+# ---------------------------------------------------------------
+foreach inst $tree_insts {
+  $inst setPlacementStatus FIRM
+}
+set_dont_touch [lmap inst $tree_insts {$inst getName}]
+
+utl::info FLW 211 "clk_core tree: [llength $free_sinks] free sinks and [llength $gates] gates,\
+ $gate_copies gate copies, $tree_count cells with $pad_count padding buffers, $level branch levels"
