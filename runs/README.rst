@@ -1,0 +1,22 @@
+==================================
+Runs
+==================================
+
+Each run below decided something; its record (the .rst of the same name)
+gives the reports, the diagnosis and the fix. Slacks are at ss_100C_1v60 in
+func with 5% OCV and 0.4 ns setup uncertainty; hold is at ff_n40C_1v95.
+Placed figures use wires estimated from placement; routed figures use
+extracted parasitics.
+
+=========  ===========  =========  ======  =====  ========  ====  ==========  ======
+Run        Stage        WNS (ns)   TNS     Hold   Overflow  DRC   Area (um2)  Cells
+=========  ===========  =========  ======  =====  ========  ====  ==========  ======
+synth-1    synthesis    +0.33 est  0       -      -         -     557,000     48,714
+place-1    placement    +0.67      0       -      -         -     689,157     59,657
+place-3    placement    +0.74      0       -      -         -     652,307     59,133
+route-1    routed       +0.53      0       +0.08  0         0     -           -
+=========  ===========  =========  ======  =====  ========  ====  ==========  ======
+
+bench-1 records the first full bench and mutant runs, which changed the
+register port and the clock gates. place-1 ran on a synthesis of RTL that
+was still being completed; place-3 is the placement of the RTL as it stands.
