@@ -236,6 +236,9 @@ Address   Name             Type  Reset     Contents
 ========  ===============  ====  ========  ====================================
 
 RC registers are cleared by any write. A write of 3 to MODULATION is ignored.
+zero_diagonal and lag_exceeded are set during the period in which the symbol
+concerned is in the diagonal stage, so they are set before that symbol's
+soft-symbol words leave.
 
 STATUS has these bits:
 

@@ -37,6 +37,7 @@ module pdsch_jd_tb;
   localparam real REG_RESET_MIN  = 210.0;
   localparam int  NOMINAL_PERIOD = 128;
   localparam int  SYMBOL_CYCLES  = 326;
+  localparam int  ENGINE_BUDGET  = 325;
   localparam real DRIVE_DELAY    = 1.0;
 
   localparam int SOURCE_EXP   = 0;
@@ -826,6 +827,40 @@ module pdsch_jd_tb;
     return 1'b0;
   endfunction
 
+  // An entry with neither antenna's cross terms and with every path power
+  // below 2^24 gives D = 16 (P0 + P1) = 0 on every row.
+  function automatic bit update_fades(input int u);
+    int                 delay [2][2];
+    logic signed [17:0] gain_i;
+    logic signed [17:0] gain_q;
+    longint             power;
+    logic [47:0]        word;
+    for (int w = 1; w <= 4; w++) begin
+      word   = upd_word[u * 5 + w];
+      gain_i = word[17:0];
+      gain_q = word[35:18];
+      power  = longint'(gain_i) * longint'(gain_i) + longint'(gain_q) * longint'(gain_q);
+      if (power >= (longint'(1) << 24))
+        return 1'b0;
+      delay[int'(word[43])][int'(word[42])] = int'(word[41:36]);
+    end
+    for (int a = 0; a < 2; a++)
+      if (delay[a][0] - delay[a][1] <= 15 && delay[a][1] - delay[a][0] <= 15)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // First symbol from first to last whose entry gives a zero diagonal, or -1
+  function automatic int first_fade(input int first, input int last);
+    int u;
+    for (int i = first; i <= last; i++) begin
+      u = sym_tag[i] < 0 ? -1 : latest_update(sym_tag[i], i);
+      if (u >= 0 && update_fades(u))
+        return i;
+    end
+    return -1;
+  endfunction
+
   // Symbols from first to last whose entry leaves out an antenna's cross terms
   function automatic int lag_symbols(input int first, input int last);
     int count;
@@ -1046,16 +1081,20 @@ module pdsch_jd_tb;
     shadow_modulation = 2'd0;
   endtask
 
-  // Counters and STATUS once the stream has ended. No case has a zero or
-  // negative diagonal, so zero_diagonal stays clear.
+  // Counters and STATUS once the stream has ended. zero_diagonal is set only
+  // where a symbol took an entry that zeroes every diagonal, as no other
+  // entry of the cases gives a zero or negative one.
   task automatic expect_final_registers(input int symbols, input int drops, input int lags);
     logic [31:0] status;
+    bit          zero;
+    zero = first_out >= 0 && first_fade(first_out, n_sym - 1) >= 0;
     reg_expect(ADDR_SYMBOL_COUNT, 32'(symbols));
     reg_expect(ADDR_DROP_COUNT, 32'(drops));
     if (lags >= 0)
       reg_expect(ADDR_LAG_COUNT, 32'(lags));
     reg_read(ADDR_STATUS, status);
-    if (status[BIT_ZERO_DIAGONAL] || status[BIT_DROPPED] != (drops != 0) || status[BIT_CODE_BUSY]
+    if (status[BIT_ZERO_DIAGONAL] != zero || status[BIT_DROPPED] != (drops != 0)
+        || status[BIT_CODE_BUSY]
         || (lags >= 0 && status[BIT_LAG] != (lags != 0))
         || (symbols > 0 && !status[BIT_RUNNING]) || status[31:10] != 0 || status[7:3] != 0)
       fail($sformatf("STATUS reads %08h after %0d symbols, %0d drops and %0d lag symbols", status,
@@ -1071,6 +1110,7 @@ module pdsch_jd_tb;
   int     short_stall;
   int     cleared_symbols;
   int     symbol_count_base;
+  int     fade_symbol;
 
   task automatic symbol_hook(input int symbol);
     case (test_name)
@@ -1089,6 +1129,8 @@ module pdsch_jd_tb;
       end
       "registers":
         register_checks(symbol);
+      "large":
+        zero_diagonal_checks(symbol);
       "reset_fe":
         if (symbol == hook_symbol + 4) begin
           reg_expect(ADDR_SCRAMBLING, shadow_code);
@@ -1128,6 +1170,9 @@ module pdsch_jd_tb;
     end
     if (counted < 4)
       fail($sformatf("only %0d symbol pairs had a backlog, too few for symbol_cycles", counted));
+    if (worst > ENGINE_BUDGET)
+      fail($sformatf("symbol_cycles is %0d, over the budget of %0d cycles a symbol", worst,
+                     ENGINE_BUDGET));
     $display("FIGURE symbol_cycles %0d", worst);
     note($sformatf("symbol_cycles taken over %0d pairs of output symbols", counted));
   endtask
@@ -1172,12 +1217,33 @@ module pdsch_jd_tb;
                    lag_symbols(first_out, n_sym - 1)));
   endtask
 
+  // STATUS.zero_diagonal is clear until the faded slot reaches the diagonal
+  // stage and set once its first symbol has left it.
+  task automatic zero_diagonal_checks(input int symbol);
+    if (symbol == fade_symbol)
+      reg_expect(ADDR_STATUS, 32'h0, 32'h1 << BIT_ZERO_DIAGONAL);
+    if (symbol == fade_symbol + 4) begin
+      wait_entered(fade_symbol + 1);
+      reg_expect(ADDR_STATUS, 32'h1 << BIT_ZERO_DIAGONAL, 32'h1 << BIT_ZERO_DIAGONAL);
+    end
+  endtask
+
   task automatic run_large();
     ready_mode = READY_RANDOM;
     ch_gaps    = 1'b1;
     word_gaps  = 1'b1;
     zero_words = 1'b1;
+    load_case("large");
+    fade_symbol = first_out < 0 ? -1 : first_fade(first_out, n_sym - 1);
+    if (fade_symbol < 1 || fade_symbol + 4 >= n_sym)
+      fail("case large has no faded slot inside the stream");
     run_stream_case("large");
+
+    // zero_diagonal clears on a write of 1 to its own bit only
+    reg_write(ADDR_STATUS, 32'h0000_0306);
+    reg_expect(ADDR_STATUS, 32'h1 << BIT_ZERO_DIAGONAL, 32'h1 << BIT_ZERO_DIAGONAL);
+    reg_write(ADDR_STATUS, 32'h1 << BIT_ZERO_DIAGONAL);
+    reg_expect(ADDR_STATUS, 32'h0, 32'h1 << BIT_ZERO_DIAGONAL);
   endtask
 
   // Updates go out at four offsets from the first symbol of their slot: one
@@ -1814,6 +1880,7 @@ module pdsch_jd_tb;
     short_stall       = -1;
     cleared_symbols   = 0;
     symbol_count_base = 0;
+    fade_symbol       = -1;
     mark              = 0;
     n_sym             = 0;
     n_upd             = 0;
