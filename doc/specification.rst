@@ -21,8 +21,10 @@ where y[n] is the sum of the two antennas' despread vectors. The three 15x15
 blocks depend on the scrambling code of the symbols involved, the path lags
 and the path gains, so they are built again for every symbol.
 
-The block is built flat as one level, pdsch_jd, of about 36,000 standard cells
-and six SRAM macros. The ports, word formats, registers and resets are given
+The block is built flat as one level, pdsch_jd, with six SRAM macros. The
+plan counted about 36,000 standard cells as placed; the first synthesis gave
+48,700 cells (10,700 flip-flops), of which the eight scaling multipliers of
+the lanes take about 11,500, and placement about 59,000 with its buffers. The ports, word formats, registers and resets are given
 in the PDSCH_JD Interface.
 
 2 Units
@@ -49,7 +51,9 @@ jd_regs      register-port handshake and register bank                    clk_re
 
 Wrappers hold every kit cell that the RTL names: ram_lane (512x32), ram_hist
 (256x32), clock_gate (sdlclkp), sync_bits (two-flop synchroniser) and
-reset_sync. The sizing parameter LANES is 4.
+reset_sync. The sizing parameter LANES is 4: the first synthesis landed above the
+planned cell count, not far below it, so no fifth lane and no seventh SRAM
+are added.
 
 3 Memories
 ==========
@@ -392,12 +396,22 @@ crosses a macro.
 ============
 
 The clk_core pin is on the south edge below the gap between the lane columns
-(core x about 1373). A trunk of clkbuf_16 runs north in that gap to the centre
-of the central channel, and a balanced tree reaches the four lanes, the
-estimate banks, the west units and the SRAM clock pins, about 2,300 um from the
-pin at the farthest. The insertion limit at ss with OCV is 3.5 ns to every flop
-and SRAM clock pin, planned as 1.5 ns of trunk, 1.5 ns of branches and 0.5 ns
-of margin, and the skew limit is 0.7 ns. clk_fe and clk_reg enter on the south
+(core x about 1373). A single trunk stage at the pin drives a double-width wire
+north in that gap to a root at the centre of the central channel. Below the
+root every sink sits the same number of stages deep: five inverting levels
+built top-down with fanouts of 2, 4, 4 and 4, each branch kept inside its
+parent's region, then a cluster driver (a copy of the sinks' clock gate, or a
+clock buffer for ungated sinks) that drives at most 14 sinks within 100 um.
+The trunk stage is an inverter, so that the sinks see the clock's own
+polarity. Padding buffers balance the early clusters. The SRAM clock pins are
+sinks of the same tree.
+
+The insertion limit at ss with OCV is 3.5 ns to every flop and SRAM clock pin
+and the skew limit is 0.7 ns. The plan split the insertion into 1.5 ns of
+trunk, 1.5 ns of branches and 0.5 ns of margin; the layout gives about
+0.7 ns at the root and 2.7 ns below it. A clock buffer costs at least 0.36 ns
+at ss and a large clock inverter about 0.16 ns, which is why the branches are
+inverters and the clock gates drive their flops directly. clk_fe and clk_reg enter on the south
 edge near their logic and have small trees of their own.
 
 10 Power Plan

@@ -8,6 +8,7 @@ PYTHON_EXE    ?= python3
 ROUTE_THREADS ?= 4
 CHECK_DIR     ?= build/backend/checks
 SIGNOFF_TOML  ?= signoff/pdsch_jd.toml
+SIGNOFF_FLAGS ?=
 
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/sky130hd
 CELL_LEF      := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
@@ -124,5 +125,5 @@ signoff: $(SYNTH_NETLIST) $(PNR_DIR)/placed.def $(FINAL_VIEWS) $(PNR_DIR)/final.
 
 signoff-run:
 	@mkdir -p $(CHECK_DIR)
-	signoff run $(SIGNOFF_TOML) > $(CHECK_DIR)/signoff.log 2>&1; status=$$?; \
+	signoff run $(SIGNOFF_TOML) $(SIGNOFF_FLAGS) > $(CHECK_DIR)/signoff.log 2>&1; status=$$?; \
 	  tail -n 40 $(CHECK_DIR)/signoff.log; exit $$status

@@ -6,9 +6,9 @@
 # Levels and cells
 # ---------------------------------------------------------------
 # Every sink sits the same number of stages below the trunk's tap: the
-# branch levels, a cluster driver (a clock gate or a clock buffer) and a
-# leaf buffer. At the slow corner a stage costs 0.3 to 0.7 ns, so the
-# depth and the load of each stage set the insertion delay.
+# branch levels and a cluster driver, which is a clock gate or a clock
+# buffer. At the slow corner a stage costs 0.3 to 0.7 ns, so the depth
+# and the load of each stage set the insertion delay.
 
 # Cells by the load they drive (pF): the smallest that takes it
 set inverters {
@@ -20,14 +20,11 @@ set buffers {
   sky130_fd_sc_hd__clkbuf_8  0.06
   sky130_fd_sc_hd__clkbuf_16 1e9
 }
-set gate_cell     sky130_fd_sc_hd__sdlclkp_4
-set wire_cap      0.00019
-set leaf_fanout   20
-set leaf_span     100.0
-set driver_fanout 4
-set driver_span   150.0
-set branch_fanout 6
-set branch_spans  {400.0 800.0}
+set gate_cell      sky130_fd_sc_hd__sdlclkp_4
+set wire_cap       0.00019
+set leaf_fanout    14
+set leaf_span      100.0
+set branch_fanouts {2 4 4 4}
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -94,6 +91,18 @@ proc pick_cell {ladder load} {
   }
 }
 
+# The mean position of a group, unless a macro covers it: the placer
+# would then push the cell up to 200 um to the macro's nearest edge,
+# which may lie away from the group, so the cell goes to the group's
+# pin nearest the mean instead.
+set halo        [expr {int($macro_halo * $dbu)}]
+set macro_boxes {}
+foreach inst [sram_instances] {
+  set box [$inst getBBox]
+  lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+
 proc centre {group} {
   set x 0.0
   set y 0.0
@@ -101,7 +110,18 @@ proc centre {group} {
     set x [expr {$x + [lindex $item 0]}]
     set y [expr {$y + [lindex $item 1]}]
   }
-  list [expr {int($x / [llength $group])}] [expr {int($y / [llength $group])}]
+  set x [expr {int($x / [llength $group])}]
+  set y [expr {int($y / [llength $group])}]
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set nearest [lindex [lsort -integer -index 2 [lmap item $group {
+        list [lindex $item 0] [lindex $item 1] [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}]
+      }]] 0]
+      return [lrange $nearest 0 1]
+    }
+  }
+  list $x $y
 }
 
 # ---------------------------------------------------------------
@@ -156,15 +176,14 @@ foreach iterm [$tap_net getITerms] {
 }
 
 # ---------------------------------------------------------------
-# Leaves and cluster drivers
+# Cluster drivers
 # ---------------------------------------------------------------
-# A gate with more leaves than one driver takes is copied, and each copy
-# gates one cluster next to its registers. The copies share the enable
-# and test enable of the gate, so the registers see the same clock.
-set driver_inputs {}
-
-set leaves [drive_groups [bisect $free_sinks $leaf_fanout $leaf_span] $buffers clk_core_leaf]
-lappend driver_inputs {*}[drive_groups [bisect $leaves $driver_fanout $driver_span] $buffers clk_core_drive]
+# Each cluster of up to leaf_fanout sinks gets its own driver. A gate
+# with more clusters than one is copied, and each copy drives one
+# cluster beside its registers, so that a gated register sees no more
+# stages than a free one. The copies share the enable and test enable
+# of the gate, so the registers see the same clock.
+set driver_inputs [drive_groups [bisect $free_sinks $leaf_fanout $leaf_span] $buffers clk_core_leaf]
 
 set gate_copies 0
 foreach gate $gates {
@@ -178,10 +197,9 @@ foreach gate $gates {
       lappend sinks [clock_item $iterm]
     }
   }
-  set leaves [drive_groups [bisect $sinks $leaf_fanout $leaf_span] $buffers clk_core_leaf]
   $gate swapMaster [[ord::get_db] findMaster $gate_cell]
   set part 0
-  foreach group [bisect $leaves $driver_fanout $driver_span] {
+  foreach group [bisect $sinks $leaf_fanout $leaf_span] {
     if {$part == 0} {
       set copy $gate
       set net  $gated_net
@@ -212,50 +230,76 @@ foreach gate $gates {
 # ---------------------------------------------------------------
 # Branches up to the tap
 # ---------------------------------------------------------------
-# The lower branch levels keep to a span each, so that no buffer drives
-# far more wire than its neighbours; the upper levels go by count alone,
-# up to a single root. The branches invert, so their levels are even in
-# number, and the gates and registers see the clock upright.
-set items $driver_inputs
-set level 0
-while {[llength $items] > 1 || $level % 2 == 1} {
-  set span [lindex [concat $branch_spans 1e9] [expr {min($level, [llength $branch_spans])}]]
-  set items [drive_groups [bisect $items $branch_fanout $span] $inverters clk_core_branch]
-  incr level
+# The branches are split from the top down: each level cuts its share
+# of the cluster drivers into near-equal parts along the longer side,
+# so that every branch stays inside the region of its parent and no
+# path doubles back across the die. The upper levels spread over the
+# widest area and drive the largest inverters, so they take the fewest
+# branches; the lowest level drives what is left, which are small pins
+# close together.
+proc build_branch {items fanouts} {
+  if {[llength $fanouts] > 0} {
+    set limit  [expr {int(ceil(double([llength $items]) / [lindex $fanouts 0]))}]
+    set inputs {}
+    foreach part [bisect $items $limit 1e9] {
+      lappend inputs {*}[build_branch $part [lrange $fanouts 1 end]]
+    }
+    set items $inputs
+  }
+  drive_groups [list $items] $::inverters clk_core_branch
 }
+
+set level [expr {[llength $branch_fanouts] + 1}]
+set items [build_branch $driver_inputs $branch_fanouts]
 # The root inverter stands at the trunk's end
 set root [[lindex $items 0 2] getInst]
 $root setLocation [expr {int($trunk_x * $dbu)}] [expr {int($trunk_top * $dbu)}]
 [lindex $items 0 2] disconnect
 [lindex $items 0 2] connect $tap_net
 
+# The gates and registers must see the clock upright. With an odd number
+# of branch levels the trunk's last stage becomes an inverter instead of
+# the tree taking a further level, which would cost about 0.4 ns. A
+# clkinv_8 loads the port's driving cell half as much as a clkinv_16,
+# and is the faster of the two there.
+set trunk_inverter sky130_fd_sc_hd__clkinv_8
+if {$level % 2 == 1} {
+  set stage    [lindex $trunk_insts end]
+  set name     [$stage getName]
+  set feed     [[$stage findITerm A] getNet]
+  set location [$stage getLocation]
+  unset_dont_touch $name
+  odb::dbInst_destroy $stage
+  set stage [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_inverter] $name]
+  [$stage findITerm A] connect $feed
+  [$stage findITerm Y] connect $tap_net
+  $stage setLocation {*}$location
+  $stage setPlacementStatus PLACED
+  lset trunk_insts end $stage
+  lappend tree_insts $stage
+}
+
 # ---------------------------------------------------------------
 # Balance
 # ---------------------------------------------------------------
 # A clock gate is slower than the clock buffer that drives an ungated
 # cluster, so the faster clusters get padding buffers (at most three)
-# ahead of their driver, until every leaf output arrives within one
-# padding step of the latest one.
+# ahead of their driver, until every cluster's sinks see the clock
+# within one padding step of the latest one.
 set pad_cell  sky130_fd_sc_hd__clkbuf_4
 set pad_delay 0.3
 set pad_count 0
 
-proc leaf_arrival {driver} {
+proc sink_arrival {driver} {
   set latest 0.0
   foreach driven [$driver getITerms] {
     if {![$driven isOutputSignal]} {
       continue
     }
     foreach load [[$driven getNet] getITerms] {
-      if {![$load isInputSignal]} {
-        continue
-      }
-      set leaf [$load getInst]
-      foreach output [$leaf getITerms] {
-        if {[$output isOutputSignal]} {
-          set time [get_property [get_pins [$leaf getName]/[[$output getMTerm] getName]] arrival_max_rise]
-          set latest [expr {max($latest, $time)}]
-        }
+      if {[$load isInputSignal]} {
+        set time [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] arrival_max_rise]
+        set latest [expr {max($latest, $time)}]
       }
     }
   }
@@ -285,7 +329,7 @@ for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   set arrivals {}
   foreach item $driver_inputs {
-    lappend arrivals [leaf_arrival [[lindex $item 2] getInst]]
+    lappend arrivals [sink_arrival [[lindex $item 2] getInst]]
   }
   set target [tcl::mathfunc::max {*}$arrivals]
   set padded 0

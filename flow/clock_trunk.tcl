@@ -63,7 +63,9 @@ if {$root_x < $gap_west || $root_x > $gap_east} {
 # trunk_spacing apart, on the gap's axis, and the last wire ends at the
 # middle of the central channel, where the tree's root inverter takes
 # the clock. A stage costs about 0.45 ns at the slow corner and 900 um of
-# wire far less, so the spacing is as wide as the slew allows.
+# wire far less, so the spacing is as wide as the slew allows. The tree
+# below may turn the last stage into an inverter, to keep the clock
+# upright at the registers.
 set trunk_cell    sky130_fd_sc_hd__clkbuf_16
 set trunk_spacing 900.0
 
