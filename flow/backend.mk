@@ -28,33 +28,22 @@ export ROUTE_THREADS
 # ---------------------------------------------------------------
 # Layout stages
 # ---------------------------------------------------------------
-# Each stage reads the database of the one before and leaves its log,
-# report and ECO estimate beside it; the log's end shows on failure.
-define backend_stage
-	@mkdir -p $(PNR_DIR)
-	@echo "stage $(1)"
-	@start=$$(date +%s); \
-	if $(PNR) -exit flow/$(2).tcl < /dev/null > $(PNR_DIR)/$(1).log 2>&1; then \
-	  echo "stage $(1) done in $$(( $$(date +%s) - start )) s"; \
-	else \
-	  tail -n 30 $(PNR_DIR)/$(1).log; echo "stage $(1) failed, see $(PNR_DIR)/$(1).log"; exit 1; \
-	fi
-endef
+# Each stage runs as the Makefile's placement stages do (run_stage).
 
 $(PNR_DIR)/7_cts.odb: $(PNR_DIR)/6_detail_place.odb flow/cts.tcl flow/clock_trunk.tcl flow/clock_tree.tcl $(BACKEND_COMMON)
-	$(call backend_stage,7_cts,cts)
+	$(call run_stage,7_cts,cts)
 
 $(PNR_DIR)/8_repair.odb: $(PNR_DIR)/7_cts.odb flow/repair_post_cts.tcl
-	$(call backend_stage,8_repair,repair_post_cts)
+	$(call run_stage,8_repair,repair_post_cts)
 
 $(PNR_DIR)/9_groute.odb: $(PNR_DIR)/8_repair.odb flow/global_route.tcl
-	$(call backend_stage,9_groute,global_route)
+	$(call run_stage,9_groute,global_route)
 
 $(PNR_DIR)/10_droute.odb: $(PNR_DIR)/9_groute.odb flow/detail_route.tcl
-	$(call backend_stage,10_droute,detail_route)
+	$(call run_stage,10_droute,detail_route)
 
 $(FINAL_VIEWS) &: $(PNR_DIR)/10_droute.odb flow/finish.tcl
-	$(call backend_stage,11_final,finish)
+	$(call run_stage,11_final,finish)
 
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds.py $(SRAM_LEFS)
 	$(PYTHON_EXE) flow/gds.py --def $< --tech $(PLATFORM_DIR)/sky130hd.lyt \
