@@ -399,15 +399,18 @@ The clk_core pin is on the south edge below the gap between the lane columns
 (core x about 1373). A single trunk stage at the pin drives a double-width wire
 north in that gap to a root at the centre of the central channel. Below the
 root every sink sits the same number of stages deep: five inverting levels
-built top-down with fanouts of 2, 4, 4 and 4, each branch kept inside its
+built top-down with fanouts of 2, 4, 5 and 6, each branch kept inside its
 parent's region, then a cluster driver (a copy of the sinks' clock gate, or a
-clock buffer for ungated sinks) that drives at most 14 sinks within 100 um.
+clock buffer for ungated sinks) that drives at most 14 sinks within 100 um
+and at most about 0.040 pF (gate copies) or 0.06 pF (buffers).
 The trunk stage is an inverter, so that the sinks see the clock's own
 polarity. Padding buffers balance the early clusters. The SRAM clock pins are
 sinks of the same tree.
 
 The insertion limit at ss with OCV is 3.5 ns to every flop and SRAM clock pin
-and the skew limit is 0.7 ns. The plan split the insertion into 1.5 ns of
+and the skew limit is 0.7 ns. The sign-off rules add a clock-pin slew of at
+most 150 ps at the typical corner, which sets the load of each cluster
+driver: an sdlclkp_4 reaches 150 ps at about 0.047 pF there. The plan split the insertion into 1.5 ns of
 trunk, 1.5 ns of branches and 0.5 ns of margin; the layout gives about
 0.7 ns at the root and 2.7 ns below it. A clock buffer costs at least 0.36 ns
 at ss and a large clock inverter about 0.16 ns, which is why the branches are

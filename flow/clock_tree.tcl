@@ -24,7 +24,14 @@ set gate_cell      sky130_fd_sc_hd__sdlclkp_4
 set wire_cap       0.00019
 set leaf_fanout    14
 set leaf_span      100.0
-set branch_fanouts {2 4 4 4}
+set branch_fanouts {2 4 5 6}
+
+# Cluster load limits (pF, estimated as in group_load). Clock pins must
+# see at most 0.15 ns of slew at the typical corner, which an sdlclkp_4
+# reaches near 0.047 pF; 0.040 leaves room for the wire's own delay to
+# the far pins.
+set gate_load      0.040
+set buffer_load    0.06
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -40,10 +47,10 @@ proc clock_item {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm
 }
 
-# Halve along the longer side until no group holds more than the limit
-# or spans more than the span (um); the cut keeps the groups near equal
-# in size.
-proc bisect {items limit span} {
+# Halve along the longer side until no group holds more than the limit,
+# spans more than the span (um) or loads its driver with more than the
+# load (pF); the cut keeps the groups near equal in size.
+proc bisect {items limit span {load 1e9}} {
   set count [llength $items]
   if {$count == 0} {
     return {}
@@ -52,13 +59,13 @@ proc bisect {items limit span} {
   set ys [lmap item $items {lindex $item 1}]
   set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$count <= 1 || ($count <= $limit && max($span_x, $span_y) <= $span * $::dbu)} {
+  if {$count <= 1 || ($count <= $limit && max($span_x, $span_y) <= $span * $::dbu && [group_load $items] <= $load)} {
     return [list $items]
   }
   set sorted [lsort -integer -index [expr {$span_x >= $span_y ? 0 : 1}] $items]
   set groups [expr {max(2, int(ceil(double($count) / $limit)))}]
   set cut    [expr {int(round(double($count) * ($groups / 2) / $groups))}]
-  concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $limit $span] [bisect [lrange $sorted $cut end] $limit $span]
+  concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $limit $span $load] [bisect [lrange $sorted $cut end] $limit $span $load]
 }
 
 # Pin capacitance and the wire of a group, estimated from its box
@@ -178,12 +185,13 @@ foreach iterm [$tap_net getITerms] {
 # ---------------------------------------------------------------
 # Cluster drivers
 # ---------------------------------------------------------------
-# Each cluster of up to leaf_fanout sinks gets its own driver. A gate
-# with more clusters than one is copied, and each copy drives one
-# cluster beside its registers, so that a gated register sees no more
-# stages than a free one. The copies share the enable and test enable
-# of the gate, so the registers see the same clock.
-set driver_inputs [drive_groups [bisect $free_sinks $leaf_fanout $leaf_span] $buffers clk_core_leaf]
+# Each cluster of up to leaf_fanout sinks, within leaf_span and the
+# load limit, gets its own driver. A gate with more clusters than one is
+# copied, and each copy drives one cluster beside its registers, so that
+# a gated register sees no more stages than a free one. The copies
+# share the enable and test enable of the gate, so the registers see the
+# same clock.
+set driver_inputs [drive_groups [bisect $free_sinks $leaf_fanout $leaf_span $buffer_load] $buffers clk_core_leaf]
 
 set gate_copies 0
 foreach gate $gates {
@@ -199,7 +207,7 @@ foreach gate $gates {
   }
   $gate swapMaster [[ord::get_db] findMaster $gate_cell]
   set part 0
-  foreach group [bisect $sinks $leaf_fanout $leaf_span] {
+  foreach group [bisect $sinks $leaf_fanout $leaf_span $gate_load] {
     if {$part == 0} {
       set copy $gate
       set net  $gated_net

@@ -5,6 +5,8 @@ set clock_name      clk_core
 set insertion_limit 3.5
 set skew_limit      0.7
 set judged_corner   ss_*
+set slew_corner     tt_*
+set sink_slew_limit 0.150
 
 # ---------------------------------------------------------------
 # Judgement of a report
@@ -12,6 +14,8 @@ set judged_corner   ss_*
 # Each mode and corner must list every sink with an arrival. Insertion
 # is the latest late arrival; skew runs from the earliest early arrival
 # to the latest late one, so that it holds the OCV derates too.
+# Insertion and skew are judged at the slow corner, and the slew at each
+# sink's clock pin at the typical corner.
 proc judge {path} {
   if {[catch {open $path} file]} {
     puts "FAIL $file"
@@ -53,13 +57,14 @@ proc judge {path} {
   puts [format "%-6s %-14s %7s %10s %10s %9s %9s  %s" mode corner sinks "early min" "late max" skew "slew max" verdict]
   foreach key [lsort [dict keys $expected]] {
     lassign $key mode corner
-    set sinks     0
-    set earliest  ""
-    set latest    ""
-    set last_pin  ""
-    set max_slew  0.0
-    set slow_pins 0
-    set verdict   ok
+    set sinks      0
+    set earliest   ""
+    set latest     ""
+    set last_pin   ""
+    set max_slew   0.0
+    set slow_pins  0
+    set slow_sinks 0
+    set verdict    ok
     foreach row [expr {[dict exists $rows $key] ? [dict get $rows $key] : {}}] {
       lassign $row kind pin early late slew
       if {![string is double -strict $early] || ![string is double -strict $late] || ![string is double -strict $slew]} {
@@ -81,6 +86,13 @@ proc judge {path} {
       }
       incr sinks
       set max_slew [expr {max($max_slew, $slew)}]
+      if {[string match $::slew_corner $corner] && $slew > $::sink_slew_limit} {
+        if {[incr slow_sinks] <= 10} {
+          puts [format "FAIL %s %s: clock-pin slew %.3f ns at %s, over %.3f ns" $mode $corner $slew $pin $::sink_slew_limit]
+        }
+        incr faults
+        set verdict FAIL
+      }
       if {$earliest eq "" || $early < $earliest} {
         set earliest $early
       }
@@ -91,6 +103,9 @@ proc judge {path} {
     }
     if {$slow_pins > 10} {
       puts "FAIL $mode $corner: [expr {$slow_pins - 10}] more clock pins over the slew limit"
+    }
+    if {$slow_sinks > 10} {
+      puts "FAIL $mode $corner: [expr {$slow_sinks - 10}] more clock pins over the sink slew limit"
     }
     if {$sinks != [dict get $expected $key] || $sinks == 0} {
       puts "FAIL $mode $corner: $sinks sinks measured, [dict get $expected $key] expected"
@@ -111,7 +126,7 @@ proc judge {path} {
         incr faults
         set verdict FAIL
       }
-    } elseif {$verdict eq "ok"} {
+    } elseif {$verdict eq "ok" && ![string match $::slew_corner $corner]} {
       set verdict reported
     }
     puts [format "%-6s %-14s %7d %10.3f %10.3f %9.3f %9.3f  %s" $mode $corner $sinks $earliest $latest $skew $max_slew $verdict]
