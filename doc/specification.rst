@@ -177,7 +177,7 @@ For antenna a with paths 0 and 1, delta_a = d_a,0 - d_a,1, and
   G_a,10 = (sat_12((g0r g1r + g0i g1i) >> 24), sat_12((g0i g1r - g0r g1i) >> 24))
   P_a    = ((g0r^2 + g0i^2) >> 24) + ((g1r^2 + g1i^2) >> 24)
 
-The cross terms of antenna a are used only when |delta_a| <= 15 (cross_a).
+The cross terms of antenna a are used only when abs(delta_a) <= 15 (cross_a).
 For every block l and every entry off the diagonal of R0,
 
   C_l(j, k) = sat_16( sum over a with cross_a of
@@ -214,7 +214,7 @@ The slicer acts on each part of z alone. The level spacing d and the number of
 levels L per part are: QPSK d = 362, L = 2; 16QAM d = 162, L = 4; 64QAM d = 79,
 L = 8. With h = d >> 1, k = floor((z + d) / (2 d)) and u = z - 2 d k:
 
-  v = 2 d k + 2 u   if |u| < h
+  v = 2 d k + 2 u   if abs(u) < h
   v = 2 d k + d     if u >= h
   v = 2 d k - d     if u <= -h
 
@@ -305,9 +305,10 @@ resynchronises after every drop and reset.
 After reset, and after a history reset, the sequencer releases stored symbols
 without processing until it finds a frame-start symbol whose gain entry has
 been written. That symbol enters the diagonal stage, and the lanes take it two
-periods later. It has no predecessor, so its xf[n-1] is zero. No output is sent before then. A symbol stays in the history
-until the lanes have finished with it, so the last two symbols before a pause
-in the despread stream are held until the stream resumes.
+periods later. It has no predecessor, so its xf[n-1] is zero. No output is
+sent before then. A symbol stays in the history until the lanes have finished
+with it, so the last two symbols before a pause in the despread stream are
+held until the stream resumes.
 
 6 Clocking and Resets
 =====================

@@ -8,15 +8,21 @@ func with 5% OCV and 0.4 ns setup uncertainty; hold is at ff_n40C_1v95.
 Placed figures use wires estimated from placement; routed figures use
 extracted parasitics.
 
-=========  ===========  =========  ======  =====  ========  ====  ==========  ======
-Run        Stage        WNS (ns)   TNS     Hold   Overflow  DRC   Area (um2)  Cells
-=========  ===========  =========  ======  =====  ========  ====  ==========  ======
-synth-1    synthesis    +0.33 est  0       -      -         -     557,000     48,714
-place-1    placement    +0.67      0       -      -         -     689,157     59,657
-place-3    placement    +0.74      0       -      -         -     652,307     59,133
-route-1    routed       +0.53      0       +0.08  0         0     -           -
-=========  ===========  =========  ======  =====  ========  ====  ==========  ======
+=========  =========  =========  ===  =========  ========  ===  ==========  ======
+Run        Stage      WNS (ns)   TNS  Hold (ns)  Overflow  DRC  Area (um2)  Cells
+=========  =========  =========  ===  =========  ========  ===  ==========  ======
+synth-1    synthesis  +0.33 est  0    -          -         -    557,000     48,714
+place-1    placement  +0.67      0    -          -         -    689,157     59,657
+place-3    placement  +0.74      0    -          -         -    652,307     59,133
+route-1    routed     +0.53      0    +0.076     0         0    -           -
+release-1  sign-off   +0.948     0    +0.059     0         0    705,356     62,834
+release-2  sign-off   +0.944     0    +0.085     0         0    707,520     -
+release-3  sign-off   +0.885     0    +0.035     0         0    723,625     62,856
+=========  =========  =========  ===  =========  ========  ===  ==========  ======
 
 bench-1 records the first full bench and mutant runs, which changed the
-register port and the clock gates. place-1 ran on a synthesis of RTL that
-was still being completed; place-3 is the placement of the RTL as it stands.
+register port and the clock gates, and mutants-1 the surviving mutants.
+release-1 failed the own clock check (clock-1 records the fix), release-2 the
+clock-pin slew at typical (clock-2), and release-3 passed every check. place-1
+ran on a synthesis of RTL that was still being completed; place-3 is the
+placement of the RTL as it stands.

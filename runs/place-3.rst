@@ -7,12 +7,12 @@ scan swap, global placement, scan stitching and detailed placement, with four
 threads, in about 20 s of layout time (synthesis 8 s, equivalence 25 s, the
 early sign-off check about 80 s).
 
-=======================================  ====================
+=======================================  ======================================================
 Figure                                   Value
-=======================================  ====================
+=======================================  ======================================================
 die                                      2681.8 x 1789.8 um
 starting utilization                     45.0%
-placed utilization (cells, taps, macros) 49.2%
+placed utilization, cells, taps, macros  49.2%
 placed cells                             59,133
 taps and end caps                        41,725
 clk_core WNS, func, ss_100C_1v60         +0.74 ns
@@ -21,7 +21,7 @@ clk_fe, clk_reg WNS, func                +16.6, +20.8 ns
 scan chains                              6 x about 1,750 (clk_core), 185 (clk_fe), 60 (clk_reg)
 banned cells                             2 mux2i_1, no delay cell
 weighted ECO estimate                    1,004 changes, 1.70%
-=======================================  ====================
+=======================================  ======================================================
 
 Timing uses the sign-off mode's SDC (5% derates, 0.4 ns setup uncertainty,
 port budgets from the mean clock arrival), scan flops and clock gates, and

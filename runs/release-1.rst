@@ -25,23 +25,23 @@ The sign-off command passed 28 checks and failed one:
 lock was not applicable because the clean checkout stood where no locked
 limits lie beside it. Main figures of the run:
 
-====================================  ===========
-Figure                                Value
-====================================  ===========
-setup slack (func, ss)                +0.948 ns
-setup slack (shift, ss)               +3.79 ns
-hold slack (ff)                       +0.059 ns
-clock_latency_ns (mean, ss)           3.59
-clock_skew_ns                         0.378
-port_skew_ns                          0.144
-IR drop                               1.0 mV (0.064%)
-power (workload)                      100.9 mW (SRAMs 57.6)
-die                                   2660.2 x 1776.2 um
-utilisation                           50.1%
-placed cells                          62,834
-synthesized cells                     48,675
-drc_violations                        0
-====================================  ===========
+===========================  =====================
+Figure                       Value
+===========================  =====================
+setup slack (func, ss)       +0.948 ns
+setup slack (shift, ss)      +3.79 ns
+hold slack (ff)              +0.059 ns
+clock_latency_ns (mean, ss)  3.59
+clock_skew_ns                0.378
+port_skew_ns                 0.144
+IR drop                      1.0 mV (0.064%)
+power (workload)             100.9 mW (SRAMs 57.6)
+die                          2660.2 x 1776.2 um
+utilisation                  50.1%
+placed cells                 62,834
+synthesized cells            48,675
+drc_violations               0
+===========================  =====================
 
 Of the project's own checks, the floorplan and scan check, the scan shift
 simulation (10,748 flops in eight chains), the four-state run and the

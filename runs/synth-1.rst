@@ -6,18 +6,18 @@ The first synthesis of the full-size RTL (four lanes, four lane SRAMs, two
 history SRAMs) ran at ss_100C_1v60 with the technology and cell LEFs for wire
 estimates, registers kept and instantiated clock gates kept.
 
-=====================  ==========
-Figure                 Value
-=====================  ==========
-cells                  48,714
-flip-flops             10,748
-logic cells            37,638
-buffers                269
-clock gates            51
-macros                 6
-mux2i_1 (banned)       2
-delay cells (banned)   0
-=====================  ==========
+====================  ======
+Figure                Value
+====================  ======
+cells                 48,714
+flip-flops            10,748
+logic cells           37,638
+buffers               269
+clock gates           51
+macros                6
+mux2i_1 (banned)      2
+delay cells (banned)  0
+====================  ======
 
 Flip-flops by unit: u_build 4,027, u_est 1,844, u_out 1,033, the lanes 769,
 769, 769 and 697, u_in 181, u_regs 179, u_hist 165, u_ctrl 112. The largest
