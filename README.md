@@ -51,8 +51,12 @@ typical-only views and are estimates.
 
 The pre-ECO design passed the sign-off command and all of the project's own
 checks in one `make signoff` from a clean checkout (release-3, commit
-9fb10b0). The later kit update and its ECO have not been started, so the
-hand-off views for the updated kit do not exist yet. The cell count is about
+9fb10b0). `make views` writes the hand-off views of that layout (GDS, abstract
+LEF, SPEF, a Liberty timing view for each corner, netlist, SDC) into
+build/views; the timing views count the clock ports' driving cell and leave
+out exceptions with -through or -to, so the top should treat them as
+slightly pessimistic. The later kit update and its ECO have not been
+started, so no views for the updated kit exist yet. The cell count is about
 35% above the plan's 36,000 (the eight scaling multipliers of the lanes take
 about 11,500 cells); it stays under the ceiling of the limits. The IR drop
 figure takes the supplies as ideal at every met5 pin shape of the block, as
@@ -82,7 +86,7 @@ check, scan shift simulation of the routed netlist, four-state run of the
 RTL, clk_core insertion and skew, hold-buffer area) and the whole sign-off
 command, in about 35 minutes and up to 30 GB. `make signoff
 SIGNOFF_FLAGS=--record` also writes runs/signoff.csv. Other targets:
-`make synth`, `make placed`, `make final`, `make gds`, `make picture`,
+`make synth`, `make placed`, `make final`, `make gds`, `make views`, `make picture`,
 `make eqcheck`, `make bench`, `make model-check`. The layout stages save one
 database each under build/pnr/, and a stage runs again only when its inputs
 change. build/ may be a link to a folder elsewhere.
