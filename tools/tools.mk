@@ -47,15 +47,15 @@ synth: $(SYNTH_NETLIST)
 # ---------------------------------------------------------------
 # Equivalence
 # ---------------------------------------------------------------
-# make eqcheck [EQ_NETLIST=NETLIST EQ_DIR=FOLDER] proves a netlist equal
+# make equivalence [EQ_NETLIST=NETLIST EQ_DIR=FOLDER] proves a netlist equal
 # to the RTL. The checker refuses paths through the build link, so the
 # job runs in the folder's real path.
 EQ_NETLIST ?= $(SYNTH_NETLIST)
-EQ_DIR     ?= $(SYNTH_DIR)/eqcheck
+EQ_DIR     ?= $(SYNTH_DIR)/equivalence
 EQ_LIBS    := $(SLOW_LIB) $(SRAM_LIBS)
 
-.PHONY: eqcheck
-eqcheck: $(EQ_NETLIST) $(SRAM_LIBS)
+.PHONY: equivalence
+equivalence: $(EQ_NETLIST) $(SRAM_LIBS)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
