@@ -103,7 +103,7 @@ model-check:
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only $(CI_CHECKS) --out build/signoff/bench
 
-ci: model-check bench synth eqcheck ci-flow
+ci: model-check bench synth equivalence ci-flow
 	@echo "ci: 6 passed, 0 failed"
 
 # ---------------------------------------------------------------

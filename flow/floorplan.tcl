@@ -38,14 +38,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Die at the aspect ratio whose core, inset by the margin, holds the cells
-# and macros at the target utilization
-set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
-set margin_sum  [expr {2.0 * $core_margin * (1.0 + $aspect_ratio)}]
-set height_estimate [expr {($margin_sum + sqrt($margin_sum * $margin_sum
-                        - 4.0 * $aspect_ratio * (4.0 * $core_margin * $core_margin - $core_target)))
-                        / (2.0 * $aspect_ratio)}]
-
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $site_name]
   if {$site ne "NULL"} {
@@ -54,23 +46,31 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width   [expr {double([$site getWidth]) / $dbu}]
 set row_height   [expr {double([$site getHeight]) / $dbu}]
-set rows         [expr {int(round(($height_estimate - 2.0 * $core_margin) / $row_height))}]
-set sites        [expr {int(round(($aspect_ratio * $height_estimate - 2.0 * $core_margin) / $site_width))}]
-set core_width   [expr {$sites * $site_width}]
-set core_height  [expr {$rows * $row_height}]
-
-# The core's corner goes on the site grid, so the margins round up
-set margin_x     [expr {ceil($core_margin / $site_width - 1e-6) * $site_width}]
-set margin_y     [expr {ceil($core_margin / $row_height - 1e-6) * $row_height}]
+set core_width   [expr {$core_sites * $site_width}]
+set core_height  [expr {$core_rows * $row_height}]
+set margin_x     [expr {$margin_sites * $site_width}]
+set margin_y     [expr {$margin_rows * $row_height}]
 set die_width    [expr {$core_width + 2.0 * $margin_x}]
 set die_height   [expr {$core_height + 2.0 * $margin_y}]
-set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 puts [format "Cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
-puts [format "Outline %.2f x %.2f um, core %.2f x %.2f um, starting utilization %.1f%%" \
-        $die_width $die_height $core_width $core_height [expr {100.0 * $start_utilization}]]
+puts [format "Outline %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
 puts [format "Core margins %.2f um (x) and %.2f um (y)" $margin_x $margin_y]
-puts [format "Planned outline %.0f x %.0f um" {*}$plan_die]
+
+# Check of the frozen outline: the 1.5:1 die whose core, inset by the
+# margin, holds the cells and macros at the target utilization
+set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
+set margin_sum  [expr {2.0 * $core_margin * (1.0 + $aspect_ratio)}]
+set height_estimate [expr {($margin_sum + sqrt($margin_sum * $margin_sum
+                        - 4.0 * $aspect_ratio * (4.0 * $core_margin * $core_margin - $core_target)))
+                        / (2.0 * $aspect_ratio)}]
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "Outline for this netlist %.2f x %.2f um; starting utilization in the frozen outline %.2f%%" \
+        [expr {$aspect_ratio * $height_estimate}] $height_estimate [expr {100.0 * $start_utilization}]]
+if {abs($start_utilization - $target_utilization) > $utilization_tolerance} {
+  utl::error FLW 203 [format "starting utilization %.2f%% is more than %.1f points from %.0f%%" \
+    [expr {100.0 * $start_utilization}] [expr {100.0 * $utilization_tolerance}] [expr {100.0 * $target_utilization}]]
+}
 
 # The macro columns need both edge channels, two lane SRAM rows and a central
 # channel of the least width between them

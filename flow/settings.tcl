@@ -63,7 +63,16 @@ set site_name          unithd
 set target_utilization 0.45
 set aspect_ratio       1.5
 set core_margin        20.0
-set plan_die           {2580.0 1720.0}
+
+# Outline frozen with the netlist: 5,695 sites by 637 rows of core inside
+# margins of 44 sites and 8 rows, 2660.18 x 1776.16 um. The floorplan
+# recomputes the outline from the cell area as a check, and stops when the
+# starting utilization leaves the target by more than the tolerance.
+set core_sites         5695
+set core_rows          637
+set margin_sites       44
+set margin_rows        8
+set utilization_tolerance 0.005
 
 # Macro columns and channels, in core coordinates (um)
 set hist_x             80.0

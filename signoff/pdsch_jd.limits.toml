@@ -108,3 +108,10 @@ max    = 325
 [[goal]]
 figure = "macro_area_um2"
 min    = 1519000
+
+# Outline at RTL freeze: the 1.5:1 rectangle that holds the frozen
+# netlist's cells and the six SRAMs at 45% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 4700000
+max    = 4726000

@@ -87,7 +87,7 @@ RTL, clk_core insertion and skew, hold-buffer area) and the whole sign-off
 command, in about 35 minutes and up to 30 GB. `make signoff
 SIGNOFF_FLAGS=--record` also writes runs/signoff.csv. Other targets:
 `make synth`, `make placed`, `make final`, `make gds`, `make views`, `make picture`,
-`make eqcheck`, `make bench`, `make model-check`. The layout stages save one
+`make equivalence`, `make bench`, `make model-check`. The layout stages save one
 database each under build/pnr/, and a stage runs again only when its inputs
 change. build/ may be a link to a folder elsewhere.
 
