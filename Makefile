@@ -92,8 +92,9 @@ clean:
 # Continuous integration
 # ---------------------------------------------------------------
 # The model's own checks, the bench against the model, synthesis and its
-# equivalence to the RTL, and the flow through placement with the
-# floorplan check and the early sign-off check.
+# equivalence to the RTL, the flow through placement with the floorplan
+# check and the early sign-off check, and the updated kit's copy against
+# the installed kit.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci model-check bench
@@ -103,8 +104,8 @@ model-check:
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only $(CI_CHECKS) --out build/signoff/bench
 
-ci: model-check bench synth equivalence ci-flow
-	@echo "ci: 6 passed, 0 failed"
+ci: model-check bench synth equivalence ci-flow kit-update-check
+	@echo "ci: 7 passed, 0 failed"
 
 # ---------------------------------------------------------------
 # Clock tree to GDS and the sign-off run

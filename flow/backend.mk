@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------
 # Included by the Makefile, which sets PNR_DIR, NETLIST and the tools.
 include tools/checks.mk
+include flow/kit_update.mk
 
 PYTHON_EXE    ?= python3
 ROUTE_THREADS ?= 4
