@@ -21,6 +21,11 @@ foreach sram $srams {
     read_liberty $kit_dir/${sram}_TT_1p8V_25C.lib
 }
 
+# Cells barred by SYNTH_DONT_USE, for a comparison run; the base bars none
+if {[info exists ::env(SYNTH_DONT_USE)] && [string trim $::env(SYNTH_DONT_USE)] ne ""} {
+    set_dont_use $::env(SYNTH_DONT_USE)
+}
+
 # Technology and cell LEF give the wire estimate in place of a wire load model
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef

@@ -35,6 +35,10 @@ SYNTH_DIR     ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/pdsch_jd.v
 SYNTH_SDC     ?= constraints/flow.sdc
 
+# Library cells that synthesis may not use, read by the synthesis script
+SYNTH_DONT_USE ?=
+export SYNTH_DONT_USE
+
 $(SYNTH_NETLIST): design.json $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) constraints/common.sdc $(SRAM_LIBS) $(SRAM_LEFS)
 	mkdir -p $(SYNTH_DIR)
 	$(GATESYN) tools/synth.tcl $(DESIGN_TOP) $(SYNTH_DIR) $(SYNTH_SDC) $(KIT_DIR) $(RTL_FILES) \
