@@ -26,6 +26,11 @@ set leaf_fanout    14
 set leaf_span      100.0
 set branch_fanouts {2 4 5 6}
 
+# Copies of each branch inverter, from the root down. A copy drives its
+# share of the children, so the long upper wires are split between
+# inverters at the same input.
+set branch_splits  {2 2 2 1 1}
+
 # Cluster load limits (pF, estimated as in group_load). Clock pins must
 # see at most 0.15 ns of slew at the typical corner, which an sdlclkp_4
 # reaches near 0.047 pF; 0.040 leaves room for the wire's own delay to
@@ -245,25 +250,31 @@ foreach gate $gates {
 # widest area and drive the largest inverters, so they take the fewest
 # branches; the lowest level drives what is left, which are small pins
 # close together.
-proc build_branch {items fanouts} {
+proc build_branch {items fanouts splits} {
   if {[llength $fanouts] > 0} {
     set limit  [expr {int(ceil(double([llength $items]) / [lindex $fanouts 0]))}]
     set inputs {}
     foreach part [bisect $items $limit 1e9] {
-      lappend inputs {*}[build_branch $part [lrange $fanouts 1 end]]
+      lappend inputs {*}[build_branch $part [lrange $fanouts 1 end] [lrange $splits 1 end]]
     }
     set items $inputs
   }
-  drive_groups [list $items] $::inverters clk_core_branch
+  set copies [expr {[llength $splits] > 0 ? [lindex $splits 0] : 1}]
+  set share  [expr {int(ceil(double([llength $items]) / $copies))}]
+  drive_groups [bisect $items $share 1e9] $::inverters clk_core_branch
 }
 
 set level [expr {[llength $branch_fanouts] + 1}]
-set items [build_branch $driver_inputs $branch_fanouts]
-# The root inverter stands at the trunk's end
-set root [[lindex $items 0 2] getInst]
-$root setLocation [expr {int($trunk_x * $dbu)}] [expr {int($trunk_top * $dbu)}]
-[lindex $items 0 2] disconnect
-[lindex $items 0 2] connect $tap_net
+set items [build_branch $driver_inputs $branch_fanouts $branch_splits]
+# The root inverters stand at the trunk's end
+set roots {}
+foreach item $items {
+  set root [[lindex $item 2] getInst]
+  $root setLocation [expr {int($trunk_x * $dbu)}] [expr {int($trunk_top * $dbu)}]
+  [lindex $item 2] disconnect
+  [lindex $item 2] connect $tap_net
+  lappend roots $root
+}
 
 # The gates and registers must see the clock upright. With an odd number
 # of branch levels the trunk's last stage becomes an inverter instead of
@@ -365,4 +376,5 @@ foreach inst $tree_insts {
 set_dont_touch [lmap inst $tree_insts {$inst getName}]
 
 utl::info FLW 211 "clk_core tree: [llength $free_sinks] free sinks and [llength $gates] gates,\
- $gate_copies gate copies, $tree_count cells with $pad_count padding buffers, $level branch levels"
+ $gate_copies gate copies, $tree_count cells with $pad_count padding buffers, $level branch levels,\
+ [llength $roots] root inverters"

@@ -2,6 +2,9 @@
 # corners.tcl  slow and fast sessions for the stages after the tree
 # ---------------------------------------------------------------
 set fast_liberty $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+if {$kit_update_dir ne ""} {
+  set fast_liberty $kit_update_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+}
 
 # ---------------------------------------------------------------
 # Stage with both corners
@@ -53,6 +56,9 @@ proc report_corner_slack {report {title ""}} {
 # each read back from its own SPEF. Extraction drops the router's
 # patches, so a stage writes its database first.
 set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+if {$kit_update_dir ne ""} {
+  set rc_rules_dir $kit_update_dir/rcx
+}
 set rc_rules     [dict create slow max fast min]
 
 proc extract_corners {prefix} {

@@ -19,6 +19,16 @@ set cell_lef         $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set cell_liberty     $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set layer_rc_file    $platform_dir/setRC.tcl
 
+# An updated copy of the kit, when KIT_UPDATE_DIR names one, replaces the
+# cell views and the placement RC.
+set kit_update_dir   [expr {[info exists ::env(KIT_UPDATE_DIR)] ? $::env(KIT_UPDATE_DIR) : ""}]
+if {$kit_update_dir ne ""} {
+  set tech_lef       $kit_update_dir/lef/sky130_fd_sc_hd.tlef
+  set cell_lef       $kit_update_dir/lef/sky130_fd_sc_hd_merged.lef
+  set cell_liberty   $kit_update_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+  set layer_rc_file  $kit_update_dir/setRC.tcl
+}
+
 set lane_sram        sky130_sram_2kbyte_1rw1r_32x512_8
 set hist_sram        sky130_sram_1kbyte_1rw1r_32x256_8
 
@@ -46,8 +56,11 @@ set banned_delay_cells {
   sky130_fd_sc_hd__dlymetal6s4s_1 sky130_fd_sc_hd__dlymetal6s6s_1
 }
 set banned_mux_cells {sky130_fd_sc_hd__mux2i_1 sky130_fd_sc_hd__mux4_1}
+# The clock delay buffers are delay cells as well, so hold repair keeps to
+# plain buffers
 set repair_dont_use {
   sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__clkdlybuf4s*
 }
 
 # ECO estimate: changes per banned cell, and the share of instances allowed

@@ -161,7 +161,13 @@ foreach lef $sram_lefs {
   read_lef $lef
 }
 read_def $::env(CLOCK_DEF)
-read_liberty $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+set liberty_dir $kit_dir/sky130_fd_sc_hd/lib
+set rules_dir   $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+if {$kit_update_dir ne ""} {
+  set liberty_dir $kit_update_dir/lib
+  set rules_dir   $kit_update_dir/rcx
+}
+read_liberty $liberty_dir/sky130_fd_sc_hd__$corner.lib
 foreach liberty $sram_liberties {
   read_liberty $liberty
 }
@@ -187,7 +193,7 @@ rename sdc_set_max_transition set_max_transition
 
 # Parasitics from the kit's rules for the corner
 set extremes [dict create ss max tt nom ff min]
-set rules    $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $extremes [string range $corner 0 1]].calibre
+set rules    $rules_dir/rules.openrcx.sky130A.[dict get $extremes [string range $corner 0 1]].calibre
 define_process_corner -ext_model_index 0 $rules
 extract_parasitics -ext_model_file $rules
 set spef [file rootname $output].$mode.$corner.spef
