@@ -320,6 +320,103 @@ banks and of the FIFO storage while these units idle. Every domain crossing is
 a two-flop synchroniser of a Gray pointer, a level or a reset, or data held
 stable under a synchronised qualifier.
 
+6.1 Timing Exceptions
+---------------------
+
+Both sign-off modes, func and shift, take their exceptions from the common
+constraints. Each of the four clock pairs that exchange data, and the three
+reset pins, get a bound of one clk_core period (set_max_delay 12.8
+-ignore_clock_latency) and no hold check (set_false_path -hold). The table
+below gives each exception with the endpoints that it covers in the
+signed-off layout (release-3). The counts are those of the sign-off's
+exceptions audit, whose sum over both modes is its figure of 7,294 excepted
+endpoints. The endpoints were listed in a timing session of the router on
+the same layout, with one path to each endpoint under each exception's -from
+and -to, and the counts agree.
+
+===  ========================  =====  ========================================  ==============================================
+ID   Exception                 Mode   Endpoints                                 Safe because
+===  ========================  =====  ========================================  ==============================================
+E1   Bound 12.8 ns, clk_fe to  func,  7: the first stage of the five clk_core   Gray pointer, toggle and reset level, each
+     clk_core                  shift  synchronisers of the Gray write pointer   through a two-flop synchroniser. The bound
+                                      (u_hist.u_write_sync), of the drop        keeps the pointer's bits within one clk_core
+                                      toggle (u_regs.u_drop_sync) and of        sample. Sign-off crossings: synchroniser
+                                      rst_fe_n into the core (u_fe_reset_core)  u_in.write_pointer and u_in.drop_toggle,
+                                                                                reset. Runs stall, reset_fe.
+E2   No hold check, clk_fe to  func,  7, as E1                                  The first stage samples an unrelated clock and
+     clk_core                  shift                                            the second resolves it. Crossings as E1.
+E3   Bound 12.8 ns, clk_core   func,  6: the first stage of the five clk_fe     As E1. Sign-off crossings: synchroniser
+     to clk_fe                 shift  synchronisers of the Gray read pointer    u_in.write_pointer (which holds
+                                      (u_in.u_read_sync) and of rst_core_n      u_hist.read_pointer too), reset. Runs stall,
+                                      into the front end (u_core_reset_fe)      reset_core.
+E4   No hold check, clk_core   func,  6, as E3                                  As E2.
+     to clk_fe                 shift
+E5   Bound 12.8 ns, clk_reg    func,  119: the first stage of the request       Four-phase handshake (PDSCH_JD Interface,
+     to clk_core               shift  synchroniser (u_regs.u_request_sync) and  section 6.1). hold_we, hold_index and
+                                      of rst_reg_n into the core                hold_wdata stay fixed from the request until
+                                      (u_reg_reset_core), and 117 core          the acknowledge, and the core loads them only
+                                      registers loaded from the held request    under the synchronised request, so the bound
+                                      fields (scrambling_code, modulation,      lets them settle first. Sign-off crossings:
+                                      status, the three counters, code_write    synchroniser u_regs.request, qualified
+                                      and core_rdata)                           u_regs.hold_we (490 crossings). Runs
+                                                                                registers, reset_reg.
+E6   No hold check, clk_reg    func,  119, as E5                                The fields stay fixed while the core may load
+     to clk_core               shift                                            them, and the request's first stage is
+                                                                                resolved by its second.
+E7   Bound 12.8 ns, clk_core   func,  34: the first stage of the acknowledge    core_rdata is loaded before the acknowledge
+     to clk_reg                shift  synchroniser (u_regs.u_ack_sync) and of   rises and held, and reg_rdata loads it only
+                                      rst_core_n into clk_reg                   under the synchronised acknowledge. Sign-off
+                                      (u_core_reset_reg), and the 32 read-data  crossings: synchroniser u_regs.request (which
+                                      registers (u_regs.reg_rdata)              holds u_regs.core_ack), qualified
+                                                                                u_regs.core_rdata (32 crossings). Run
+                                                                                registers.
+E8   No hold check, clk_core   func,  34, as E7                                 As E6, for the read data and the acknowledge.
+     to clk_reg                shift
+E9   Bound 12.8 ns from        func,  In func 14: both stages of the three      Asynchronous pins, asserted at once and
+     rst_core_n, rst_fe_n and  shift  reset synchronisers (6 RESET_B), the      released through a synchroniser in every
+     rst_reg_n                        first stage of the four synchronisers of  domain that sees them (PDSCH_JD Interface,
+                                      another domain's reset (4 D), the A1      section 7.2, and PDSCH_JD Design Review, S4).
+                                      inputs of the three test-mode bypass      The bound lets a release reach every
+                                      multiplexers, which test_mode = 0         synchroniser, and in shift every register,
+                                      blocks, and an antenna diode on           within one clk_core period. Sign-off
+                                      rst_core_n. In shift 3,301: through the   crossings: reset in func (10 crossings), and
+                                      bypass, every asynchronous reset and set  other in shift, where test_mode bypasses the
+                                      pin (1,444), the GATE pins of all 1,851   synchronisers and the resets stay released
+                                      clock-gate cells, the 4 D pins of func    while the chains shift. Runs reset_core,
+                                      and 2 antenna diodes.                     reset_fe, reset_reg, reset_all, reset_cross.
+E10  No hold check from the    func,  14 in func, 3,301 in shift, as E9         No removal check either. In func the
+     three reset pins          shift                                            synchronisers take the release, and in shift
+                                                                                the resets do not change while the chains
+                                                                                shift.
+===  ========================  =====  ========================================  ==============================================
+
+No exception covers a path inside one clock. E1 to E8 name different clocks
+in -from and -to, and the sign-off's audit found each of them only between
+its own pair of clocks, while setup and hold paths inside each of the three
+clocks stayed timed after the exceptions were applied. E9 and E10 start only
+at the three reset pins, which are asynchronous. Their input delays name the
+domain's own clock only to give the bound a start, so the timer counts the
+paths to that domain's own synchroniser as paths of that clock.
+
+6.2 Case Analysis
+-----------------
+
+Each sign-off mode fixes the two test pins by case analysis, as listed
+below. The sign-off's exceptions check counts these four settings with E1 to
+E10 in its figure of 14 exceptions.
+
+======  =======  =========  ================================================
+Mode    scan_en  test_mode  Effect
+======  =======  =========  ================================================
+func    0        0          no scan shift, reset synchronisers in use
+shift   1        1          chains shift, every clock gate open, reset
+                            synchronisers bypassed
+======  =======  =========  ================================================
+
+The layout constraints leave both pins free instead and bound them by
+12.8 ns with no hold check, so that the layout also repairs the scan and
+bypass paths.
+
 7 Cycle Budget
 ==============
 
@@ -350,12 +447,15 @@ The outline is a rectangle at 1.5:1 sized for 45% utilization of standard
 cells and macros over the core. The six macros take 1,519,579 um2 (four
 683.1 x 416.54 um lane SRAMs and two 479.78 x 397.5 um history SRAMs). The
 planning estimate of 400,000 um2 of standard cells gave a core of
-2540 x 1680 um. The floorplan stage sizes the core from the synthesized cell
-area instead: the first synthesis gave about 557,000 um2, so the core is
-2641 x 1746 um (45.0%) and, with a core inset of about 20 um, the die is
-2682 x 1790 um. The channel widths below stay as planned; the extra height
-goes to the central channel and the extra width to the east. The outline is
-fixed at RTL freeze.
+2540 x 1680 um. The synthesized netlist at RTL freeze takes 523,389 um2,
+which sets the core at 5,695 sites by 637 rows (2619.70 x 1732.64 um) inside
+margins of 44 sites and 8 rows, and the die at 2660.18 x 1776.16 um
+(4,724,905 um2). This outline is frozen. The floorplan stage still sizes the
+outline from the synthesized cell area, only as a check, and stops when the
+starting utilization in the frozen outline leaves 45% by more than half a
+point (45.01% for the frozen netlist). The channel widths below stay as
+planned; the extra height goes to the central channel and the extra width to
+the east.
 
 8.2 Macro placement
 -------------------
@@ -398,25 +498,30 @@ crosses a macro.
 
 The clk_core pin is on the south edge below the gap between the lane columns
 (core x about 1373). A single trunk stage at the pin drives a double-width wire
-north in that gap to a root at the centre of the central channel. Below the
+north in that gap to the root at the centre of the central channel. Below the
 root every sink sits the same number of stages deep: five inverting levels
 built top-down with fanouts of 2, 4, 5 and 6, each branch kept inside its
 parent's region, then a cluster driver (a copy of the sinks' clock gate, or a
 clock buffer for ungated sinks) that drives at most 14 sinks within 100 um
-and at most about 0.040 pF (gate copies) or 0.06 pF (buffers).
-The trunk stage is an inverter, so that the sinks see the clock's own
-polarity. Padding buffers balance the early clusters. The SRAM clock pins are
-sinks of the same tree.
+and at most about 0.040 pF (gate copies) or 0.06 pF (buffers). The root level
+and the two levels below it have two inverters for each branch, side by side
+at the same input, each driving half of the branch's children, because the
+wires of these levels cross the die and set most of their load. The trunk
+stage is an inverter, so that the sinks see the clock's own polarity.
+Padding buffers balance the early clusters. The SRAM clock pins are sinks of
+the same tree.
 
 The insertion limit at ss with OCV is 3.5 ns to every flop and SRAM clock pin
 and the skew limit is 0.7 ns. The sign-off rules add a clock-pin slew of at
 most 150 ps at the typical corner, which sets the load of each cluster
-driver: an sdlclkp_4 reaches 150 ps at about 0.047 pF there. The plan split the insertion into 1.5 ns of
-trunk, 1.5 ns of branches and 0.5 ns of margin; the layout gives about
-0.7 ns at the root and 2.7 ns below it. A clock buffer costs at least 0.36 ns
-at ss and a large clock inverter about 0.16 ns, which is why the branches are
-inverters and the clock gates drive their flops directly. clk_fe and clk_reg enter on the south
-edge near their logic and have small trees of their own.
+driver: an sdlclkp_4 reaches 150 ps at about 0.047 pF there. The plan split
+the insertion into 1.5 ns of trunk, 1.5 ns of branches and 0.5 ns of margin.
+The layout gives about 0.7 ns up to the root and 2.5 ns below it, 3.18 ns in
+all with 0.585 ns of skew, and the kit update's capacitance rise adds about
+0.11 ns to every sink. A clock buffer costs at least 0.36 ns at ss and a
+large clock inverter about 0.16 ns, which is why the branches are inverters
+and the clock gates drive their flops directly. clk_fe and clk_reg enter on
+the south edge near their logic and have small trees of their own.
 
 10 Power Plan
 =============
