@@ -4,6 +4,9 @@
 # Included by the Makefile, which sets PNR_DIR, NETLIST and the tools.
 include tools/checks.mk
 include flow/kit_update.mk
+include flow/impact.mk
+include flow/studies.mk
+include flow/records.mk
 
 PYTHON_EXE    ?= python3
 ROUTE_THREADS ?= 4
