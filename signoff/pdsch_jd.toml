@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------
 # pdsch_jd.toml  sign-off configuration of pdsch_jd
 # ---------------------------------------------------------------
-include = "signoff/pdsch_jd.limits.toml"
+include = ["signoff/pdsch_jd.limits.toml", "signoff/pdsch_jd.faults.toml"]
 design  = "design.json"
 
 [vars]

@@ -1120,6 +1120,9 @@ module pdsch_jd_tb;
       "stall": begin
         if (symbol == stall_start)
           ready_mode = READY_LOW;
+        // Ready returns mid-frame: the front end must still drop up to the next frame start
+        if (symbol == gap_sym - 4)
+          ready_mode = READY_HIGH;
         if (symbol == gap_sym)
           end_long_stall();
         if (symbol == short_stall)
