@@ -546,3 +546,49 @@ seven changes (one removal and about six buf_1 at ff), a banned mux one resize,
 and about 1,000 changes are kept for the capacitance rise. The base flow
 therefore repairs hold with buffers only, reports the weighted ECO estimate
 after each layout stage, and fails above 5% of instances.
+
+The base is therefore signed off on the original kit with the eight banned
+cells excluded from every repair step of the layout, and with the clock
+delay buffers (clkdlybuf4s) excluded from hold repair as well, so that the
+ECO budget is not used up by delay cells (PDSCH_JD Design Review, R9).
+Synthesis does not bar them. It maps one mux2i_1, which the electrical
+repair of the global placement resizes to mux2i_2, so the signed-off layout
+holds no banned instance and the ECO finds none to replace. A synthesis with
+all eight barred gives 94 fewer cells and 953 um2 less area, with an
+estimated margin 0.19 ns smaller, which is a shift of the whole mapping
+rather than a cost of the cells (run cell-set-1).
+
+The capacitance rise was measured on the signed-off layout before the ECO
+(run impact-1). Setup, hold and every sign-off timing check still passed,
+but the clk_core insertion rose by 0.095 to 0.139 ns at every sink and
+passed the 3.5 ns limit. The upper branch inverters were already the largest
+clock inverters, so the base's tree was given the margin instead (section
+9), and the base was signed off again before the ECO started from it.
+
+12 Risks
+========
+
+The SRAMs have a typical view only, and their late delays and setup checks
+at the slow corner are scaled by 1.10, which replaces the 5% on-chip
+variation derate for them rather than adding to it. On the signed-off
+layout every functional path still meets setup at ss_100C_1v60 with that
+factor raised to 10.97 (run sram-derate-1). At that point the half-cycle
+read of a lane SRAM becomes the worst path, so the read paths hold an SRAM
+clock-to-output of up to about 5.1 ns at the slow corner, against 0.46 ns in
+the typical view. The standard cells slow by 1.3 to 1.9 times from
+tt_025C_1v80 to ss_100C_1v60, which with on-chip variation calls for a
+factor of about 2.0, a fifth of the margin. Only a slow characterisation of
+the macros with a clock-to-output beyond 5 ns would need a longer read
+budget, such as a second read register.
+
+The static IR drop is judged with the supplies ideal at the block's met5
+straps. Fed only at the two ends of each strap, where the top's ring meets
+them, the drop is 6.0 mV per rail (0.375%, run ir-endfed-1) against the
+32 mV limit, and the via4 cuts next to the feed points carry 7% of their
+current limit. The top's own drop adds to this.
+
+Hold at ff_n40C_1v95 keeps about 35 ps on the channel input paths into the
+channel table, which start at the ports with no input delay at the fast
+corner. The kit update's capacitance rise does not reduce it (run impact-1).
+The clock-pin slew at tt_025C_1v80 rises by about 10 ps with the update and
+keeps only a few picoseconds under the 150 ps limit, so the ECO checks it.

@@ -4,7 +4,8 @@
 # The signed-off base layout, unchanged, timed with the updated kit: the
 # sign-off's timing checks, the own clock check, and the endpoints and
 # clock sinks that moved most against the base's own sign-off. Reads
-# build/signoff/pdsch_jd from the base's sign-off run.
+# build/signoff/pdsch_jd from the base's sign-off run. The clock check is not
+# allowed to rebuild the layout that it measures.
 IMPACT_DIR     ?= build/impact
 BASE_SIGNOFF   ?= build/signoff/pdsch_jd
 IMPACT_CORNERS := ss_100C_1v60 ff_n40C_1v95
@@ -17,7 +18,8 @@ impact: $(KIT_UPDATE_DIR)/kit_update.json $(PNR_DIR)/final.def scripts/endpoint_
 	signoff run signoff/pdsch_jd_impact.toml --only timing -j 4 --out $(IMPACT_DIR)/signoff \
 	  > $(IMPACT_DIR)/signoff.log 2>&1 || status=1; \
 	tail -n 3 $(IMPACT_DIR)/signoff.log; \
-	$(MAKE) --no-print-directory clock-check CHECK_DIR=$(IMPACT_DIR)/clock KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) || status=1; \
+	$(MAKE) --no-print-directory -o $(PNR_DIR)/final.def clock-check CHECK_DIR=$(IMPACT_DIR)/clock KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) \
+	  || status=1; \
 	for corner in $(IMPACT_CORNERS); do \
 	  for side in before after; do \
 	    if [ $$side = before ]; then spef=$(BASE_SIGNOFF)/parasitics/$$corner.spef; \
