@@ -18,6 +18,8 @@ route-1    routed     +0.53      0    +0.076     0         0    -           -
 release-1  sign-off   +0.948     0    +0.059     0         0    705,356     62,834
 release-2  sign-off   +0.944     0    +0.085     0         0    707,520     -
 release-3  sign-off   +0.885     0    +0.035     0         0    723,625     62,856
+impact-1   study      +0.740     0    +0.034     -         -    723,625     62,856
+release-4  sign-off   +0.929     0    +0.073     0         0    722,783     63,211
 =========  =========  =========  ===  =========  ========  ===  ==========  ======
 
 bench-1 records the first full bench and mutant runs, which changed the
@@ -26,3 +28,12 @@ release-1 failed the own clock check (clock-1 records the fix), release-2 the
 clock-pin slew at typical (clock-2), and release-3 passed every check. place-1
 ran on a synthesis of RTL that was still being completed; place-3 is the
 placement of the RTL as it stands.
+
+impact-1 timed release-3's layout, unchanged, with the updated kit (its
+clock insertion passed the limit, so the tree was reworked), and release-4
+signed off the reworked base, whose only failure was the record of
+release-3's figures. kit-update-1 records the updated kit's copy and its
+test, cell-set-1 the cells that the base keeps out, ir-endfed-1 and
+sram-derate-1 the studies of the supply feed and the SRAM views, and
+worst-paths-release-3 and worst-paths-release-4 the worst paths of each
+sign-off run.
