@@ -74,3 +74,31 @@ setup and hold come from the sign-off report), and the power and IR drop
 under the updated rules. The endpoint timing session differs from the
 sign-off's in small ways (its worst hold reads 25 ps where the sign-off
 reads 35 ps); only its differences between the two rule sets are used.
+
+The reworked base
+=================
+
+`make impact` ran again on release-4's layout, the start of the ECO. Every
+sign-off timing check passes with the updated kit, and so does the own
+clock check, so the ECO has no timing to repair on this start. The table
+below gives the figures.
+
+==============================  ===========  ================
+Figure                          release-4    updated kit
+==============================  ===========  ================
+Setup func ss (ns)              +0.929       +0.791
+Setup shift ss (ns)             +2.775       +2.426
+Hold func ff (ns)               +0.073       +0.079
+clk_core insertion ss (ns)      3.182        3.294
+clk_core skew ss (ns)           0.585        0.619
+Clock-pin slew tt (ps)          138          148
+Sign-off clock slew (ps)        131.3        140.5
+Sign-off port skew (ns)         0.137        0.153
+Wire capacitance ss (pF)        545.1        617.9
+==============================  ===========  ================
+
+Every clk_core sink is later by 0.067 to 0.123 ns (median 0.085 ns). The
+setup endpoints that lost most are again loads of the front-end reset's
+synchroniser in the output formatter (up to 0.548 ns, with 3.4 ns left),
+and the hold endpoints that lost most are the lanes' SRAM read registers,
+with 6.5 ns left. The clock-pin slew at typical keeps 2 ps under its limit.
