@@ -27,7 +27,7 @@ FINAL_VIEWS    := $(addprefix $(PNR_DIR)/,11_final.odb final.def final.v final_p
 
 export ROUTE_THREADS
 
-.PHONY: cts repair groute route final gds views signoff signoff-run clock-check hold-area scan-sim xprop
+.PHONY: cts repair groute route final gds signoff signoff-run clock-check hold-area scan-sim xprop
 
 # ---------------------------------------------------------------
 # Layout stages
@@ -64,20 +64,7 @@ gds:    $(PNR_DIR)/final.gds
 # ---------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------
-# GDS, abstract LEF, SPEF, a Liberty timing view for each corner, the final
-# netlist and the SDC, one layout session a corner.
-VIEW_DIR     ?= build/views
-VIEW_CORNERS := tt_025C_1v80 ss_100C_1v60 ff_n40C_1v95
-
-views: $(PNR_DIR)/11_final.odb $(PNR_DIR)/final.gds flow/handoff.tcl
-	@mkdir -p $(VIEW_DIR)
-	for corner in $(VIEW_CORNERS); do \
-	  VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner $(PNR) $(PNR_FLAGS) flow/handoff.tcl < /dev/null > $(VIEW_DIR)/$$corner.log 2>&1 \
-	    || { tail -n 20 $(VIEW_DIR)/$$corner.log; exit 1; }; \
-	done
-	cp $(PNR_DIR)/final.gds $(PNR_DIR)/final.v $(VIEW_DIR)/
-	cp constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(VIEW_DIR)/
-	ls $(VIEW_DIR)
+include flow/views.mk
 
 # ---------------------------------------------------------------
 # Own checks of the final layout

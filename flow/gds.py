@@ -81,7 +81,10 @@ def main():
     if copied == 0:
         sys.exit("gds: the top has no pin shapes")
 
-    layout.write(args.out)
+    # No timestamps, so the same layout gives the same file and checksum
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"gds: {args.out}, top {args.top}, {len(masters)} masters, {copied} pin shapes copied to datatype {DRAWING_DATATYPE}")
 
 

@@ -123,3 +123,28 @@ scheme = "other"
 from   = ["rst_core_n", "rst_fe_n", "rst_reg_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronisers, and the resets stay released while the chains shift"
+
+# ---------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------
+# make views-base writes them into build/views/base and copies the small
+# ones, with the checksums of the large ones, into views/base
+[[rebuilt]]
+committed = "views/base/*.lef"
+built     = "build/views/base/*.lef"
+
+[[rebuilt]]
+committed = "views/base/*.lib"
+built     = "build/views/base/*.lib"
+
+[[rebuilt]]
+committed = "views/base/*.sdc"
+built     = "build/views/base/*.sdc"
+
+[[rebuilt]]
+committed = "views/base/*.pins.txt"
+built     = "build/views/base/*.pins.txt"
+
+[[rebuilt]]
+committed = "views/base/SHA256SUMS"
+built     = "build/views/base/SHA256SUMS"
