@@ -463,22 +463,24 @@ the east.
 The data flows from west to east, and the lanes sit near the centre of the
 core, because the clock insertion limit binds. Every macro keeps its met4
 supply bars upright (orientation R0 or MX), so the met5 straps cross them.
-The positions below are in core coordinates.
+The positions below are those of the layout, in core coordinates. Each
+macro's top edge lies 0.8 um above a line of a 6.9 um grid, where its pins
+route cleanly.
 
 ===============  ======================  ===========  ==============================
 Macro            Place (um)              Orientation  Reason
 ===============  ======================  ===========  ==============================
-History H0       x 80-560, y 312-710     R0           read port faces the gap to H1
-History H1       x 80-560, y 970-1368    MX           read port faces the same gap
+History H0       x 80-560, y 340-738     R0           read port faces the gap to H1
+History H1       x 80-560, y 996-1394    MX           read port faces the same gap
 Lane L0, L1      x 640-1323, 1423-2106,  MX           read port faces the central
-                 y 1143-1560                          channel
+                 y 1198-1614                          channel
 Lane L2, L3      same columns,           R0           read port faces the central
-                 y 120-537                            channel
+                 y 121-538                            channel
 ===============  ======================  ===========  ==============================
 
 The history column ends at x 560 and the lane columns start at x 640, so 80 um
 separate the read pins of the history SRAMs from the lane SRAMs. The central
-channel between the lane rows is 606 um high and holds jd_corr, jd_build,
+channel between the lane rows is 660 um high and holds jd_corr, jd_build,
 jd_est, the lanes and jd_out, with the four lanes beside their SRAMs' read
 pins. The 100 um gap between the lane columns carries the clock trunk. The
 builder reaches port 0 of the upper and lower lane SRAMs through the north and
