@@ -107,14 +107,36 @@ xprop: tb/xprop/xprop_tb.sv $(RTL_FILES) $(SRAM_MODELS)
 	  grep -E 'XPROP|unknown control output' $(CHECK_DIR)/xprop.log; exit $$status
 
 # ---------------------------------------------------------------
+# Kit-update ECO
+# ---------------------------------------------------------------
+include flow/eco.mk
+
+# The layout's own checks on the ECO's database: floorplan and scan
+# chains, and the scan shift through its routed netlist
+eco-floorplan: $(ECO_VIEWS)
+	$(PYTHON) scripts/check_floorplan.py --def $(ECO_DIR)/final.def --netlist $(NETLIST) --settings flow/settings.tcl
+
+eco-scan-sim: $(ECO_VIEWS)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-sim $(ECO_CHECK_ARGS)
+
+# ---------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------
-# Every result is built first (from a clean checkout, everything). Each
-# check then runs, whatever the ones before gave, and any failure fails
-# the target. The sign-off command takes up to an hour and 30 GB.
-signoff: $(SYNTH_NETLIST) $(PNR_DIR)/placed.def $(FINAL_VIEWS) $(PNR_DIR)/final.gds
+# Every result of both databases is built first (from a clean checkout,
+# everything): the base on the installed kit, the ECO on the updated
+# kit, and the hand-off views of both. Each check then runs, whatever the
+# ones before gave, and any failure fails the target. Each sign-off run
+# takes about 35 minutes and up to 30 GB, so the two run one after the
+# other.
+SIGNOFF_ECO_TOML ?= signoff/pdsch_jd_eco.toml
+BASE_CHECKS := check-floorplan scan-sim xprop clock-check hold-area signoff-run
+ECO_CHECKS  := eco-check eco-floorplan eco-scan-sim eco-clock-check eco-hold-area eco-plant-test signoff-run-eco
+
+.PHONY: signoff-run-eco eco-floorplan eco-scan-sim
+
+signoff: $(SYNTH_NETLIST) $(PNR_DIR)/placed.def $(FINAL_VIEWS) $(PNR_DIR)/final.gds eco views
 	@status=0; \
-	for check in check-floorplan scan-sim xprop clock-check hold-area signoff-run; do \
+	for check in $(BASE_CHECKS) $(ECO_CHECKS); do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || { echo "=== $$check FAILED"; status=1; }; \
 	done; \
@@ -125,3 +147,8 @@ signoff-run:
 	@mkdir -p $(CHECK_DIR)
 	signoff run $(SIGNOFF_TOML) $(SIGNOFF_FLAGS) > $(CHECK_DIR)/signoff.log 2>&1; status=$$?; \
 	  tail -n 40 $(CHECK_DIR)/signoff.log; exit $$status
+
+signoff-run-eco:
+	@mkdir -p $(CHECK_DIR)
+	signoff run $(SIGNOFF_ECO_TOML) $(SIGNOFF_FLAGS) > $(CHECK_DIR)/signoff_eco.log 2>&1; status=$$?; \
+	  tail -n 40 $(CHECK_DIR)/signoff_eco.log; exit $$status

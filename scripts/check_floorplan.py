@@ -225,7 +225,9 @@ def check_utilization(design, macros, netlist, value, checker):
     if abs(start - target) > 0.02:
         checker.fail(f"starting utilization {100 * start:.1f}% is more than 2 points from {100 * target:.0f}%")
 
-    placed = sum(area_um2(macros[component["master"]]) for component in design.components.values())
+    # Filler cells of a routed layout only close the rows, so they are left out
+    placed = sum(area_um2(macros[component["master"]]) for component in design.components.values()
+                 if "__fill_" not in component["master"])
     limit = float(value("placed_utilization_max"))
     checker.note(f"placed utilization {100 * placed / core_area:.1f}% (cells, taps and macros; at most {100 * limit:.0f}%)")
     if placed / core_area > limit:
