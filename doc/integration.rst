@@ -1,0 +1,445 @@
+==========================================
+PDSCH_JD Integration
+==========================================
+
+1 Overview
+==========
+
+PDSCH_JD is delivered as one hard macro, pdsch_jd, built flat on sky130A with
+sky130_fd_sc_hd cells and six SRAM macros. It takes the despread values of
+both antennas' rakes on clk_fe and the channel estimator's path gains on
+clk_core, and sends fifteen soft symbols for every 16-chip symbol to the
+demapper on clk_core. The function, ports and registers are given in the
+PDSCH_JD Specification and the PDSCH_JD Interface.
+
+Every figure below is from the signed-off base layout of run release-4
+unless another run is named. Every check of its sign-off that applied passed
+except record, which compared its figures with those recorded for release-3.
+The outline is frozen and does not change with later layouts.
+
+1.1 Outline
+-----------
+
+The outline and the core are listed below in die coordinates.
+
+=====================  =======================================================
+Item                   Value (release-4)
+=====================  =======================================================
+Die                    2660.18 x 1776.16 um (4,724,905 um2), origin at (0, 0)
+Core                   2619.70 x 1732.64 um, from (20.24, 21.76) um
+Standard cells         63,211 placed and routed, 722,783 um2
+Utilization            50.5% of the core
+=====================  =======================================================
+
+1.2 SRAMs
+---------
+
+The six SRAMs are placed as below, in die coordinates. Each keeps its met4
+supply bars upright (R0 or MX), so the block's met5 straps cross and join
+them.
+
+====================  ==================================  ===============  ===============  ======
+Instance              Macro                               x (um)           y (um)           Orient
+====================  ==================================  ===============  ===============  ======
+gen_lane[0].u_ram     sky130_sram_2kbyte_1rw1r_32x512_8   660.10-1343.20   1219.56-1636.10  MX
+gen_lane[1].u_ram     sky130_sram_2kbyte_1rw1r_32x512_8   1443.02-2126.12  1219.56-1636.10  MX
+gen_lane[2].u_ram     sky130_sram_2kbyte_1rw1r_32x512_8   660.10-1343.20   143.16-559.70    R0
+gen_lane[3].u_ram     sky130_sram_2kbyte_1rw1r_32x512_8   1443.02-2126.12  143.16-559.70    R0
+u_hist_ram0           sky130_sram_1kbyte_1rw1r_32x256_8   100.28-580.06    362.30-759.80    R0
+u_hist_ram1           sky130_sram_1kbyte_1rw1r_32x256_8   100.28-580.06    1017.80-1415.30  MX
+====================  ==================================  ===============  ===============  ======
+
+The four lane SRAMs (512 x 32, 683.1 x 416.54 um) and the two history SRAMs
+(256 x 32, 479.78 x 397.5 um) take 1,519,579 um2.
+
+1.3 Supplies
+------------
+
+The block has one supply pair, VPWR and VGND. The grid has met1 rails under
+the cells, upright met4 straps (1.6 um wide, 27.6 um pitch) and horizontal
+met5 straps (1.6 um wide, 27.2 um pitch per net, the two nets 13.6 um apart).
+The met5 straps are the block's supply pins, and no other layer carries a
+supply pin. The pins are listed below.
+
+======  ========  ======  ===========  ===================  ====================
+Net     Layer     Straps  Width (um)   x span (um)          y centres (um)
+======  ========  ======  ===========  ===================  ====================
+VPWR    met5      63      1.6          20.24 to 2639.94     48.96 to 1735.36
+VGND    met5      64      1.6          20.24 to 2639.94     35.36 to 1748.96
+======  ========  ======  ===========  ===================  ====================
+
+Each strap ends at the west and east core edges, 20.24 um inside the die
+edge. The top connects to the block on met5 at both ends of every strap, from
+its ring on the west and east sides, which is the feed that section 4
+assumes. The north and south edges have no supply pin.
+
+1.4 Routing layers
+------------------
+
+Signals route on met1 to met4, and met5 carries only the supply grid. The
+routed wire of release-4 is 973,445 um on met1, 1,048,321 um on met2,
+619,430 um on met3, 374,357 um on met4 and none on met5. The met5 straps
+cover the whole core and the signals use met1 to met4 throughout, so the top
+routes no signal across the block.
+
+2 Pins and Budgets
+==================
+
+2.1 Port budgets
+----------------
+
+The budgets of every port group are listed below. A delay is given as minimum
+and maximum in ns, and counts from the mean arrival of the port's clock at the
+block's registers (section 3). In func the clocks run at their functional
+periods, and in shift all three run at 25 MHz. Inputs are timed with a
+sky130_fd_sc_hd__buf_2 driving the pin, and every port, input or output,
+carries 20 fF.
+
+================================  ======  ===  ========  ====  =====  ==================  ================  ============
+Port                              Width   Dir  Clock     Edge  Layer  Func (ns)           Shift (ns)        Driver, load
+================================  ======  ===  ========  ====  =====  ==================  ================  ============
+clk_core                          1       in   clock     S     met2   period 12.8         period 40.0       buf_2, 20 fF
+clk_fe                            1       in   clock     S     met2   period 32.552       period 40.0       buf_2, 20 fF
+clk_reg                           1       in   clock     S     met2   period 52.083       period 40.0       buf_2, 20 fF
+rst_core_n, rst_fe_n, rst_reg_n   1 each  in   async     S     met2   bound 12.8          bound 12.8        buf_2, 20 fF
+des_valid, des_data               1, 40   in   clk_fe    W     met3   input 0 / 14.6      input 0 / 10.0    buf_2, 20 fF
+ch_valid, ch_data                 1, 48   in   clk_core  W     met3   input 0 / 5.1       input 0 / 10.0    buf_2, 20 fF
+sym_ready                         1       in   clk_core  E     met3   input 0 / 6.4       input 0 / 10.0    buf_2, 20 fF
+sym_valid, sym_data               1, 32   out  clk_core  E     met3   output 0 / 6.4      output 0 / 10.0   20 fF
+reg_req, reg_we                   1, 1    in   clk_reg   S     met2   input 0 / 26.0      input 0 / 10.0    buf_2, 20 fF
+reg_addr, reg_wdata               16, 32  in   clk_reg   S     met2   input 0 / 26.0      input 0 / 10.0    buf_2, 20 fF
+reg_ack, reg_rdata                1, 32   out  clk_reg   S     met2   output 0 / 26.0     output 0 / 10.0   20 fF
+scan_in[5:0]                      6       in   clk_core  S     met2   input 0 / 3.2       input 0 / 10.0    buf_2, 20 fF
+scan_in[6]                        1       in   clk_fe    S     met2   input 0 / 8.138     input 0 / 10.0    buf_2, 20 fF
+scan_in[7]                        1       in   clk_reg   S     met2   input 0 / 13.02     input 0 / 10.0    buf_2, 20 fF
+scan_out[5:0]                     6       out  clk_core  S     met2   output 0 / 3.2      output 0 / 10.0   20 fF
+scan_out[6]                       1       out  clk_fe    S     met2   output 0 / 8.138    output 0 / 10.0   20 fF
+scan_out[7]                       1       out  clk_reg   S     met2   output 0 / 13.02    output 0 / 10.0   20 fF
+scan_en, test_mode                1, 1    in   static    S     met2   held at 0           held at 1         buf_2, 20 fF
+================================  ======  ===  ========  ====  =====  ==================  ================  ============
+
+The maximum input delay is the time that the top may take, after its own
+clock edge, to bring the data to the pin, and the maximum output delay is
+the time that the top's wire and its capturing register may take. A minimum
+of 0 leaves no hold time to the top's side. An input may change no earlier
+than the block's mean clock arrival, and an output may change right after
+it. The reset pins have no budget against a clock. Each release must reach
+the block's synchronisers within one clk_core period, which the block closes
+on its own, and no hold or removal check applies to them. The layout also
+closes scan_en and test_mode against a bound of 12.8 ns.
+
+ch_data[47] and reg_wdata[31:15] are not read inside the block. The
+design-wide maximum transition is 0.75 ns.
+
+2.2 Pin order view
+------------------
+
+The hand-off views of each layout carry the pin order view, in views/base/
+for the base layout and in views/eco/ for the layout of the kit update's
+ECO. Its comment lines give its source and the die box, and a header line
+names the columns below. Each pin shape has one line.
+
+==============  ============================================================
+Column          Contents
+==============  ============================================================
+port            port name, or VPWR or VGND for a supply strap
+direction       input, output, or inout for a supply strap
+edge            die edge that the pin touches (west, south or east), or core
+                for a supply strap
+order           rank of the pin along its edge, from the bottom on the west
+                and east edges and from the left on the south edge. The
+                supply straps are ranked VGND first and then VPWR, each from
+                the bottom.
+layer           met3 on the west and east edges, met2 on the south edge, met5
+                for the supply straps
+x, y            centre of the pin shape, in um in die coordinates
+x1, y1, x2, y2  lower left and upper right corners of the pin shape, in um in
+                die coordinates
+==============  ============================================================
+
+The pins are placed anew in each layout, so their places can move between
+layouts while the edges and layers stay. The top must take them from
+the pin order view of the layout that it integrates. In release-4 the west
+edge holds ch_* between y 101 and 1284 um and des_* between y 356 and
+876 um, the east edge holds sym_* between y 774 and 1111 um, and the south
+edge holds the rest between x 100 and 2560 um. clk_core enters at x 1393.11
+um, below the gap between the lane SRAM columns, clk_fe at x 120.75 um and
+clk_reg at x 788.67 um. The unread bits reg_wdata[31:24] lie at the east
+end of the south edge.
+
+3 Clocks
+========
+
+3.1 Periods and arrival
+-----------------------
+
+The three clocks are asynchronous to each other. Their periods and the mean
+arrival of each at the block's registers, taken from the sign-off figures of
+release-4 (clock_arrival_<clock>_func_<corner>_ns) without the on-chip
+variation derate, are listed below. The port budgets of section 2 count from
+these arrivals.
+
+=========  ===========  ============  ============  ============  ============
+Clock      Func period  Shift period  ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+=========  ===========  ============  ============  ============  ============
+clk_core   12.8 ns      40.0 ns       2.880 ns      1.621 ns      1.103 ns
+clk_fe     32.552 ns    40.0 ns       2.106 ns      1.186 ns      0.801 ns
+clk_reg    52.083 ns    40.0 ns       0.962 ns      0.547 ns      0.371 ns
+=========  ===========  ============  ============  ============  ============
+
+The top balances the registers that face the block to these arrivals. The
+channel estimator and the demapper clock their registers at the clk_core
+arrival, the rake at the clk_fe arrival and the register host at the clk_reg
+arrival, each counted from the block's clock pin. A top register that clocks
+earlier than the arrival eats into the hold margin of the block's inputs
+(section 8) and into the time left for its outputs. One that clocks later
+eats into the time left for the inputs and into the hold margin of the top's
+own capturing registers.
+
+3.2 clk_core tree
+-----------------
+
+The project's own clock check times every clk_core sink (10,513 flop and SRAM
+clock pins) with the 5% on-chip variation, late for the latest sink and
+early for the earliest. Its figures for release-4 are listed below. The
+limits are 3.5 ns of insertion and 0.7 ns of skew at ss_100C_1v60, and
+150 ps of clock-pin slew at tt_025C_1v80.
+
+==============  ===============  ===============  ===========  ================
+Corner          Earliest sink    Latest sink      Skew         Clock-pin slew
+==============  ===============  ===============  ===========  ================
+ss_100C_1v60    2.597 ns         3.182 ns         0.585 ns     239 ps
+tt_025C_1v80    1.435 ns         1.765 ns         0.330 ns     138 ps
+ff_n40C_1v95    0.971 ns         1.193 ns         0.222 ns     98 ps
+==============  ===============  ===============  ===========  ================
+
+The sign-off's own figures for release-4 are 2.880 ns of clock latency,
+0.338 ns of skew and 131 ps of clock-pin slew. clk_fe and clk_reg enter near
+their logic and have small trees of their own.
+
+3.3 Timing views
+----------------
+
+The Liberty timing views of the hand-off, one for each corner, are written
+from the routed layout. Their arcs from the clock pins already hold the
+block's insertion delay, so the top must not add a latency for the block's
+clocks.
+
+4 Supplies and IR Drop
+======================
+
+The static IR drop limit is 2% of 1.60 V, 32 mV per rail, at ss_100C_1v60
+with 6 mW counted for each SRAM. The limit covers the drop from the top's
+supply down to every cell, so the top's drop and the block's add and share
+it.
+
+The sign-off takes the supply as ideal at every point of every met5 strap.
+The top will feed the block from its ring, which meets each strap only at its
+two ends on the west and east core edges. Run ir-endfed-1 fed the layout of
+release-3 at those points alone (126 points on VPWR, 128 on VGND), with the
+workload power of release-3 (105.7 mW). Release-3 has the same grid and the
+same SRAM places as release-4, whose workload power is 107.4 mW. Both figures
+and the share left to the top are given below.
+
+======  ===================  ===================  ==========  ====================
+Rail    Ideal straps         End-fed straps       Limit       Left to the top
+        (release-4)          (ir-endfed-1)
+======  ===================  ===================  ==========  ====================
+VPWR    0.993 mV (0.062%)    5.99 mV (0.374%)     32 mV (2%)  26.0 mV (1.625%)
+VGND    1.02 mV (0.064%)     6.00 mV (0.375%)     32 mV (2%)  26.0 mV (1.625%)
+======  ===================  ===================  ==========  ====================
+
+Fed at the strap ends, the block takes about 19% of the limit on each rail,
+and the top's ring, grid and package may drop up to 26.0 mV at ss_100C_1v60.
+Each rail carries 66.0 mA in all, 0.52 mA for each feed point on average
+(ir-endfed-1). The worst drop sits at the supply terminals of the lane 0 SRAM
+(VPWR) and the lane 2 SRAM (VGND).
+
+5 SRAM Views
+============
+
+The SRAMs have a typical view only (TT, 1.8 V, 25 C). The constraints scale
+their late delays and setup checks by 1.10 and their early delays by 0.90,
+in place of the 5% on-chip variation. Every timing figure that touches an
+SRAM, in the block's sign-off and in its timing views, is therefore an
+estimate. Run sram-derate-1 measured on the layout of release-3, whose
+SRAMs and grid are placed as in release-4, how far that late factor can rise
+before a func path fails setup at ss_100C_1v60.
+
+=========================================  ========================================
+Figure (sram-derate-1)                     Value
+=========================================  ========================================
+Late factor in the constraints             1.10
+Largest late factor with setup met         10.97
+Worst path at that factor                  half-cycle read of the lane 0 SRAM
+SRAM clock to output that the reads hold   about 5.07 ns (typical view 0.46 ns)
+Standard cells at ss against tt            1.3 to 1.9 times slower
+=========================================  ========================================
+
+The slowest of those ratios with the 5% on-chip variation gives a factor of
+about 2.0, a fifth of the margin, and at 2.00 the worst read path still keeps
++4.15 ns. At the factor of 1.10 the worst read path keeps +4.55 ns in
+release-3 (sram-derate-1) and +4.63 ns in release-4 (impact-1, timed with
+the installed kit). Hold, the tt and ff corners and shift were not timed at a
+raised factor.
+
+6 Resets
+========
+
+Each domain has its own active-low reset. It is asserted asynchronously and
+released through a two-flop synchroniser in its own domain, and every other
+domain that sees it applies it as a synchronous clear through a synchroniser
+of its own clock. The top needs no synchroniser of its own. The minimum
+lengths and the effect of each reset alone are given below (PDSCH_JD
+Interface, section 7.2).
+
+============  ========  ===========  ========================================================
+Reset         Min low   Slowest      Effect alone
+                        clock that
+                        sees it
+============  ========  ===========  ========================================================
+rst_core_n    210 ns    clk_reg      Clears the engine, the history read side, the output
+                                     FIFO, the channel table and the registers. The front end
+                                     resynchronises, the history is emptied, and register
+                                     requests are held until the core leaves reset.
+rst_fe_n      140 ns    clk_fe       Clears the front end. The core empties the history,
+                                     abandons every symbol in the engine and waits for the
+                                     next frame start. Registers and the channel table keep
+                                     their contents.
+rst_reg_n     210 ns    clk_reg      Clears the register-port handshake. A request not yet
+                                     performed is dropped, and a performed write stays.
+============  ========  ===========  ========================================================
+
+Every clock must run while its reset is asserted. The PDSCH_JD Interface
+sets no order between the three resets. They may be asserted together at
+power-up and released in any order, and each may be pulsed alone while the
+others run. A domain leaves reset on the second rising edge of its clock
+after the pin rises, and the first despread or channel word taken is the one
+sampled on the third. A register request raised earlier is held and
+performed.
+
+With test_mode at 1 the reset pins bypass the synchronisers and reach the
+registers directly, so the top must hold all three high while the chains
+shift.
+
+7 Scan
+======
+
+The layout replaces every flop with a scan flop and stitches eight chains.
+Each chain runs on one clock and every flop takes the rising edge, so the
+chains need no lockup latches. The chains of release-4 are listed below. The
+length is the sum of the distances between consecutive flops at stitching,
+from the layout's chain report.
+
+=====  ========  ==========================  =======  ===========
+Chain  Clock     Pins                        Flops    Length (um)
+=====  ========  ==========================  =======  ===========
+0      clk_core  scan_in[0], scan_out[0]     1,751    26,407
+1      clk_core  scan_in[1], scan_out[1]     1,751    27,127
+2      clk_core  scan_in[2], scan_out[2]     1,751    27,411
+3      clk_core  scan_in[3], scan_out[3]     1,751    28,788
+4      clk_core  scan_in[4], scan_out[4]     1,751    25,626
+5      clk_core  scan_in[5], scan_out[5]     1,748    24,826
+6      clk_fe    scan_in[6], scan_out[6]     185      3,730
+7      clk_reg   scan_in[7], scan_out[7]     60       1,230
+=====  ========  ==========================  =======  ===========
+
+In shift, scan_en and test_mode are 1 and all three clocks run at 25 MHz.
+scan_en selects the scan input of every flop and holds every clock gate open.
+test_mode bypasses the three reset synchronisers. In functional operation
+both pins are 0 and scan_in is ignored. The project's scan simulation of the
+routed netlist shifted 1,815 pattern bits through each of the eight chains
+(10,748 flops) and passed (release-4). The worst shift setup slack at
+ss_100C_1v60 is +2.775 ns (release-4).
+
+8 Known Weaknesses
+==================
+
+The weaknesses that the records list are given below with the run that gives
+each figure.
+
+===  ========================================  ===========================================  ==================
+No.  Weakness                                  Figure                                       Run
+===  ========================================  ===========================================  ==================
+1    Hold margin on the despread input at      +0.073 ns on des_data into the front end's   release-4,
+     ff_n40C_1v95                              input register (u_in.in_data), with the      impact-1
+                                               minimum input delay of 0. Under the kit
+                                               update it is +0.079 ns.
+2    clk_core insertion under the kit          latest sink 3.294 ns at ss against the       release-4,
+     update's capacitance rise                 3.5 ns limit (3.182 ns in release-4). The    impact-1
+                                               tree was reworked in release-4 for this
+                                               margin.
+3    Clock-pin slew margin under the kit       148 ps at tt_025C_1v80 against 150 ps, a     release-4,
+     update                                    margin of 2 ps (138 ps in release-4)         impact-1
+4    SRAM views typical only                   late factor margin 10.97 (section 5)         sram-derate-1
+5    IR drop with an ideal supply at the       6.0 mV per rail end-fed, against 1.0 mV      release-4,
+     straps in sign-off                        signed off. Dynamic drop and the top's       ir-endfed-1
+                                               ring were not analysed.
+6    Current density not judged by the         A via4 where a met5 strap crosses an SRAM    ir-endfed-1
+     sign-off                                  bar carries 81% of its DC limit (2.03 of
+                                               2.49 mA). AC limits were not compared.
+7    Cell count over the plan                  48,675 synthesized and 63,211 placed         release-4
+                                               against about 36,000 planned (ceiling
+                                               72,000)
+8    Surviving mutants                         29 of 30 caught over all modules, 15 of 20   release-4,
+                                               in control logic. Mutants 31, 95, 99, 101,   mutants-1
+                                               103 and 105 survive and change no port
+                                               under legal stimulus.
+9    Equivalence of the RTL not a full proof   1,176 of 32,660 compare points rest on       release-4
+                                               20,000 random cycles, compared with
+                                               scan_en and test_mode at 0 only
+10   SRAM interiors not checked                the SRAMs are black boxes in DRC and LVS,    release-4
+                                               and density was not checked
+11   Power an estimate                         107.4 mW on the workload at ss, of which     release-4
+                                               the SRAMs 57.6 mW from their typical views
+                                               and 6 mW each added, with activity from a
+                                               run without cell delays
+===  ========================================  ===========================================  ==================
+
+9 Kit Update and ECO
+====================
+
+The kit update bans dlygate4sd1_1, dlygate4sd2_1, dlygate4sd3_1,
+dlymetal6s2s_1, dlymetal6s4s_1, dlymetal6s6s_1, mux2i_1 and mux4_1, and
+raises the capacitance per unit length of met1 to met3 by 15% in the
+placement RC and the extraction rules. Both databases are delivered: base,
+signed off on the original kit, and eco, signed off on the updated kit. The
+top takes the views of the database that matches the kit that it is built
+with (views/base or views/eco).
+
+The ECO starts from the signed-off base layout and changes it as the
+following table gives, counted over the 63,211 standard cells of the start
+that carry function (fill, tap and decap cells and the SRAMs left out).
+
+==================================  ======  ==========================================
+Change                              Count   Cells
+==================================  ======  ==========================================
+banned instances replaced           0       the base holds none (section 11 of the
+                                            PDSCH_JD Specification gives why)
+hold buffers added                  8       clkbuf_1
+slew buffer added                   1       buf_1
+cells removed, resized or moved     0
+nets rerouted                       21
+share of changed instances          0.01%   limit 8%
+==================================  ======  ==========================================
+
+With the updated kit the ECO database keeps the block's figures close to the
+base's, as the following table gives (ss_100C_1v60 for setup and the clock,
+ff_n40C_1v95 for hold; base from release-4, eco from the sign-off of the
+ECO run eco-1). The pins, their order and places, the outline, the
+clock tree and every start cell's place are unchanged, so the pin order view
+and the abstract are the same for both databases.
+
+==================================  ================  ================
+Figure                              base              eco
+==================================  ================  ================
+setup slack, func / shift (ns)      +0.929 / +2.775   +0.791 / +2.426
+hold slack (ns)                     +0.073            +0.079
+clk_core insertion / skew (ns)      3.182 / 0.585     3.294 / 0.619
+clock-pin slew at tt (ps)           138               148
+clk_core mean arrival (ns)          2.880             2.972
+==================================  ================  ================
+
+The clk_core latency that the top balances to therefore rises by about
+0.09 ns with the updated kit; the timing views of each database carry their
+own figure.
