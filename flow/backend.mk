@@ -81,7 +81,8 @@ clock-check: $(PNR_DIR)/final.def scripts/clock_check.tcl
 	    $(PNR) -exit scripts/clock_check.tcl < /dev/null > $(CHECK_DIR)/clock_check_$${mode}_$${corner}.log 2>&1 \
 	    || { tail -n 20 $(CHECK_DIR)/clock_check_$${mode}_$${corner}.log; exit 1; }; \
 	done; done
-	tclsh scripts/clock_check.tcl judge $(CHECK_DIR)/clock_check.tsv | tee $(CHECK_DIR)/clock_check.rpt
+	tclsh scripts/clock_check.tcl judge $(CHECK_DIR)/clock_check.tsv > $(CHECK_DIR)/clock_check.rpt; status=$$?; \
+	  cat $(CHECK_DIR)/clock_check.rpt; exit $$status
 
 # Buffers that hold repair added, against the cell area
 hold-area: $(PNR_DIR)/final.def scripts/hold_area.py

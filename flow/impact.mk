@@ -34,5 +34,6 @@ impact: $(KIT_UPDATE_DIR)/kit_update.json $(PNR_DIR)/final.def scripts/endpoint_
 	  --before $(foreach corner,$(IMPACT_CORNERS),$(IMPACT_DIR)/before_$(corner).tsv) \
 	  --after $(foreach corner,$(IMPACT_CORNERS),$(IMPACT_DIR)/after_$(corner).tsv) \
 	  --clock-before $(CHECK_DIR)/clock_check.tsv --clock-after $(IMPACT_DIR)/clock/clock_check.tsv \
-	  | tee $(IMPACT_DIR)/moves.txt || status=1; \
+	  > $(IMPACT_DIR)/moves.txt || status=1; \
+	cat $(IMPACT_DIR)/moves.txt; \
 	exit $$status
