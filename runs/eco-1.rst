@@ -9,10 +9,12 @@ incremental routing 7 s, final views 13 s, GDS about 10 s.
 
 The base holds no banned instance, so the replacement stage replaced
 nothing. The repair stage read the start's wires extracted with the updated
-rules, and found one slew violation and a few hold endpoints at ff that the
-capacitance rise had moved under the repair's 0.02 ns margin. It added one
-buf_1 and eight clkbuf_1, rerouted 21 nets and left every other cell where
-it was. The own count gives the changes below.
+rules (setup +0.569 ns and hold +0.078 ns in its own timing) and found one
+slew violation and no setup or hold violation. The electrical repair added
+one buf_1. The hold repair padded ten endpoints that met hold by less than
+its allowance for coupling and variation with eight clkbuf_1, although none
+was below its 0.02 ns margin. The ECO rerouted 21 nets and left every other
+cell where it was. The own count gives the changes below.
 
 ::
 
