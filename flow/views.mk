@@ -2,13 +2,14 @@
 # views.mk  hand-off views of the base and ECO databases
 # ---------------------------------------------------------------
 # Included by backend.mk. Each database gets its views in its own build
-# folder, and its small text views and the checksums of the large ones
-# in views/NAME, which is committed.
+# folder. publish-views copies its small text views and the checksums of
+# the large ones into views/NAME, which is committed; the sign-off's
+# rebuilt check then compares the committed copies with each new build.
 STA          ?= sta
 VIEW_CORNERS := tt_025C_1v80 ss_100C_1v60 ff_n40C_1v95
 VIEW_MODES   := func shift
 
-.PHONY: views views-base views-eco
+.PHONY: views views-base views-eco publish-views publish-views-base publish-views-eco
 
 # ---------------------------------------------------------------
 # Databases
@@ -135,9 +136,14 @@ $(view_dir.$(1))/SHA256SUMS: $$(view_large.$(1))
 	sha256sum $$^ > $$@
 
 views-$(1): $$(view_text.$(1)) $(view_dir.$(1))/SHA256SUMS
+	@echo "views-$(1): $(view_dir.$(1))"
+
+publish-views-$(1): views-$(1)
 	$$(call view_publish,$(1))
 endef
 
 $(foreach name,base eco,$(eval $(call view_rules,$(name))))
 
 views: views-base views-eco
+
+publish-views: publish-views-base publish-views-eco
