@@ -567,6 +567,23 @@ passed the 3.5 ns limit. The upper branch inverters were already the largest
 clock inverters, so the base's tree was given the margin instead (section
 9), and the base was signed off again before the ECO started from it.
 
+The ECO is a scripted stage on the signed-off routed database, which it
+saves as its start. With the updated kit's Liberty, placement RC and
+extraction rules it replaces every banned instance by a cell of like
+function (a delay cell by buf_2, mux2i_1 by mux2i_2, mux4_1 by mux4_2),
+repairs slew, capacitance, setup and hold from the start's wires extracted
+with the updated rules, with buffers only and every delay cell barred,
+legalises the new and changed cells with every other cell held, routes the
+touched nets incrementally, repairs antennas and fills. The ECO database
+is signed off on the updated kit under the same limits, with the start
+frozen in its ports, pins, pin order, outline, logic, clock tree and
+placement, at most 8% of the start's instances added, removed or resized,
+and no banned instance, which the updated kit's layout views cannot even
+represent. On the release-4 base the ECO added eight hold buffers and one
+slew buffer, 0.01% of the 63,211 instances (run eco-1), and the
+replacement was exercised on a copy of the start with each banned cell
+planted.
+
 12 Risks
 ========
 

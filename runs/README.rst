@@ -20,6 +20,8 @@ release-2  sign-off   +0.944     0    +0.085     0         0    707,520     -
 release-3  sign-off   +0.885     0    +0.035     0         0    723,625     62,856
 impact-1   study      +0.740     0    +0.034     -         -    723,625     62,856
 release-4  sign-off   +0.929     0    +0.073     0         0    722,783     63,211
+eco-1      ECO        +0.791     0    +0.079     -         0    722,817     63,220
+release-5  record     +0.929     0    +0.073     -         -    722,783     63,211
 =========  =========  =========  ===  =========  ========  ===  ==========  ======
 
 bench-1 records the first full bench and mutant runs, which changed the
@@ -37,3 +39,7 @@ test, cell-set-1 the cells that the base keeps out, ir-endfed-1 and
 sram-derate-1 the studies of the supply feed and the SRAM views, and
 worst-paths-release-3 and worst-paths-release-4 the worst paths of each
 sign-off run.
+
+eco-1 records the kit-update ECO on release-4's layout and the replacement
+on planted banned cells, and release-5 the recorded figures of both
+configurations (the ECO's row of that run equals eco-1's).
