@@ -17,6 +17,7 @@ pdsch_jd_eco,bench_symbol_cycles,308
 pdsch_jd_eco,cell_area_um2,722817
 pdsch_jd_eco,core_area_um2,4.539e+06
 pdsch_jd_eco,die_area_um2,4.72491e+06
+pdsch_jd_eco,eco_change_share,0.00014238
 pdsch_jd_eco,excepted_endpoints,7254
 pdsch_jd_eco,exceptions,14
 pdsch_jd_eco,hold_slack_ns,0.078886
