@@ -225,6 +225,16 @@ from the routed layout. Their arcs from the clock pins already hold the
 block's insertion delay, so the top must not add a latency for the block's
 clocks.
 
+Each view is written in a session of its own, from the func SDC without the
+driving cell of the ports, with the corner's own SPEF. That SPEF, extracted
+by the layout tool with the kit's rules, carries about 10% more capacitance
+at ss_100C_1v60 than the sign-off's own extraction of the same layout (599
+against 545 pF), and the cause was not found. The views' delays are
+therefore somewhat longer than the sign-off's, which is pessimistic for
+setup at the top and optimistic for hold, and the top should keep a hold
+margin of some tens of picoseconds on paths into and out of the block. The
+views also leave out exceptions with -through or -to.
+
 4 Supplies and IR Drop
 ======================
 

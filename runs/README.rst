@@ -22,6 +22,8 @@ impact-1   study      +0.740     0    +0.034     -         -    723,625     62,8
 release-4  sign-off   +0.929     0    +0.073     0         0    722,783     63,211
 eco-1      ECO        +0.791     0    +0.079     -         0    722,817     63,220
 release-5  record     +0.929     0    +0.073     -         -    722,783     63,211
+rel-1.0    sign-off   +0.929     0    +0.073     0         0    722,783     63,211
+rel-1.0    ECO        +0.791     0    +0.079     0         0    722,817     63,220
 =========  =========  =========  ===  =========  ========  ===  ==========  ======
 
 bench-1 records the first full bench and mutant runs, which changed the
@@ -41,5 +43,7 @@ worst-paths-release-3 and worst-paths-release-4 the worst paths of each
 sign-off run.
 
 eco-1 records the kit-update ECO on release-4's layout and the replacement
-on planted banned cells, and release-5 the recorded figures of both
-configurations (the ECO's row of that run equals eco-1's).
+on planted banned cells, release-5 the recorded figures of both
+configurations (the ECO's row of that run equals eco-1's), and release-1.0
+(rel-1.0 in the table, base and ECO rows) the release sign-off of both
+databases. worst-paths-eco-1 gives the ECO database's worst paths.
