@@ -69,36 +69,62 @@ include flow/views.mk
 # ---------------------------------------------------------------
 # Own checks of the final layout
 # ---------------------------------------------------------------
+# The base and the ECO share these recipes, each called with the layout
+# folder, the check folder and the kit folder. An empty kit is the
+# installed one. No check calls make again with another PNR_DIR, because
+# the base's stage rules would then name the ECO's files.
+#
+# The base's checks pass on a KIT_UPDATE_DIR from the command line or the
+# environment, as the base's stages see it. The impact study relies on
+# this to time the base's clock tree under the updated kit.
+CHECK_KIT := $(if $(filter command line environment%,$(origin KIT_UPDATE_DIR)),$(KIT_UPDATE_DIR))
+
+check_cell_lef    = $(if $(1),$(1)/lef/sky130_fd_sc_hd_merged.lef,$(CELL_LEF))
+check_kit_verilog = $(if $(1),$(1)/verilog,$(KIT_VERILOG))
+
 # clk_core insertion and skew, one session per mode and corner
 CLOCK_MODES   := func shift
 CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
-clock-check: $(PNR_DIR)/final.def scripts/clock_check.tcl
-	@mkdir -p $(CHECK_DIR)
-	rm -f $(CHECK_DIR)/clock_check.tsv
+define clock_check
+	@mkdir -p $(2)
+	rm -f $(2)/clock_check.tsv $(2)/clock_check.rpt
 	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
-	  CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DEF=$(PNR_DIR)/final.def CLOCK_REPORT=$(CHECK_DIR)/clock_check.tsv \
-	    $(PNR) -exit scripts/clock_check.tcl < /dev/null > $(CHECK_DIR)/clock_check_$${mode}_$${corner}.log 2>&1 \
-	    || { tail -n 20 $(CHECK_DIR)/clock_check_$${mode}_$${corner}.log; exit 1; }; \
+	  KIT_UPDATE_DIR=$(3) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DEF=$(1)/final.def \
+	  CLOCK_REPORT=$(2)/clock_check.tsv \
+	    $(PNR) -exit scripts/clock_check.tcl < /dev/null > $(2)/clock_check_$${mode}_$${corner}.log 2>&1 \
+	    || { tail -n 20 $(2)/clock_check_$${mode}_$${corner}.log; exit 1; }; \
 	done; done
-	tclsh scripts/clock_check.tcl judge $(CHECK_DIR)/clock_check.tsv > $(CHECK_DIR)/clock_check.rpt; status=$$?; \
-	  cat $(CHECK_DIR)/clock_check.rpt; exit $$status
+	tclsh scripts/clock_check.tcl judge $(2)/clock_check.tsv > $(2)/clock_check.rpt; status=$$?; \
+	  cat $(2)/clock_check.rpt; exit $$status
+endef
 
 # Buffers that hold repair added, against the cell area
-hold-area: $(PNR_DIR)/final.def scripts/hold_area.py
-	$(PYTHON) scripts/hold_area.py --def $(PNR_DIR)/final.def --lef $(CELL_LEF) $(addprefix --lef ,$(SRAM_LEFS)) \
-	  --list $(PNR_DIR)/hold_buffers.txt
+define hold_area
+	$(PYTHON) scripts/hold_area.py --def $(1)/final.def --lef $(call check_cell_lef,$(3)) \
+	  $(addprefix --lef ,$(SRAM_LEFS)) --list $(1)/hold_buffers.txt
+endef
 
 # Scan shift through all eight chains of the routed netlist
+define scan_sim
+	@mkdir -p $(2)
+	rm -rf $(2)/scan
+	$(call sim_netlist_build,scan_tb,$(2)/scan,$(call check_kit_verilog,$(3))/primitives.v \
+	  $(call check_kit_verilog,$(3))/sky130_fd_sc_hd.v $(SRAM_MODELS) $(1)/final.v tb/scan/scan_tb.sv) \
+	  > $(2)/scan_build.log 2>&1 || { tail -n 20 $(2)/scan_build.log; exit 1; }
+	$(2)/scan/scan_tb +scan_flops=$$(grep -cE '^ *sky130_fd_sc_hd__s(e)?df' $(1)/final.v) \
+	  +verilator+rand+reset+2 > $(2)/scan_sim.log 2>&1; status=$$?; \
+	  grep -E '^chain|SCAN' $(2)/scan_sim.log; exit $$status
+endef
+
+clock-check: $(PNR_DIR)/final.def scripts/clock_check.tcl
+	$(call clock_check,$(PNR_DIR),$(CHECK_DIR),$(CHECK_KIT))
+
+hold-area: $(PNR_DIR)/final.def scripts/hold_area.py
+	$(call hold_area,$(PNR_DIR),$(CHECK_DIR),$(CHECK_KIT))
+
 scan-sim: $(PNR_DIR)/final.v tb/scan/scan_tb.sv $(SRAM_MODELS)
-	@mkdir -p $(CHECK_DIR)
-	rm -rf $(CHECK_DIR)/scan
-	$(call sim_netlist_build,scan_tb,$(CHECK_DIR)/scan,$(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v \
-	  $(SRAM_MODELS) $(PNR_DIR)/final.v tb/scan/scan_tb.sv) \
-	  > $(CHECK_DIR)/scan_build.log 2>&1 || { tail -n 20 $(CHECK_DIR)/scan_build.log; exit 1; }
-	$(CHECK_DIR)/scan/scan_tb +scan_flops=$$(grep -cE '^ *sky130_fd_sc_hd__s(e)?df' $(PNR_DIR)/final.v) \
-	  +verilator+rand+reset+2 > $(CHECK_DIR)/scan_sim.log 2>&1; status=$$?; \
-	  grep -E '^chain|SCAN' $(CHECK_DIR)/scan_sim.log; exit $$status
+	$(call scan_sim,$(PNR_DIR),$(CHECK_DIR),$(CHECK_KIT))
 
 # Four-state run of the RTL: the control outputs must be known after reset
 xprop: tb/xprop/xprop_tb.sv $(RTL_FILES) $(SRAM_MODELS)
@@ -117,8 +143,8 @@ include flow/eco.mk
 eco-floorplan: $(ECO_VIEWS)
 	$(PYTHON) scripts/check_floorplan.py --def $(ECO_DIR)/final.def --netlist $(NETLIST) --settings flow/settings.tcl
 
-eco-scan-sim: $(ECO_VIEWS)
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-sim $(ECO_CHECK_ARGS)
+eco-scan-sim: $(ECO_VIEWS) $(ECO_KIT_VIEWS) tb/scan/scan_tb.sv $(SRAM_MODELS)
+	$(call scan_sim,$(ECO_DIR),$(ECO_CHECK_DIR),$(ECO_KIT))
 
 # ---------------------------------------------------------------
 # Sign-off

@@ -3,12 +3,27 @@
 # ---------------------------------------------------------------
 # Included by backend.mk. The stages read the start's database and the
 # updated copy of the kit, and write to ECO_DIR alone.
-ECO_DIR   ?= build/eco
-ECO_START ?= $(PNR_DIR)
-ECO_START := $(ECO_START)
-ECO_KIT   ?= $(or $(KIT_UPDATE_DIR),build/kit_update)
-ECO_KIT   := $(ECO_KIT)
-ECO_PLANT ?= build/eco_plant
+ECO_DIR       ?= build/eco
+ECO_START     ?= $(PNR_DIR)
+ECO_START     := $(ECO_START)
+ECO_KIT       ?= $(or $(KIT_UPDATE_DIR),build/kit_update)
+ECO_KIT       := $(ECO_KIT)
+ECO_PLANT     ?= build/eco_plant
+ECO_CHECK_DIR ?= $(ECO_DIR)/checks
+
+# Each folder holds one database, because the stage rules name their files
+# by folder alone. Folders are compared through links where they exist.
+eco_path    = $(foreach folder,$(1),$(or $(realpath $(folder)),$(abspath $(folder))))
+eco_folders := $(call eco_path,$(PNR_DIR) $(ECO_DIR) $(ECO_PLANT) $(ECO_PLANT)/eco)
+ifneq ($(words $(eco_folders)),$(words $(sort $(eco_folders))))
+  $(error PNR_DIR, ECO_DIR, ECO_PLANT and ECO_PLANT/eco must be four different folders)
+endif
+ifneq ($(filter $(call eco_path,$(ECO_START)),$(wordlist 2,4,$(eco_folders))),)
+  $(error ECO_START must be none of ECO_DIR, ECO_PLANT and ECO_PLANT/eco)
+endif
+ifeq ($(call eco_path,$(CHECK_DIR)),$(call eco_path,$(ECO_CHECK_DIR)))
+  $(error CHECK_DIR and ECO_CHECK_DIR must be different folders)
+endif
 
 # The kit copy's record is written last, so it stands for the whole copy
 ECO_COMMON    := $(BACKEND_COMMON) flow/eco_common.tcl
@@ -25,9 +40,10 @@ ECO_VIEWS     := $(addprefix $(ECO_DIR)/,11_final.odb final.def final.v final_pg
 # Each stage runs as the layout stages do (run_stage), with PNR_DIR set
 # to ECO_DIR and KIT_UPDATE_DIR to the updated kit for its own session
 # only, so that a start that must be built first is built as the base.
+# The settings override the command line, where PNR_DIR names the base.
 ECO_STAGES := $(addprefix $(ECO_DIR)/,1_replace.odb 2_repair.odb 3_route.odb) $(ECO_VIEWS)
-$(ECO_STAGES): private PNR_DIR = $(ECO_DIR)
-$(ECO_STAGES): private export KIT_UPDATE_DIR := $(ECO_KIT)
+$(ECO_STAGES): private override PNR_DIR = $(ECO_DIR)
+$(ECO_STAGES): private override export KIT_UPDATE_DIR := $(ECO_KIT)
 
 # The frozen start, with the list of hold buffers that its repair stage
 # wrote beside it
@@ -78,19 +94,12 @@ eco-check: $(ECO_DIR)/start.def $(ECO_DIR)/final.def scripts/eco_count.py
 	  --settings flow/settings.tcl --list $(ECO_DIR)/eco_changes.txt
 
 # The layout's clock and hold-buffer checks on the ECO's views, under the
-# updated kit. The final views are marked old, so that the call never
-# builds the base flow's stages into ECO_DIR. The clock check's verdict
-# is read from its report, since its recipe ends in a pipe.
-ECO_CHECK_DIR ?= $(ECO_DIR)/checks
-ECO_CHECK_ARGS = PNR_DIR=$(ECO_DIR) CHECK_DIR=$(ECO_CHECK_DIR) KIT_UPDATE_DIR=$(ECO_KIT) $(addprefix -o ,$(ECO_VIEWS))
+# updated kit, with the base's recipes (backend.mk)
+eco-clock-check: $(ECO_VIEWS) $(ECO_KIT_VIEWS) scripts/clock_check.tcl
+	$(call clock_check,$(ECO_DIR),$(ECO_CHECK_DIR),$(ECO_KIT))
 
-eco-clock-check: $(ECO_VIEWS)
-	rm -f $(ECO_CHECK_DIR)/clock_check.rpt
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-check $(ECO_CHECK_ARGS)
-	grep -q "^CLOCK CHECK PASS" $(ECO_CHECK_DIR)/clock_check.rpt
-
-eco-hold-area: $(ECO_VIEWS)
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) hold-area $(ECO_CHECK_ARGS)
+eco-hold-area: $(ECO_VIEWS) $(ECO_KIT_VIEWS) scripts/hold_area.py
+	$(call hold_area,$(ECO_DIR),$(ECO_CHECK_DIR),$(ECO_KIT))
 
 # ---------------------------------------------------------------
 # Replacement on planted banned cells
@@ -98,8 +107,8 @@ eco-hold-area: $(ECO_VIEWS)
 # The base has no banned instance, so the replacement stage and the count
 # are tried on a copy of the start with some planted. The count must fail
 # on the planted layout and pass after replacement.
-$(ECO_PLANT)/11_final.odb $(ECO_PLANT)/final.def: private PNR_DIR = $(ECO_PLANT)
-$(ECO_PLANT)/11_final.odb $(ECO_PLANT)/final.def: private export ECO_START := $(ECO_START)
+$(ECO_PLANT)/11_final.odb $(ECO_PLANT)/final.def: private override PNR_DIR = $(ECO_PLANT)
+$(ECO_PLANT)/11_final.odb $(ECO_PLANT)/final.def: private override export ECO_START := $(ECO_START)
 $(ECO_PLANT)/11_final.odb $(ECO_PLANT)/final.def &: $(ECO_START)/11_final.odb flow/eco_plant.tcl $(ECO_COMMON)
 	$(call run_stage,plant,eco_plant)
 
@@ -108,8 +117,8 @@ $(ECO_PLANT)/eco/0_start.odb: $(ECO_PLANT)/11_final.odb $(ECO_PLANT)/final.def
 	cp $(ECO_PLANT)/11_final.odb $(ECO_PLANT)/eco/0_start.odb
 	cp $(ECO_PLANT)/final.def $(ECO_PLANT)/eco/start.def
 
-$(ECO_PLANT)/eco/1_replace.odb: private PNR_DIR = $(ECO_PLANT)/eco
-$(ECO_PLANT)/eco/1_replace.odb: private export KIT_UPDATE_DIR := $(ECO_KIT)
+$(ECO_PLANT)/eco/1_replace.odb: private override PNR_DIR = $(ECO_PLANT)/eco
+$(ECO_PLANT)/eco/1_replace.odb: private override export KIT_UPDATE_DIR := $(ECO_KIT)
 $(ECO_PLANT)/eco/1_replace.odb: $(ECO_PLANT)/eco/0_start.odb flow/eco_replace.tcl $(ECO_COMMON) $(ECO_KIT_VIEWS)
 	$(call run_stage,1_replace,eco_replace)
 
