@@ -226,14 +226,70 @@ block's insertion delay, so the top must not add a latency for the block's
 clocks.
 
 Each view is written in a session of its own, from the func SDC without the
-driving cell of the ports, with the corner's own SPEF. That SPEF, extracted
-by the layout tool with the kit's rules, carries about 10% more capacitance
-at ss_100C_1v60 than the sign-off's own extraction of the same layout (599
-against 545 pF), and the cause was not found. The views' delays are
-therefore somewhat longer than the sign-off's, which is pessimistic for
-setup at the top and optimistic for hold, and the top should keep a hold
-margin of some tens of picoseconds on paths into and out of the block. The
-views also leave out exceptions with -through or -to.
+driving cell of the ports, with the corner's own SPEF. OpenROAD extracts
+that SPEF from the layout's DEF with the kit's rules and the sign-off's
+resistance for each via cut, as the sign-off does. In run spef-1 it equalled
+the sign-off's own extraction net by net at every corner of both databases
+(545.110 pF in all at ss_100C_1v60 for base, 617.937 pF for eco), and make
+views-spef-check compares the two on each build with a limit of 1% on each
+total. The earlier views' SPEF, from the layout tool's own extraction,
+carried about 10% more capacitance (spef-1 gives the cause). The views also
+leave out exceptions with -through or -to (section 3.4).
+
+3.4 Exceptions left out of the timing views
+-------------------------------------------
+
+The timing views leave out every exception with -through or -to. The
+constraints hold eight such exceptions, all in the common constraints and so
+in both func and shift, and none in the mode files. They are the
+clock-crossing exceptions E1 to E8 of the PDSCH_JD Specification, section
+6.1. Each covers only paths between the block's own registers on its two
+clocks, and a timing view carries no path between two registers inside the
+block. In the base ss_100C_1v60 view of run spef-1 every data pin that the
+block reads or drives has setup and hold arcs, or clock-to-output arcs, to
+its own clock only: des_valid, des_data and scan_in[6] to clk_fe, ch_valid,
+ch_data, sym_ready, sym_valid, sym_data, scan_in[5:0] and scan_out[5:0] to
+clk_core, and the register port, scan_in[7] and scan_out[7] to clk_reg. The
+unread inputs ch_data[47] and reg_wdata[31:15], and scan_en and test_mode,
+which func holds at 0, have no arc. The exceptions and what the top applies
+in their place are listed in the following table.
+
+===  ===========================================  ===================================================
+ID   Exception (common constraints)               Top
+===  ===========================================  ===================================================
+E1   set_max_delay 12.8 -ignore_clock_latency     Nothing. The paths run from clk_fe registers to the
+     -from clk_fe -to clk_core                    first stages of the block's clk_core synchronisers,
+                                                  inside the block, and no data pin on clk_fe has
+                                                  an arc to clk_core.
+E2   set_false_path -hold -from clk_fe            Nothing, as E1.
+     -to clk_core
+E3   set_max_delay 12.8 -ignore_clock_latency     Nothing. The paths end at the block's clk_fe
+     -from clk_core -to clk_fe                    synchronisers, inside the block.
+E4   set_false_path -hold -from clk_core          Nothing, as E3.
+     -to clk_fe
+E5   set_max_delay 12.8 -ignore_clock_latency     Nothing. The paths run from the held register
+     -from clk_reg -to clk_core                   fields and the request to clk_core registers,
+                                                  inside the block. The top's own register host
+                                                  keeps the four-phase handshake of the PDSCH_JD
+                                                  Interface, section 6.1.
+E6   set_false_path -hold -from clk_reg           Nothing, as E5.
+     -to clk_core
+E7   set_max_delay 12.8 -ignore_clock_latency     Nothing. The paths end at the acknowledge
+     -from clk_core -to clk_reg                   synchroniser and the read-data registers, inside
+                                                  the block. reg_ack and reg_rdata leave the block
+                                                  on clk_reg only.
+E8   set_false_path -hold -from clk_core          Nothing, as E7.
+     -to clk_reg
+===  ===========================================  ===================================================
+
+The reset pins are the only pins with arcs to another clock: rst_core_n
+has setup arcs to clk_core, clk_fe and clk_reg, and rst_fe_n and rst_reg_n
+to their own clock and clk_core. Inside the block these paths fall under E9
+and E10, which name the reset pins in -from and so take priority over the
+clock pairs' exceptions. The view keeps no hold arc on a reset pin. The top
+times each reset pin as an asynchronous input, with its own bound on the
+release from its reset source and no hold or removal check on the path to
+the pin (set_false_path -hold -to the pin), in keeping with section 6.
 
 4 Supplies and IR Drop
 ======================

@@ -6,10 +6,11 @@
 # the large ones into views/NAME, which is committed; the sign-off's
 # rebuilt check then compares the committed copies with each new build.
 STA          ?= sta
+OPENROAD     ?= openroad
 VIEW_CORNERS := tt_025C_1v80 ss_100C_1v60 ff_n40C_1v95
 VIEW_MODES   := func shift
 
-.PHONY: views views-base views-eco publish-views publish-views-base publish-views-eco
+.PHONY: views views-base views-eco publish-views publish-views-base publish-views-eco views-spef-check
 
 # ---------------------------------------------------------------
 # Databases
@@ -65,13 +66,19 @@ define view_model_sdc
 	fi
 endef
 
-# One layout session a corner: SPEF, Liberty, and at typical the LEF
+# Two sessions a corner: OpenROAD extracts the SPEF from the DEF as the
+# sign-off does, and the layout tool writes the Liberty from that SPEF,
+# and at typical the LEF
 define view_sessions
 	@mkdir -p $(view_dir.$(1))/logs
 	for corner in $(VIEW_CORNERS); do \
-	  VIEW_LAYOUT=$(view_layout.$(1)) VIEW_DIR=$(view_dir.$(1)) VIEW_CORNER=$$corner \
-	  VIEW_SDC=$(view_dir.$(1))/model/func.sdc VIEW_NOTE='$(call view_note,$(1))' KIT_UPDATE_DIR=$(view_kit.$(1)) \
-	    $(PNR) $(PNR_FLAGS) flow/handoff.tcl < /dev/null > $(view_dir.$(1))/logs/handoff_$$corner.log 2>&1 \
+	  export VIEW_LAYOUT=$(view_layout.$(1)) VIEW_DIR=$(view_dir.$(1)) VIEW_CORNER=$$corner \
+	    VIEW_SDC=$(view_dir.$(1))/model/func.sdc VIEW_NOTE='$(call view_note,$(1))' KIT_UPDATE_DIR=$(view_kit.$(1)); \
+	  HANDOFF_STEP=extract $(OPENROAD) -no_splash -no_init -exit flow/handoff.tcl \
+	    < /dev/null > $(view_dir.$(1))/logs/extract_$$corner.log 2>&1 \
+	    || { tail -n 20 $(view_dir.$(1))/logs/extract_$$corner.log; exit 1; }; \
+	  HANDOFF_STEP=model $(PNR) $(PNR_FLAGS) flow/handoff.tcl \
+	    < /dev/null > $(view_dir.$(1))/logs/handoff_$$corner.log 2>&1 \
 	    || { tail -n 20 $(view_dir.$(1))/logs/handoff_$$corner.log; exit 1; }; \
 	done
 endef
@@ -110,6 +117,7 @@ $(view_dir.$(1))/model/func.sdc $(view_dir.$(1))/model/common.sdc &: constraints
 	$$(call view_model_sdc,$(1))
 
 $$(view_libs.$(1)) $$(view_spefs.$(1)) $(view_dir.$(1))/$(DESIGN_TOP).lef &: $(view_layout.$(1))/11_final.odb \
+    $(view_layout.$(1))/final.def \
     $(view_dir.$(1))/model/func.sdc flow/handoff.tcl flow/settings.tcl flow/common.tcl flow/corners.tcl $$(view_inputs.$(1))
 	$$(call view_sessions,$(1))
 
@@ -147,3 +155,40 @@ $(foreach name,base eco,$(eval $(call view_rules,$(name))))
 views: views-base views-eco
 
 publish-views: publish-views-base publish-views-eco
+
+# ---------------------------------------------------------------
+# SPEF against the sign-off
+# ---------------------------------------------------------------
+# make views-spef-check [SPEF_DATABASE=eco] compares each corner's view
+# SPEF of one database with the sign-off's own extraction. SPEF_VIEW_DIR
+# and SPEF_SIGNOFF_DIR name other folders. A total off by more than
+# SPEF_LIMIT percent, or a missing file, fails.
+SPEF_DATABASE ?= base
+SPEF_LIMIT    ?= 1
+
+spef_view_dir.base    := build/views/base
+spef_signoff_dir.base := build/signoff/pdsch_jd/parasitics
+spef_view_dir.eco     := build/views/eco
+spef_signoff_dir.eco  := build/signoff/pdsch_jd_eco/parasitics
+
+SPEF_VIEW_DIR    ?= $(spef_view_dir.$(SPEF_DATABASE))
+SPEF_SIGNOFF_DIR ?= $(spef_signoff_dir.$(SPEF_DATABASE))
+
+views-spef-check: scripts/spef_compare.py
+	@test -n "$(SPEF_VIEW_DIR)" -a -n "$(SPEF_SIGNOFF_DIR)" \
+	  || { echo "views-spef-check: no folders for database '$(SPEF_DATABASE)'"; exit 1; }
+	@failed=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  view=$(SPEF_VIEW_DIR)/$(DESIGN_TOP).$$corner.spef; \
+	  reference=$(SPEF_SIGNOFF_DIR)/$$corner.spef; \
+	  echo "== $$corner"; \
+	  for file in $$view $$reference; do \
+	    test -f $$file || { echo "views-spef-check: $$corner: FAIL: $$file is missing"; failed=1; }; \
+	  done; \
+	  test -f $$view -a -f $$reference || continue; \
+	  $(PYTHON) scripts/spef_compare.py $$view $$reference --limit $(SPEF_LIMIT) --top 10 --label $$corner \
+	    || failed=1; \
+	  echo; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "views-spef-check: FAIL"; exit 1; fi; \
+	echo "views-spef-check: PASS, every corner within $(SPEF_LIMIT)%"

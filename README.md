@@ -126,11 +126,10 @@ Open and known weaknesses:
   reference netlist, which holds the one mux2i_1; the layout's views lack
   them.
 - The Liberty timing views leave out exceptions with -through or -to. Their
-  SPEF, extracted by the layout tool with the same rules, carries about 10%
-  more capacitance at ss than the sign-off's extraction (599 against
-  545 pF), so the views' delays are somewhat longer than the sign-off's:
-  pessimistic for setup at the top, optimistic for hold. The cause was not
-  found.
+  SPEF is now extracted as the sign-off extracts it and equals the sign-off's
+  at every corner (545.110 pF at ss in run spef-1, which gives the cause of
+  the earlier 10% excess). The Liberty views committed in views/ are still
+  those of the earlier SPEF until they are published again.
 
 RTL freeze was declared at commit 2c089fb. Later RTL changes need a reason
 from a report, a review or a failing test.
