@@ -505,24 +505,31 @@ root every sink sits the same number of stages deep: five inverting levels
 built top-down with fanouts of 2, 4, 5 and 6, each branch kept inside its
 parent's region, then a cluster driver (a copy of the sinks' clock gate, or a
 clock buffer for ungated sinks) that drives at most 14 sinks within 100 um
-and at most about 0.040 pF (gate copies) or 0.06 pF (buffers). The root level
+and at most 0.038 pF (gate copies) or 0.06 pF (buffers). A cluster's load is
+estimated from the pins' capacitance and a spanning tree of the pins and the
+driver, costed at the updated kit's 0.20 fF/um. The root level
 and the two levels below it have two inverters for each branch, side by side
 at the same input, each driving half of the branch's children, because the
 wires of these levels cross the die and set most of their load. The trunk
 stage is an inverter, so that the sinks see the clock's own polarity.
-Padding buffers balance the early clusters. The SRAM clock pins are sinks of
-the same tree.
+Padding buffers balance the early clusters. Each is a clkbuf_4 beside its
+cluster driver, about 0.24 ns at ss once routed, and a cluster is left at
+most one such step early. The SRAM clock pins are sinks of the same tree.
 
 The insertion limit at ss with OCV is 3.5 ns to every flop and SRAM clock pin
 and the skew limit is 0.7 ns. The sign-off rules add a clock-pin slew of at
 most 150 ps at the typical corner, which sets the load of each cluster
-driver: an sdlclkp_4 reaches 150 ps at about 0.047 pF there. The plan split
-the insertion into 1.5 ns of trunk, 1.5 ns of branches and 0.5 ns of margin.
-The layout gives about 0.7 ns up to the root and 2.5 ns below it, 3.18 ns in
-all with 0.585 ns of skew, and the kit update's capacitance rise adds about
-0.11 ns to every sink. A clock buffer costs at least 0.36 ns at ss and a
-large clock inverter about 0.16 ns, which is why the branches are inverters
-and the clock gates drive their flops directly. clk_fe and clk_reg enter on
+driver. The slew of a leaf net is the same at every pin, because the
+driver's total load sets it and the wire's resistance adds almost nothing:
+an sdlclkp_4 gives about 24 ps plus 2.6 ps for each fF. The limit of
+0.038 pF keeps the clock pins near 130 ps on the updated kit, which leaves
+room for spare cells and an ECO load on a leaf. The plan split the insertion
+into 1.5 ns of trunk, 1.5 ns of branches and 0.5 ns of margin. The layout
+of run clock-3 gives 3.28 ns of insertion with 0.56 ns of skew and 121 ps of
+clock-pin slew, and 3.39 ns, 0.59 ns and 129 ps on the updated kit. A clock
+buffer that drives a cluster costs at least 0.36 ns at ss and a large clock
+inverter about 0.16 ns, which is why the branches are inverters and the
+clock gates drive their flops directly. clk_fe and clk_reg enter on
 the south edge near their logic and have small trees of their own.
 
 10 Power Plan

@@ -21,7 +21,6 @@ set buffers {
   sky130_fd_sc_hd__clkbuf_16 1e9
 }
 set gate_cell      sky130_fd_sc_hd__sdlclkp_4
-set wire_cap       0.00019
 set leaf_fanout    14
 set leaf_span      100.0
 set branch_fanouts {2 4 5 6}
@@ -31,11 +30,15 @@ set branch_fanouts {2 4 5 6}
 # inverters at the same input.
 set branch_splits  {2 2 2 1 1}
 
-# Cluster load limits (pF, estimated as in group_load). Clock pins must
-# see at most 0.15 ns of slew at the typical corner, which an sdlclkp_4
-# reaches near 0.047 pF; 0.040 leaves room for the wire's own delay to
-# the far pins.
-set gate_load      0.040
+# Cluster load limits (pF, estimated as in group_load). A leaf net's
+# slew is set by its driver's total load, not by the wire's resistance:
+# at the typical corner an sdlclkp_4 gives about 0.024 + 2.6 ns/pF times
+# the load on every pin of the net. The leaf wires are costed at the
+# updated kit's 0.20 fF/um (0.17 on the original kit), so 0.038 pF keeps
+# the clock pins near 0.13 ns on the updated kit and leaves room for an
+# ECO load on a leaf.
+set wire_cap       0.00020
+set gate_load      0.038
 set buffer_load    0.06
 
 set block [ord::get_db_block]
@@ -64,7 +67,7 @@ proc bisect {items limit span {load 1e9}} {
   set ys [lmap item $items {lindex $item 1}]
   set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$count <= 1 || ($count <= $limit && max($span_x, $span_y) <= $span * $::dbu && [group_load $items] <= $load)} {
+  if {$count <= 1 || ($count <= $limit && max($span_x, $span_y) <= $span * $::dbu && ($load >= 1e9 || [group_load $items] <= $load))} {
     return [list $items]
   }
   set sorted [lsort -integer -index [expr {$span_x >= $span_y ? 0 : 1}] $items]
@@ -73,7 +76,7 @@ proc bisect {items limit span {load 1e9}} {
   concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $limit $span $load] [bisect [lrange $sorted $cut end] $limit $span $load]
 }
 
-# Pin capacitance and the wire of a group, estimated from its box
+# Pin capacitance and the wire of a group
 proc pin_cap {iterm} {
   global pin_caps
   set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
@@ -83,12 +86,33 @@ proc pin_cap {iterm} {
   return $pin_caps($key)
 }
 
+# The wire is the rectilinear spanning tree of the pins and the driver at
+# the group's centre. On the routed leaf nets it came within 5% of the
+# routed length for 99 nets in 100, where the routed wire was a quarter
+# longer than an estimate from the group's box for one net in a hundred.
+proc spanning_length {points} {
+  set reached [lindex $points 0]
+  set rest    [lrange $points 1 end]
+  set gaps    [lmap point $rest {
+    expr {abs([lindex $point 0] - [lindex $reached 0]) + abs([lindex $point 1] - [lindex $reached 1])}
+  }]
+  set length 0
+  while {[llength $rest] > 0} {
+    set nearest [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+    set reached [lindex $rest $nearest]
+    set length  [expr {$length + [lindex $gaps $nearest]}]
+    set rest    [lreplace $rest $nearest $nearest]
+    set gaps    [lreplace $gaps $nearest $nearest]
+    set gaps    [lmap point $rest gap $gaps {
+      expr {min($gap, abs([lindex $point 0] - [lindex $reached 0]) + abs([lindex $point 1] - [lindex $reached 1]))}
+    }]
+  }
+  return $length
+}
+
 proc group_load {group} {
-  set xs [lmap item $group {lindex $item 0}]
-  set ys [lmap item $group {lindex $item 1}]
-  set half_perimeter [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                             + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
-  set load [expr {$half_perimeter * (0.5 + 0.3 * sqrt([llength $group])) * $::wire_cap}]
+  set points [linsert [lmap item $group {lrange $item 0 1}] 0 [centre $group]]
+  set load   [expr {[spanning_length $points] / double($::dbu) * $::wire_cap}]
   foreach item $group {
     set load [expr {$load + [pin_cap [lindex $item 2]]}]
   }
@@ -304,9 +328,11 @@ if {$level % 2 == 1} {
 # A clock gate is slower than the clock buffer that drives an ungated
 # cluster, so the faster clusters get padding buffers (at most three)
 # ahead of their driver, until every cluster's sinks see the clock
-# within one padding step of the latest one.
+# within one padding step of the latest one. The step is a routed pad's
+# mean delay at the slow corner (0.21 to 0.30 ns), so that a cluster is
+# left no more than one pad early.
 set pad_cell  sky130_fd_sc_hd__clkbuf_4
-set pad_delay 0.3
+set pad_delay 0.24
 set pad_count 0
 
 proc sink_arrival {driver} {

@@ -225,10 +225,11 @@ foreach pin [all_registers -clock $clock_name -clock_pins] {
   }
 }
 
-set block    [ord::get_db_block]
-set queue    [list [[$block findBTerm $clock_name] getNet]]
-set visited  [dict create]
-set sinks    0
+set block       [ord::get_db_block]
+set sink_iterms [dict create]
+set queue       [list [[$block findBTerm $clock_name] getNet]]
+set visited     [dict create]
+set sinks       0
 while {[llength $queue] > 0} {
   set queue [lassign $queue net]
   if {[dict exists $visited [$net getName]]} {
@@ -243,6 +244,7 @@ while {[llength $queue] > 0} {
     set name [string map {\\ ""} "[$inst getName]/[[$iterm getMTerm] getName]"]
     if {[dict exists $sink_pins $name]} {
       lappend rows [row sink [dict get $sink_pins $name]]
+      dict set sink_iterms $name $iterm
       incr sinks
       continue
     }
@@ -273,3 +275,78 @@ foreach row $rows {
 }
 close $file
 puts "clock_check: $mode $corner, $sinks sinks of $clock_name written to $output"
+
+# ---------------------------------------------------------------
+# Worst clock pins at the slew corner
+# ---------------------------------------------------------------
+# The sinks with the slowest clock edge, each with the cell that drives
+# its net, the net's fanout and routed length, and the distance from the
+# driver's output to the pin. A second table gives the worst pin of each
+# of the slowest leaf nets.
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc leaf_facts {iterm} {
+  set net    [$iterm getNet]
+  set driver ""
+  set fanout 0
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver $term
+    } elseif {[$term isInputSignal]} {
+      incr fanout
+    }
+  }
+  set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
+  set wire   [$net getWire]
+  set length [expr {$wire eq "NULL" ? "-" : [format %.0f [expr {[$wire getLength] / double($dbu)}]]}]
+  if {$driver eq ""} {
+    return [list [$net getName] - - $fanout $length -]
+  }
+  lassign [pin_centre $driver] x0 y0
+  lassign [pin_centre $iterm] x1 y1
+  list [$net getName] [string map {\\ ""} [[$driver getInst] getName]] [[[$driver getInst] getMaster] getName] $fanout $length \
+    [format %.0f [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]]
+}
+
+if {[string match $slew_corner $corner]} {
+  set ranked {}
+  foreach row $rows {
+    lassign $row kind pin early late slew
+    if {$kind eq "sink" && [string is double -strict $slew]} {
+      lappend ranked [list $pin $slew]
+    }
+  }
+  set ranked [lsort -real -decreasing -index 1 $ranked]
+  set worst_report [file rootname $output]_worst_${mode}_${corner}.rpt
+  set file [open $worst_report w]
+  puts $file "$clock_name $mode $corner: 20 worst clock pins by slew (ns); length and distance in um\n"
+  set format "%-60s %6s  %-52s %-10s %6s %6s %8s"
+  puts $file [format $format pin slew driver cell fanout length distance]
+  foreach entry [lrange $ranked 0 19] {
+    lassign $entry pin slew
+    lassign [leaf_facts [dict get $sink_iterms $pin]] net driver cell fanout length distance
+    puts $file [format $format $pin $slew $driver [string map {sky130_fd_sc_hd__ ""} $cell] $fanout $length $distance]
+  }
+  puts $file "\n20 worst leaf nets by the slew at their worst pin\n"
+  puts $file [format $format "worst pin" slew driver cell fanout length distance]
+  set seen  [dict create]
+  set count 0
+  foreach entry $ranked {
+    lassign $entry pin slew
+    set facts [leaf_facts [dict get $sink_iterms $pin]]
+    if {[dict exists $seen [lindex $facts 0]]} {
+      continue
+    }
+    dict set seen [lindex $facts 0] 1
+    lassign $facts net driver cell fanout length distance
+    puts $file [format $format $pin $slew $driver [string map {sky130_fd_sc_hd__ ""} $cell] $fanout $length $distance]
+    if {[incr count] == 20} {
+      break
+    }
+  }
+  close $file
+  puts "clock_check: worst clock pins written to $worst_report"
+}
