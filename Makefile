@@ -12,7 +12,7 @@ export PNR_DIR KIT_DIR FLOW_SDC NETLIST
 
 FLOW_COMMON := flow/settings.tcl flow/common.tcl flow/report_eco.tcl
 
-.PHONY: floorplan pdn scan place placed ci-flow check-floorplan early picture clean
+.PHONY: floorplan pdn scan place placed ci-flow check-floorplan spare-check spare-check-test early picture clean
 .DELETE_ON_ERROR:
 
 # ---------------------------------------------------------------
@@ -46,7 +46,10 @@ $(PNR_DIR)/4_global_place.odb: $(PNR_DIR)/3_scan_swap.odb flow/global_place.tcl
 $(PNR_DIR)/5_scan_stitch.odb: $(PNR_DIR)/4_global_place.odb flow/scan_stitch.tcl
 	$(call run_stage,5_scan_stitch,scan_stitch)
 
-$(PNR_DIR)/6_detail_place.odb: $(PNR_DIR)/5_scan_stitch.odb flow/detail_place.tcl
+$(PNR_DIR)/5_spares.odb: $(PNR_DIR)/5_scan_stitch.odb flow/spares.tcl
+	$(call run_stage,5_spares,spares)
+
+$(PNR_DIR)/6_detail_place.odb: $(PNR_DIR)/5_spares.odb flow/detail_place.tcl
 	$(call run_stage,6_detail_place,detail_place)
 
 $(PNR_DIR)/placed.def: $(PNR_DIR)/6_detail_place.odb flow/write_views.tcl
@@ -72,10 +75,32 @@ check-floorplan: $(PNR_DIR)/placed.def
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/placed.def --netlist $(NETLIST) \
 	  --settings flow/settings.tcl
 
+# Spare groups of the placed layout
+spare-check: $(PNR_DIR)/placed.def scripts/check_spares.py
+	$(PYTHON) scripts/check_spares.py --def $(PNR_DIR)/placed.def --settings flow/settings.tcl
+
+# The spare check must fail on a copy of the placed layout without the
+# group nearest the core's centre
+SPARE_TEST_DIR ?= build/spare_test
+
+spare-check-test: $(PNR_DIR)/placed.def $(PNR_DIR)/spares.txt scripts/check_spares.py
+	@mkdir -p $(SPARE_TEST_DIR)
+	group=$$(awk 'NR > 1 { d = ($$4 - 1330 < 0 ? 1330 - $$4 : $$4 - 1330) + ($$5 - 888 < 0 ? 888 - $$5 : $$5 - 888); \
+	  if (best == "" || d < best) { best = d; group = $$3 } } END { print group }' $(PNR_DIR)/spares.txt); \
+	  echo "=== placed layout without spare group $$group, which must fail"; \
+	  sed "/^ *- spare_$${group}_/d" $(PNR_DIR)/placed.def > $(SPARE_TEST_DIR)/no_group.def
+	@if $(PYTHON) scripts/check_spares.py --def $(SPARE_TEST_DIR)/no_group.def --settings flow/settings.tcl \
+	  > $(SPARE_TEST_DIR)/no_group.log; then \
+	  cat $(SPARE_TEST_DIR)/no_group.log; echo "spare-check-test: the check passed a layout without a group"; exit 1; \
+	fi; grep -E "FAIL" $(SPARE_TEST_DIR)/no_group.log | tail -4
+	@echo "spare-check-test: passed"
+
+$(PNR_DIR)/spares.txt: $(PNR_DIR)/5_spares.odb
+
 early: $(PNR_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(PNR_DIR)/placed.def --out $(PNR_DIR)/early
 
-ci-flow: check-floorplan early placed
+ci-flow: check-floorplan spare-check spare-check-test early placed
 
 # ---------------------------------------------------------------
 # Picture

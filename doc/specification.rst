@@ -591,7 +591,84 @@ slew buffer, 0.01% of the 63,211 instances (run eco-1), and the
 replacement was exercised on a copy of the start with each banned cell
 planted.
 
-12 Risks
+12 Spare Cells
+==============
+
+The base layout carries groups of spare cells, so that a functional change
+after tape-out can be made on the metal layers alone. Every group holds the
+cells in the table below, 11 spares and one tie cell, 133.9 um2 in all. Each
+cell is kept by the updated kit, none is one of the eight banned cells, and
+each drives at least _2, so that a spare can drive a patch wire of a few
+hundred micrometres at ss_100C_1v60. The flip-flops are the scan twins of
+the logic's own flops.
+
+========  ==========  =====  ===============================
+Function  Cell        Count  Use
+========  ==========  =====  ===============================
+inv       inv_2       2      inversion, or a buffer as a pair
+nand2     nand2_2     1      2-input NAND
+nor2      nor2_2      1      2-input NOR
+a21oi     a21oi_2     1      AND-OR-invert
+o21ai     o21ai_2     1      OR-AND-invert
+xor2      xor2_2      1      exclusive OR
+mux2      mux2_2      1      2:1 multiplexer
+buf       buf_2       1      buffer
+dff       sdfxtp_2    1      flip-flop
+dffr      sdfrtp_2    1      flip-flop with asynchronous reset
+tie       conb_1      1      tie-low and tie-high outputs
+========  ==========  =====  ===============================
+
+The spare stage runs after global placement, once the scan chains are
+stitched. It lays a checkerboard lattice of 134 um pitch over the core,
+keeps the points that lie in a standard-cell region and outside the SRAMs
+and their halos, and adds points where a placed cell would otherwise be
+more than 150 um (Manhattan) from a group's centre. Each group takes two
+rows of about 28 um, and its cells are legalised with the rest and then
+fixed, so no later stage moves them. The table below gives the 136 groups
+by region, as placed in the release 1.1 base.
+
+======================================  ======
+Region                                  Groups
+======================================  ======
+West, around the history SRAMs          41
+Central channel                         38
+East                                    29
+South, below the lower lane SRAMs       11
+North, above the upper lane SRAMs       11
+Gap between the lane SRAM columns       6
+======================================  ======
+
+The 1,496 spares and 136 tie cells take 18,207 um2, 2.80% of the standard
+cell area at placement and 2.45% of the routed layout's (run spares-1). They
+raise the starting utilization from 45.0% to 45.4%. Every placed cell of the
+routed base lies within 144 um of a group's centre, against the 150 um
+limit.
+
+A spare is named spare_NNN_FUNCTION_INDEX, for example spare_071_inv_1, and
+its group's tie cell spare_NNN_tie, whose outputs drive the nets
+spare_NNN_low and spare_NNN_high. Every input of a spare is on spare_NNN_low,
+except the reset pin RESET_B of the flip-flop with reset, which is on
+spare_NNN_high, so that the spares hold still and draw no switching current.
+Outputs are left open. The flip-flops' CLK, D, SCD and SCE pins are tied low
+too. A tied clock pin keeps them out of the clock tree, which neither
+balances nor loads them, and a tied SCE keeps them out of the scan chains.
+The scan check of the floorplan counts them apart, as spare scan flops off
+the chains with SCE and SCD tied low, and fails if one is on a chain. Tie
+cells, non-flop spares and the tie nets are marked dont_touch, so that no
+repair step uses or sizes them. The layout tool refuses dont_touch on the
+flip-flops, so they are left unmarked. The spare check of the routed base
+and of the ECO database finds each of them unchanged and still tied.
+
+An ECO finds the spares by name in the layout, and in the spare list of the
+hand-off views (pdsch_jd.spares.txt), which gives each spare's cell, group,
+function, place and orientation, and whether it is free or already in use.
+A metal-only change takes spares of the nearest group, moves their inputs
+from the tie net to the logic, and reroutes only the nets that it touches.
+Spare groups are checked in the flow for their contents, the tie of every
+input of a free spare, the 150 um reach and an area of 1 to 3% of the
+standard cells.
+
+13 Risks
 ========
 
 The SRAMs have a typical view only, and their late delays and setup checks

@@ -105,14 +105,17 @@ define hold_area
 	  $(addprefix --lef ,$(SRAM_LEFS)) --list $(1)/hold_buffers.txt
 endef
 
-# Scan shift through all eight chains of the routed netlist
+# Scan shift through all eight chains of the routed netlist. The spare
+# flip-flops are on no chain, so they are not counted.
+SPARE_FORM := spare_[0-9]+_
+
 define scan_sim
 	@mkdir -p $(2)
 	rm -rf $(2)/scan
 	$(call sim_netlist_build,scan_tb,$(2)/scan,$(call check_kit_verilog,$(3))/primitives.v \
 	  $(call check_kit_verilog,$(3))/sky130_fd_sc_hd.v $(SRAM_MODELS) $(1)/final.v tb/scan/scan_tb.sv) \
 	  > $(2)/scan_build.log 2>&1 || { tail -n 20 $(2)/scan_build.log; exit 1; }
-	$(2)/scan/scan_tb +scan_flops=$$(grep -cE '^ *sky130_fd_sc_hd__s(e)?df' $(1)/final.v) \
+	$(2)/scan/scan_tb +scan_flops=$$(grep -E '^ *sky130_fd_sc_hd__s(e)?df' $(1)/final.v | grep -cvE '^ *[^ ]+ $(SPARE_FORM)') \
 	  +verilator+rand+reset+2 > $(2)/scan_sim.log 2>&1; status=$$?; \
 	  grep -E '^chain|SCAN' $(2)/scan_sim.log; exit $$status
 endef
@@ -138,6 +141,14 @@ xprop: tb/xprop/xprop_tb.sv $(RTL_FILES) $(SRAM_MODELS)
 # ---------------------------------------------------------------
 include flow/eco.mk
 
+# Spare groups of both routed layouts
+final-spare-check: $(PNR_DIR)/final.def scripts/check_spares.py
+	$(PYTHON) scripts/check_spares.py --def $(PNR_DIR)/final.def --settings flow/settings.tcl
+
+eco-spare-check: $(ECO_VIEWS) $(ECO_KIT_VIEWS) scripts/check_spares.py
+	$(PYTHON) scripts/check_spares.py --def $(ECO_DIR)/final.def --settings flow/settings.tcl \
+	  --lef $(ECO_KIT)/lef/sky130_fd_sc_hd_merged.lef
+
 # The layout's own checks on the ECO's database: floorplan and scan
 # chains, and the scan shift through its routed netlist
 eco-floorplan: $(ECO_VIEWS)
@@ -156,10 +167,10 @@ eco-scan-sim: $(ECO_VIEWS) $(ECO_KIT_VIEWS) tb/scan/scan_tb.sv $(SRAM_MODELS)
 # takes about 35 minutes and up to 30 GB, so the two run one after the
 # other.
 SIGNOFF_ECO_TOML ?= signoff/pdsch_jd_eco.toml
-BASE_CHECKS := check-floorplan scan-sim xprop clock-check hold-area signoff-run
-ECO_CHECKS  := eco-check eco-floorplan eco-scan-sim eco-clock-check eco-hold-area eco-plant-test signoff-run-eco
+BASE_CHECKS := check-floorplan spare-check-test final-spare-check scan-sim xprop clock-check hold-area signoff-run views-spef-check-base
+ECO_CHECKS  := eco-check eco-floorplan eco-spare-check eco-scan-sim eco-clock-check eco-hold-area eco-plant-test signoff-run-eco views-spef-check-eco
 
-.PHONY: signoff-run-eco eco-floorplan eco-scan-sim
+.PHONY: signoff-run-eco eco-floorplan eco-scan-sim final-spare-check eco-spare-check
 
 signoff: $(SYNTH_NETLIST) $(PNR_DIR)/placed.def $(FINAL_VIEWS) $(PNR_DIR)/final.gds eco views
 	@status=0; \

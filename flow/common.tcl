@@ -52,7 +52,20 @@ proc check_constraints {report} {
   set output [open $report w]
   puts $output $log
   close $output
-  set problems [regexp -all -inline -line {^Warning: There (?:are|is) [0-9]+ .*$} $log]
+  # Spare flip-flops have their clock tied low, so their pins alone may
+  # stand as unclocked
+  set problems {}
+  set spare_pin "^  ${::spare_prefix}_\[0-9\]+_\[a-z0-9\]+_\[0-9\]+/CLK\$"
+  foreach warning [regexp -all -inline {Warning: There (?:are|is) [0-9]+ [^\n]*(?:\n  [^\n]*)*} $log] {
+    set lines [split $warning "\n"]
+    set pins [lrange $lines 1 end]
+    if {[regexp {unclocked register/latch pins?\.$} [lindex $lines 0]] && [llength $pins] > 0 &&
+        [llength [lsearch -all -inline -regexp -not $pins $spare_pin]] == 0} {
+      puts "constraint check: [llength $pins] unclocked pins, all spare flip-flop clocks"
+      continue
+    }
+    lappend problems [lindex $lines 0]
+  }
   if {[llength $problems] > 0} {
     utl::error FLW 103 "constraint check: [join $problems {; }] (see $report)"
   }

@@ -4,7 +4,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage 5_scan_stitch.odb
+open_stage 5_spares.odb
 set_repair_dont_use
 
 # ---------------------------------------------------------------

@@ -147,6 +147,34 @@ set conb_padding       1
 set placed_utilization_max 0.60
 
 # ---------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------
+# One group: function, cell and count. Every cell is kept by the updated
+# kit and drives at least _2. The flip-flops are the scan twins that the
+# logic uses, so a metal-only change can stitch one into a chain.
+set spare_prefix       spare
+set spare_tie_master   sky130_fd_sc_hd__conb_1
+set spare_group {
+  {inv    inv_2    2}
+  {nand2  nand2_2  1}
+  {nor2   nor2_2   1}
+  {a21oi  a21oi_2  1}
+  {o21ai  o21ai_2  1}
+  {xor2   xor2_2   1}
+  {mux2   mux2_2   1}
+  {buf    buf_2    1}
+  {dff    sdfxtp_2 1}
+  {dffr   sdfrtp_2 1}
+}
+set spare_pitch        134.0
+set spare_reach        150.0
+set spare_group_width  28.0
+set spare_group_rows   2
+set spare_sweep_step   10.0
+set spare_logic_spread 120.0
+set spare_area_share   {0.01 0.03}
+
+# ---------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------
 set scan_chain_count   8

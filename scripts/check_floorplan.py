@@ -222,6 +222,11 @@ def check_utilization(design, macros, netlist, value, checker):
     checker.note(f"core {design.um(core[2] - core[0]):.2f} x {design.um(core[3] - core[1]):.2f} um, "
                  f"netlist cells {cell_area:.0f} um2, macros {macro_area:.0f} um2")
     checker.note(f"starting utilization {100 * start:.1f}% (target {100 * target:.0f}%)")
+    spare_form = re.compile(rf"^{value('spare_prefix')}_\d+_")
+    spare_area = sum(area_um2(macros[component["master"]]) for name, component in design.components.items()
+                     if spare_form.match(name))
+    checker.note(f"starting utilization with {spare_area:.0f} um2 of spare groups "
+                 f"{100 * (cell_area + macro_area + spare_area) / core_area:.1f}%")
     if abs(start - target) > 0.02:
         checker.fail(f"starting utilization {100 * start:.1f}% is more than 2 points from {100 * target:.0f}%")
 
@@ -472,7 +477,10 @@ def check_scan(design, macros, value, checker):
     core_chains = int(value("core_chain_count"))
     first_stage = re.compile(value("sync_first_stage"))
     pin_net = build_connectivity(design)
-    flops = {name for name, component in design.components.items() if SCAN_FLOP.search(component["master"])}
+    spare_form = re.compile(rf"^{value('spare_prefix')}_\d+_")
+    all_flops = {name for name, component in design.components.items() if SCAN_FLOP.search(component["master"])}
+    spares = {name for name in all_flops if spare_form.match(name)}
+    flops = all_flops - spares
     plain = [name for name, component in design.components.items() if PLAIN_FLOP.search(component["master"])]
     if plain:
         checker.fail(f"{len(plain)} flip-flops have no scan, such as {plain[0]}")
@@ -534,6 +542,20 @@ def check_scan(design, macros, value, checker):
     if set(enables) != {"scan_en"}:
         checker.fail(f"scan enables not driven from scan_en: {dict((k, v) for k, v in enables.items() if k != 'scan_en')}")
     checker.note(f"{len(chained)} of {len(flops)} scan flops on {chain_count} chains")
+
+    # Spare flops stay off the chains, with scan enable and scan data tied low
+    on_chain = spares & chained
+    if on_chain:
+        checker.fail(f"{len(on_chain)} spare flops are on a chain, such as {sorted(on_chain)[0]}")
+    untied = []
+    for flop in sorted(spares):
+        for pin in ("SCE", "SCD"):
+            source = driver(design, macros, pin_net.get((flop, pin)))
+            if source is None or source[1] != "LO" or "conb" not in design.components[source[0]]["master"]:
+                untied.append(f"{flop}/{pin}")
+    if untied:
+        checker.fail(f"{len(untied)} spare scan pins are not tied low, such as {untied[0]}")
+    checker.note(f"{len(spares)} spare scan flops off the chains, SCE and SCD tied low")
 
 
 def check_layers(design, value, checker):
