@@ -10,7 +10,8 @@ OPENROAD     ?= openroad
 VIEW_CORNERS := tt_025C_1v80 ss_100C_1v60 ff_n40C_1v95
 VIEW_MODES   := func shift
 
-.PHONY: views views-base views-eco publish-views publish-views-base publish-views-eco views-spef-check
+.PHONY: views views-base views-eco publish-views publish-views-base publish-views-eco views-spef-check \
+        views-spef-check-base views-spef-check-eco
 
 # ---------------------------------------------------------------
 # Databases
@@ -109,7 +110,8 @@ define view_rules
 view_libs.$(1)   := $(foreach corner,$(VIEW_CORNERS),$(view_dir.$(1))/$(DESIGN_TOP).$(corner).lib)
 view_spefs.$(1)  := $(foreach corner,$(VIEW_CORNERS),$(view_dir.$(1))/$(DESIGN_TOP).$(corner).spef)
 view_sdcs.$(1)   := $(foreach mode,$(VIEW_MODES),$(view_dir.$(1))/$(DESIGN_TOP).$(mode).sdc)
-view_text.$(1)   := $(view_dir.$(1))/$(DESIGN_TOP).lef $$(view_libs.$(1)) $$(view_sdcs.$(1)) $(view_dir.$(1))/$(DESIGN_TOP).pins.txt
+view_text.$(1)   := $(view_dir.$(1))/$(DESIGN_TOP).lef $$(view_libs.$(1)) $$(view_sdcs.$(1)) $(view_dir.$(1))/$(DESIGN_TOP).pins.txt \
+                    $(view_dir.$(1))/$(DESIGN_TOP).spares.txt
 view_large.$(1)  := $(addprefix $(view_dir.$(1))/$(DESIGN_TOP),.gds .v _pg.v) $$(view_spefs.$(1))
 view_inputs.$(1) := $(SRAM_LIBS) $(if $(view_kit.$(1)),$(view_kit.$(1))/kit_update.json)
 
@@ -127,6 +129,10 @@ $(view_dir.$(1))/$(DESIGN_TOP).%.sdc: constraints/%.sdc constraints/common.sdc $
 
 $(view_dir.$(1))/$(DESIGN_TOP).pins.txt: $(view_layout.$(1))/final.def scripts/pin_order.py
 	$(PYTHON) scripts/pin_order.py --def $$< --out $$@ --note "$(DESIGN_TOP) pin order" --note "$$(call view_note,$(1))"
+
+$(view_dir.$(1))/$(DESIGN_TOP).spares.txt: $(view_layout.$(1))/final.def scripts/spare_list.py $$(view_inputs.$(1))
+	$(PYTHON) scripts/spare_list.py --def $$< --out $$@ --lef $(if $(view_kit.$(1)),$(view_kit.$(1))/lef/sky130_fd_sc_hd_merged.lef,$(CELL_LEF)) \
+	  --note "$(DESIGN_TOP) spare cells" --note "$$(call view_note,$(1))"
 
 $(view_dir.$(1))/$(DESIGN_TOP).gds: $(view_layout.$(1))/final.gds
 	@mkdir -p $$(@D)
@@ -174,13 +180,13 @@ spef_signoff_dir.eco  := build/signoff/pdsch_jd_eco/parasitics
 SPEF_VIEW_DIR    ?= $(spef_view_dir.$(SPEF_DATABASE))
 SPEF_SIGNOFF_DIR ?= $(spef_signoff_dir.$(SPEF_DATABASE))
 
-views-spef-check: scripts/spef_compare.py
-	@test -n "$(SPEF_VIEW_DIR)" -a -n "$(SPEF_SIGNOFF_DIR)" \
-	  || { echo "views-spef-check: no folders for database '$(SPEF_DATABASE)'"; exit 1; }
+# Called with the view folder and the sign-off's parasitics folder
+define spef_check
+	@test -n "$(1)" -a -n "$(2)" || { echo "views-spef-check: no folders for this database"; exit 1; }
 	@failed=0; \
 	for corner in $(VIEW_CORNERS); do \
-	  view=$(SPEF_VIEW_DIR)/$(DESIGN_TOP).$$corner.spef; \
-	  reference=$(SPEF_SIGNOFF_DIR)/$$corner.spef; \
+	  view=$(1)/$(DESIGN_TOP).$$corner.spef; \
+	  reference=$(2)/$$corner.spef; \
 	  echo "== $$corner"; \
 	  for file in $$view $$reference; do \
 	    test -f $$file || { echo "views-spef-check: $$corner: FAIL: $$file is missing"; failed=1; }; \
@@ -192,3 +198,14 @@ views-spef-check: scripts/spef_compare.py
 	done; \
 	if [ $$failed -ne 0 ]; then echo "views-spef-check: FAIL"; exit 1; fi; \
 	echo "views-spef-check: PASS, every corner within $(SPEF_LIMIT)%"
+endef
+
+views-spef-check: scripts/spef_compare.py
+	$(call spef_check,$(SPEF_VIEW_DIR),$(SPEF_SIGNOFF_DIR))
+
+# The sign-off target's fixed folders of each database
+views-spef-check-base: scripts/spef_compare.py
+	$(call spef_check,$(spef_view_dir.base),$(spef_signoff_dir.base))
+
+views-spef-check-eco: scripts/spef_compare.py
+	$(call spef_check,$(spef_view_dir.eco),$(spef_signoff_dir.eco))

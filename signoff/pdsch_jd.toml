@@ -146,5 +146,9 @@ committed = "views/base/*.pins.txt"
 built     = "build/views/base/*.pins.txt"
 
 [[rebuilt]]
+committed = "views/base/*.spares.txt"
+built     = "build/views/base/*.spares.txt"
+
+[[rebuilt]]
 committed = "views/base/SHA256SUMS"
 built     = "build/views/base/SHA256SUMS"

@@ -213,5 +213,9 @@ committed = "views/eco/*.pins.txt"
 built     = "build/views/eco/*.pins.txt"
 
 [[rebuilt]]
+committed = "views/eco/*.spares.txt"
+built     = "build/views/eco/*.spares.txt"
+
+[[rebuilt]]
 committed = "views/eco/SHA256SUMS"
 built     = "build/views/eco/SHA256SUMS"
