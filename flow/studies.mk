@@ -6,8 +6,11 @@ STUDY_DIR      ?= build/studies
 SIGNOFF_DIR    ?= build/signoff/pdsch_jd
 ENDFED_CONFIG  := signoff/pdsch_jd_endfed.toml
 ENDFED_OUT     ?= build/signoff/endfed
+ECO_DIR        ?= build/eco
+ENDFED_ECO_CONFIG := signoff/pdsch_jd_eco_endfed.toml
+ENDFED_ECO_OUT ?= build/signoff/endfed_eco
 
-.PHONY: ir-endfed sram-derate
+.PHONY: ir-endfed ir-endfed-eco sram-derate
 
 # ---------------------------------------------------------------
 # Static IR drop with end-fed supplies
@@ -21,6 +24,16 @@ ir-endfed: $(PNR_DIR)/final.def scripts/endfed_sources.py
 	  > $(STUDY_DIR)/ir_endfed.log 2>&1; status=$$?; \
 	  grep -E "drop/|note:|SIGNOFF" $(STUDY_DIR)/ir_endfed.log; \
 	  grep -q "drop/VPWR" $(STUDY_DIR)/ir_endfed.log && grep -q "drop/VGND" $(STUDY_DIR)/ir_endfed.log || status=1; \
+	  exit $$status
+
+# The ECO database on the updated kit, from its own sign-off configuration
+ir-endfed-eco: $(ECO_DIR)/final.def scripts/endfed_sources.py
+	@mkdir -p $(STUDY_DIR)
+	$(PYTHON) scripts/endfed_sources.py --def $(ECO_DIR)/final.def --base $(SIGNOFF_ECO_TOML) --out $(ENDFED_ECO_CONFIG)
+	signoff run $(ENDFED_ECO_CONFIG) -D layout=$(ECO_DIR) --only power,ir -j 4 -v --out $(ENDFED_ECO_OUT) \
+	  > $(STUDY_DIR)/ir_endfed_eco.log 2>&1; status=$$?; \
+	  grep -E "drop/|note:|SIGNOFF" $(STUDY_DIR)/ir_endfed_eco.log; \
+	  grep -q "drop/VPWR" $(STUDY_DIR)/ir_endfed_eco.log && grep -q "drop/VGND" $(STUDY_DIR)/ir_endfed_eco.log || status=1; \
 	  exit $$status
 
 # ---------------------------------------------------------------
