@@ -109,7 +109,7 @@ foreach bin [dict keys $bins] {
 # that lands on an SRAM moves to the nearest place where a group fits, and
 # one that reaches no logic is dropped. A sweep then adds a group for any
 # logic still beyond a pitch, at whichever place beside it reaches most of
-# the logic left out. Of the lattice's four phases, the one that needs the
+# the logic left out. Of the checkerboard's two phases, the one that needs the
 # fewest groups is kept.
 set pitch [expr {round($spare_pitch * $dbu)}]
 
