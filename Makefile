@@ -136,3 +136,4 @@ ci: model-check bench synth equivalence ci-flow kit-update-check
 # Clock tree to GDS and the sign-off run
 # ---------------------------------------------------------------
 include flow/backend.mk
+include flow/metal_eco.mk
