@@ -24,6 +24,9 @@ eco-1      ECO        +0.791     0    +0.079     -         0    722,817     63,2
 release-5  record     +0.929     0    +0.073     -         -    722,783     63,211
 rel-1.0    sign-off   +0.929     0    +0.073     0         0    722,783     63,211
 rel-1.0    ECO        +0.791     0    +0.079     0         0    722,817     63,220
+clock-3    slack      +0.968     0    +0.063     -         -    740,707     64,724
+spares-1   routed     +0.732     0    +0.070     -         0    762,470     66,005
+metal-1    study      +0.731     0    +0.074     -         0    762,500     66,013
 =========  =========  =========  ===  =========  ========  ===  ==========  ======
 
 bench-1 records the first full bench and mutant runs, which changed the
@@ -47,3 +50,11 @@ on planted banned cells, release-5 the recorded figures of both
 configurations (the ECO's row of that run equals eco-1's), and release-1.0
 (rel-1.0 in the table, base and ECO rows) the release sign-off of both
 databases. worst-paths-eco-1 gives the ECO database's worst paths.
+
+clock-3 records the clock tree's rework for clock-pin slew room (its
+figures are the sign-off's slack and clocks checks of the tree on release
+1.0's placement), spares-1 the spare cell groups and their check on the
+release 1.1 base (the flow's final report), spef-1 the hand-off SPEF's
+cause and fix, metal-1 the metal-only stage's trial on the release 1.1 ECO
+database (its sign-off's figures), and ir-endfed-2 the end-fed IR drop of
+both release 1.1 layouts.
