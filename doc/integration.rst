@@ -12,10 +12,20 @@ clk_core, and sends fifteen soft symbols for every 16-chip symbol to the
 demapper on clk_core. The function, ports and registers are given in the
 PDSCH_JD Specification and the PDSCH_JD Interface.
 
-Every figure below is from the signed-off base layout of run release-4
-unless another run is named. Every check of its sign-off that applied passed
-except record, which compared its figures with those recorded for release-3.
-The outline is frozen and does not change with later layouts.
+Release 1.1 places groups of spare cells in the base, reworks the clk_core
+tree for room on the clock-pin slew, extracts the hand-off SPEF as the
+sign-off does, and adds a metal-only change stage (section 10). The outline,
+the pins and their order, the supply grid and the SRAM places are those of
+release 1.0.
+
+Every figure below is from the signed-off base layout of release 1.1, as the
+figure run release-1.1-record gives it, unless another run is named. That
+run signed off both databases, base and eco, with their figures recorded,
+from the working tree at commit 2fee10d, whose layouts the release run
+rebuilds file for file. Both gave SIGNOFF PASS, with every check that
+applied passed. The record check compared nothing, because the run wrote its
+figures as the new recorded ones. The outline is frozen and does not change
+with later layouts.
 
 1.1 Outline
 -----------
@@ -23,20 +33,20 @@ The outline is frozen and does not change with later layouts.
 The outline and the core are listed below in die coordinates.
 
 =====================  =======================================================
-Item                   Value (release-4)
+Item                   Value (release 1.1)
 =====================  =======================================================
 Die                    2660.18 x 1776.16 um (4,724,905 um2), origin at (0, 0)
 Core                   2619.70 x 1732.64 um, from (20.24, 21.76) um
-Standard cells         63,211 placed and routed, 722,783 um2
-Utilization            50.5% of the core
+Standard cells         66,005 placed and routed, 762,470 um2
+Utilization            51.3% of the core
 =====================  =======================================================
 
 1.2 SRAMs
 ---------
 
-The six SRAMs are placed as below, in die coordinates. Each keeps its met4
-supply bars upright (R0 or MX), so the block's met5 straps cross and join
-them.
+The six SRAMs are placed as below, in die coordinates, as in release 1.0. Each
+keeps its met4 supply bars upright (R0 or MX), so the block's met5 straps
+cross and join them.
 
 ====================  ==================================  ===============  ===============  ======
 Instance              Macro                               x (um)           y (um)           Orient
@@ -77,10 +87,10 @@ assumes. The north and south edges have no supply pin.
 ------------------
 
 Signals route on met1 to met4, and met5 carries only the supply grid. The
-routed wire of release-4 is 973,445 um on met1, 1,048,321 um on met2,
-619,430 um on met3, 374,357 um on met4 and none on met5. The met5 straps
-cover the whole core and the signals use met1 to met4 throughout, so the top
-routes no signal across the block.
+routed wire of release 1.1 is 983,548 um on met1, 1,064,285 um on met2,
+623,062 um on met3, 369,577 um on met4 and none on met5 (release-1.1-record).
+The met5 straps cover the whole core and the signals use met1 to met4
+throughout, so the top routes no signal across the block.
 
 2 Pins and Budgets
 ==================
@@ -158,13 +168,13 @@ x1, y1, x2, y2  lower left and upper right corners of the pin shape, in um in
 ==============  ============================================================
 
 The pins are placed anew in each layout, so their places can move between
-layouts while the edges and layers stay. The top must take them from
-the pin order view of the layout that it integrates. In release-4 the west
-edge holds ch_* between y 101 and 1284 um and des_* between y 356 and
-876 um, the east edge holds sym_* between y 774 and 1111 um, and the south
-edge holds the rest between x 100 and 2560 um. clk_core enters at x 1393.11
-um, below the gap between the lane SRAM columns, clk_fe at x 120.75 um and
-clk_reg at x 788.67 um. The unread bits reg_wdata[31:24] lie at the east
+layouts while the edges and layers stay. The top must take them from the pin
+order view of the layout that it integrates. In release 1.1, as in release
+1.0, the west edge holds ch_* between y 101 and 1284 um and des_* between y
+356 and 876 um, the east edge holds sym_* between y 774 and 1111 um, and the
+south edge holds the rest between x 100 and 2560 um. clk_core enters at x
+1393.11 um, below the gap between the lane SRAM columns, clk_fe at x 120.75 um
+and clk_reg at x 788.67 um. The unread bits reg_wdata[31:24] lie at the east
 end of the south edge.
 
 3 Clocks
@@ -175,47 +185,54 @@ end of the south edge.
 
 The three clocks are asynchronous to each other. Their periods and the mean
 arrival of each at the block's registers, taken from the sign-off figures of
-release-4 (clock_arrival_<clock>_func_<corner>_ns) without the on-chip
-variation derate, are listed below. The port budgets of section 2 count from
-these arrivals.
+release-1.1-record (clock_arrival_<clock>_func_<corner>_ns) without the
+on-chip variation derate, are listed below. The port budgets of section 2
+count from these arrivals.
 
 =========  ===========  ============  ============  ============  ============
 Clock      Func period  Shift period  ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =========  ===========  ============  ============  ============  ============
-clk_core   12.8 ns      40.0 ns       2.880 ns      1.621 ns      1.103 ns
-clk_fe     32.552 ns    40.0 ns       2.106 ns      1.186 ns      0.801 ns
-clk_reg    52.083 ns    40.0 ns       0.962 ns      0.547 ns      0.371 ns
+clk_core   12.8 ns      40.0 ns       2.936 ns      1.647 ns      1.120 ns
+clk_fe     32.552 ns    40.0 ns       2.077 ns      1.180 ns      0.801 ns
+clk_reg    52.083 ns    40.0 ns       0.970 ns      0.552 ns      0.375 ns
 =========  ===========  ============  ============  ============  ============
 
-The top balances the registers that face the block to these arrivals. The
-channel estimator and the demapper clock their registers at the clk_core
-arrival, the rake at the clk_fe arrival and the register host at the clk_reg
-arrival, each counted from the block's clock pin. A top register that clocks
-earlier than the arrival eats into the hold margin of the block's inputs
-(section 8) and into the time left for its outputs. One that clocks later
-eats into the time left for the inputs and into the hold margin of the top's
-own capturing registers.
+Shift mode has the same arrivals. The top balances the registers that face the
+block to these arrivals. The channel estimator and the demapper clock their
+registers at the clk_core arrival, the rake at the clk_fe arrival and the
+register host at the clk_reg arrival, each counted from the block's clock pin.
+A top register that clocks earlier than the arrival eats into the hold margin
+of the block's inputs (section 8) and into the time left for its outputs. One
+that clocks later eats into the time left for the inputs and into the hold
+margin of the top's own capturing registers.
 
 3.2 clk_core tree
 -----------------
 
 The project's own clock check times every clk_core sink (10,513 flop and SRAM
 clock pins) with the 5% on-chip variation, late for the latest sink and
-early for the earliest. Its figures for release-4 are listed below. The
-limits are 3.5 ns of insertion and 0.7 ns of skew at ss_100C_1v60, and
-150 ps of clock-pin slew at tt_025C_1v80.
+early for the earliest. The spare flip-flops are not sinks, because their
+clock pins are tied low. The check's figures for the release 1.1 base,
+recorded in run spares-1, are listed below. The limits are 3.5 ns of
+insertion and 0.7 ns of skew at ss_100C_1v60, and 150 ps of clock-pin slew
+at tt_025C_1v80.
 
 ==============  ===============  ===============  ===========  ================
 Corner          Earliest sink    Latest sink      Skew         Clock-pin slew
 ==============  ===============  ===============  ===========  ================
-ss_100C_1v60    2.597 ns         3.182 ns         0.585 ns     239 ps
-tt_025C_1v80    1.435 ns         1.765 ns         0.330 ns     138 ps
-ff_n40C_1v95    0.971 ns         1.193 ns         0.222 ns     98 ps
+ss_100C_1v60    2.658 ns         3.221 ns         0.562 ns     212 ps
+tt_025C_1v80    1.468 ns         1.779 ns         0.312 ns     122 ps
+ff_n40C_1v95    0.994 ns         1.211 ns         0.218 ns     88 ps
 ==============  ===============  ===============  ===========  ================
 
-The sign-off's own figures for release-4 are 2.880 ns of clock latency,
-0.338 ns of skew and 131 ps of clock-pin slew. clk_fe and clk_reg enter near
-their logic and have small trees of their own.
+The tree was reworked in run clock-3. Each clock-gate copy that drives a
+leaf is held to a smaller load, because the gate's total load sets the slew
+of every pin on its net, and this leaves room for an ECO to load a leaf.
+Against release 1.0 the slew at tt fell from 138 to 122 ps, and the latest
+sink moved from 3.182 to 3.221 ns. The sign-off's own figures for release
+1.1 are 2.936 ns of clock latency, 0.278 ns of skew and 118 ps of clock-pin
+slew (release-1.1-record). clk_fe and clk_reg enter near their logic and
+have small trees of their own.
 
 3.3 Timing views
 ----------------
@@ -228,13 +245,16 @@ clocks.
 Each view is written in a session of its own, from the func SDC without the
 driving cell of the ports, with the corner's own SPEF. OpenROAD extracts
 that SPEF from the layout's DEF with the kit's rules and the sign-off's
-resistance for each via cut, as the sign-off does. In run spef-1 it equalled
-the sign-off's own extraction net by net at every corner of both databases
-(545.110 pF in all at ss_100C_1v60 for base, 617.937 pF for eco), and make
-views-spef-check compares the two on each build with a limit of 1% on each
-total. The earlier views' SPEF, from the layout tool's own extraction,
-carried about 10% more capacitance (spef-1 gives the cause). The views also
-leave out exceptions with -through or -to (section 3.4).
+resistance for each via cut, as the sign-off does. In run spef-1, on the two
+databases of release 1.0, it equalled the sign-off's own extraction net by
+net at every corner (545.110 pF in all at ss_100C_1v60 for base, 617.937 pF
+for eco). The views of release 1.1 are written in the same way, and make
+signoff compares each database's view SPEF with the sign-off's extraction
+after the sign-off runs, with a limit of 1% on each total. The views of
+release 1.0 as first delivered took their SPEF from the layout tool's own
+extraction, which carried about 10% more capacitance (spef-1 gives the
+cause). The views also leave out exceptions with -through or -to (section
+3.4).
 
 3.4 Exceptions left out of the timing views
 -------------------------------------------
@@ -242,17 +262,18 @@ leave out exceptions with -through or -to (section 3.4).
 The timing views leave out every exception with -through or -to. The
 constraints hold eight such exceptions, all in the common constraints and so
 in both func and shift, and none in the mode files. They are the
-clock-crossing exceptions E1 to E8 of the PDSCH_JD Specification, section
-6.1. Each covers only paths between the block's own registers on its two
-clocks, and a timing view carries no path between two registers inside the
-block. In the base ss_100C_1v60 view of run spef-1 every data pin that the
-block reads or drives has setup and hold arcs, or clock-to-output arcs, to
-its own clock only: des_valid, des_data and scan_in[6] to clk_fe, ch_valid,
-ch_data, sym_ready, sym_valid, sym_data, scan_in[5:0] and scan_out[5:0] to
-clk_core, and the register port, scan_in[7] and scan_out[7] to clk_reg. The
-unread inputs ch_data[47] and reg_wdata[31:15], and scan_en and test_mode,
-which func holds at 0, have no arc. The exceptions and what the top applies
-in their place are listed in the following table.
+clock-crossing exceptions E1 to E8 of the PDSCH_JD Specification, section 6.1.
+Each covers only paths between the block's own registers on its two clocks,
+and a timing view carries no path between two registers inside the block. In
+the base ss_100C_1v60 view of release 1.1, as in that of run spef-1, every
+data pin that the block reads or drives has setup and hold arcs, or
+clock-to-output arcs, to its own clock only: des_valid, des_data and
+scan_in[6] to clk_fe, ch_valid, ch_data, sym_ready, sym_valid, sym_data,
+scan_in[5:0] and scan_out[5:0] to clk_core, and the register port, scan_in[7]
+and scan_out[7] to clk_reg. The unread inputs ch_data[47] and
+reg_wdata[31:15], and scan_en and test_mode, which func holds at 0, have no
+arc. The exceptions and what the top applies in their place are listed in the
+following table.
 
 ===  ===========================================  ===================================================
 ID   Exception (common constraints)               Top
@@ -301,25 +322,30 @@ it.
 
 The sign-off takes the supply as ideal at every point of every met5 strap.
 The top will feed the block from its ring, which meets each strap only at its
-two ends on the west and east core edges. Run ir-endfed-1 fed the layout of
-release-3 at those points alone (126 points on VPWR, 128 on VGND), with the
-workload power of release-3 (105.7 mW). Release-3 has the same grid and the
-same SRAM places as release-4, whose workload power is 107.4 mW. Both figures
-and the share left to the top are given below.
+two ends on the west and east core edges. Run ir-endfed-2 fed both layouts
+of release 1.1 at those points alone (126 points on VPWR, 128 on VGND), each
+with its own workload power at ss_100C_1v60 (111.1 mW for base, 112.6 mW for
+eco). The drop of each rail is given below, with ideal straps from
+release-1.1-record (the same in both databases and in release 1.0) and fed
+at the strap ends from ir-endfed-2. The share left to the top is that of
+the database with the larger drop.
 
-======  ===================  ===================  ==========  ====================
-Rail    Ideal straps         End-fed straps       Limit       Left to the top
-        (release-4)          (ir-endfed-1)
-======  ===================  ===================  ==========  ====================
-VPWR    0.993 mV (0.062%)    5.99 mV (0.374%)     32 mV (2%)  26.0 mV (1.625%)
-VGND    1.02 mV (0.064%)     6.00 mV (0.375%)     32 mV (2%)  26.0 mV (1.625%)
-======  ===================  ===================  ==========  ====================
+======  =================  =================  =================  ==========  =================
+Rail    Ideal straps       End-fed, base      End-fed, eco       Limit       Left to the top
+======  =================  =================  =================  ==========  =================
+VPWR    0.993 mV (0.062%)  6.19 mV (0.387%)   6.33 mV (0.396%)   32 mV (2%)  25.67 mV (1.604%)
+VGND    1.02 mV (0.064%)   6.18 mV (0.386%)   6.33 mV (0.396%)   32 mV (2%)  25.67 mV (1.604%)
+======  =================  =================  =================  ==========  =================
 
-Fed at the strap ends, the block takes about 19% of the limit on each rail,
-and the top's ring, grid and package may drop up to 26.0 mV at ss_100C_1v60.
-Each rail carries 66.0 mA in all, 0.52 mA for each feed point on average
-(ir-endfed-1). The worst drop sits at the supply terminals of the lane 0 SRAM
-(VPWR) and the lane 2 SRAM (VGND).
+Fed at the strap ends, the block takes about a fifth of the limit on each
+rail, and the top's ring, grid and package may drop up to 25.67 mV at
+ss_100C_1v60. The end-fed drop rose with the workload power from the 5.99
+and 6.00 mV of release-3 (ir-endfed-1). Its worst point is no longer at the
+SRAM terminals but among standard cells in the middle of the die, halfway
+between the west and east feeds, at about (1393, 893) um on both rails. The
+current that each rail draws was not reported for release 1.1. On
+release-3's layout it was 66.0 mA in all, 0.52 mA for each feed point on
+average (ir-endfed-1).
 
 5 SRAM Views
 ============
@@ -329,8 +355,8 @@ their late delays and setup checks by 1.10 and their early delays by 0.90,
 in place of the 5% on-chip variation. Every timing figure that touches an
 SRAM, in the block's sign-off and in its timing views, is therefore an
 estimate. Run sram-derate-1 measured on the layout of release-3, whose
-SRAMs and grid are placed as in release-4, how far that late factor can rise
-before a func path fails setup at ss_100C_1v60.
+SRAMs and grid are placed as in release 1.1, how far that late factor can
+rise before a func path fails setup at ss_100C_1v60.
 
 =========================================  ========================================
 Figure (sram-derate-1)                     Value
@@ -346,8 +372,9 @@ The slowest of those ratios with the 5% on-chip variation gives a factor of
 about 2.0, a fifth of the margin, and at 2.00 the worst read path still keeps
 +4.15 ns. At the factor of 1.10 the worst read path keeps +4.55 ns in
 release-3 (sram-derate-1) and +4.63 ns in release-4 (impact-1, timed with
-the installed kit). Hold, the tt and ff corners and shift were not timed at a
-raised factor.
+the installed kit). It was not read out for release 1.1, whose reports list
+only the worst paths. Hold, the tt and ff corners and shift were not timed
+at a raised factor.
 
 6 Resets
 ========
@@ -393,9 +420,11 @@ shift.
 
 The layout replaces every flop with a scan flop and stitches eight chains.
 Each chain runs on one clock and every flop takes the rising edge, so the
-chains need no lockup latches. The chains of release-4 are listed below. The
-length is the sum of the distances between consecutive flops at stitching,
-from the layout's chain report.
+chains need no lockup latches. The chains of release 1.1 are listed below,
+with the same flops and lengths as in release 1.0. The length is the sum of
+the distances between consecutive flops at stitching, from the layout's
+chain report. The 272 spare flip-flops are off the chains, with their scan
+enable and scan data inputs tied low (spares-1).
 
 =====  ========  ==========================  =======  ===========
 Chain  Clock     Pins                        Flops    Length (um)
@@ -415,8 +444,9 @@ scan_en selects the scan input of every flop and holds every clock gate open.
 test_mode bypasses the three reset synchronisers. In functional operation
 both pins are 0 and scan_in is ignored. The project's scan simulation of the
 routed netlist shifted 1,815 pattern bits through each of the eight chains
-(10,748 flops) and passed (release-4). The worst shift setup slack at
-ss_100C_1v60 is +2.775 ns (release-4).
+(10,748 flops) and passed on release-4. No run of it on release 1.1 is
+recorded. The worst shift setup slack at ss_100C_1v60 is +3.627 ns
+(release-1.1-record).
 
 8 Known Weaknesses
 ==================
@@ -424,43 +454,47 @@ ss_100C_1v60 is +2.775 ns (release-4).
 The weaknesses that the records list are given below with the run that gives
 each figure.
 
-===  ========================================  ===========================================  ==================
+===  ========================================  ===========================================  ===================
 No.  Weakness                                  Figure                                       Run
-===  ========================================  ===========================================  ==================
-1    Hold margin on the despread input at      +0.073 ns on des_data into the front end's   release-4,
-     ff_n40C_1v95                              input register (u_in.in_data), with the      impact-1
-                                               minimum input delay of 0. Under the kit
-                                               update it is +0.079 ns.
-2    clk_core insertion under the kit          latest sink 3.294 ns at ss against the       release-4,
-     update's capacitance rise                 3.5 ns limit (3.182 ns in release-4). The    impact-1
-                                               tree was reworked in release-4 for this
-                                               margin.
-3    Clock-pin slew margin under the kit       148 ps at tt_025C_1v80 against 150 ps, a     release-4,
-     update                                    margin of 2 ps (138 ps in release-4)         impact-1
-4    SRAM views typical only                   late factor margin 10.97 (section 5)         sram-derate-1
-5    IR drop with an ideal supply at the       6.0 mV per rail end-fed, against 1.0 mV      release-4,
-     straps in sign-off                        signed off. Dynamic drop and the top's       ir-endfed-1
-                                               ring were not analysed.
-6    Current density not judged by the         A via4 where a met5 strap crosses an SRAM    ir-endfed-1
-     sign-off                                  bar carries 81% of its DC limit (2.03 of
-                                               2.49 mA). AC limits were not compared.
-7    Cell count over the plan                  48,675 synthesized and 63,211 placed         release-4
-                                               against about 36,000 planned (ceiling
-                                               72,000)
-8    Surviving mutants                         29 of 30 caught over all modules, 15 of 20   release-4,
+===  ========================================  ===========================================  ===================
+1    Hold margin on the despread input at      +0.066 ns on des_data[38] into the front     release-1.1-record
+     ff_n40C_1v95                              end's input register (u_in.in_data[38]),
+                                               with the minimum input delay of 0. On the
+                                               ECO database the same path keeps +0.074 ns.
+2    clk_core insertion under the kit          latest sink 3.317 ns at ss on the ECO        spares-1
+     update's capacitance rise                 database against the 3.5 ns limit
+                                               (3.221 ns on the base). The 0.183 ns
+                                               left is the smallest clock margin.
+3    SRAM views typical only                   late factor margin 10.97 (section 5)         sram-derate-1
+4    IR drop with an ideal supply at the       up to 6.19 mV (base) and 6.33 mV (eco) per   release-1.1-record,
+     straps in sign-off                        rail end-fed, against 1.0 mV signed off.     ir-endfed-2
+                                               Dynamic drop and the top's ring were not
+                                               analysed.
+5    Current density not judged by the         The largest via4 current is 84% of its DC    ir-endfed-2
+     sign-off                                  limit (2.08 mA on base and 2.10 mA on eco,
+                                               of 2.49 mA). AC limits were not compared.
+6    Cell count over the plan                  48,675 synthesized and 66,005 placed,        release-1.1-record,
+                                               1,632 of them spare and tie cells, against   spares-1
+                                               about 36,000 planned (ceiling 72,000)
+7    Surviving mutants                         29 of 30 caught over all modules, 15 of 20   release-1.1-record,
                                                in control logic. Mutants 31, 95, 99, 101,   mutants-1
                                                103 and 105 survive and change no port
                                                under legal stimulus.
-9    Equivalence of the RTL not a full proof   1,176 of 32,660 compare points rest on       release-4
+8    Equivalence of the RTL not a full proof   1,175 of 32,660 compare points rest on       release-1.1-record
                                                20,000 random cycles, compared with
                                                scan_en and test_mode at 0 only
-10   SRAM interiors not checked                the SRAMs are black boxes in DRC and LVS,    release-4
+9    SRAM interiors not checked                the SRAMs are black boxes in DRC and LVS,    release-1.1-record
                                                and density was not checked
-11   Power an estimate                         107.4 mW on the workload at ss, of which     release-4
+10   Power an estimate                         111.1 mW on the workload at ss, of which     release-1.1-record
                                                the SRAMs 57.6 mW from their typical views
                                                and 6 mW each added, with activity from a
                                                run without cell delays
-===  ========================================  ===========================================  ==================
+===  ========================================  ===========================================  ===================
+
+Release 1.0 also listed the clock-pin slew under the kit update, which kept
+only 2 ps under its 150 ps limit (148 ps). After the rework of run clock-3
+the slew at tt_025C_1v80 is 131 ps on the ECO database and 122 ps on the
+base (spares-1), so it is no longer a weakness.
 
 9 Kit Update and ECO
 ====================
@@ -474,38 +508,106 @@ top takes the views of the database that matches the kit that it is built
 with (views/base or views/eco).
 
 The ECO starts from the signed-off base layout and changes it as the
-following table gives, counted over the 63,211 standard cells of the start
-that carry function (fill, tap and decap cells and the SRAMs left out).
+following table gives, counted over the 66,005 standard cells of the start
+that carry function (fill, tap and decap cells and the SRAMs left out, spare
+and tie cells counted). The counts are those of the ECO's own count, and the
+rerouted nets those of the frozen check in the ECO's sign-off of
+release-1.1-record.
 
 ==================================  ======  ==========================================
 Change                              Count   Cells
 ==================================  ======  ==========================================
 banned instances replaced           0       the base holds none (section 11 of the
                                             PDSCH_JD Specification gives why)
-hold buffers added                  8       clkbuf_1
-slew buffer added                   1       buf_1
-cells removed, resized or moved     0
-nets rerouted                       21
+hold buffers added                  8       3 buf_1, 5 clkbuf_1
+slew buffers added                  0
+cells removed, resized or moved     0       no spare cell among them
+nets rerouted                       18
 share of changed instances          0.01%   limit 8%
 ==================================  ======  ==========================================
 
+The release 1.0 ECO added eight hold buffers and one slew buffer on its start.
 With the updated kit the ECO database keeps the block's figures close to the
-base's, as the following table gives (ss_100C_1v60 for setup and the clock,
-ff_n40C_1v95 for hold; base from release-4, eco from the sign-off of the
-ECO run eco-1). The pins, their order and places, the outline, the
+base's, as the following table gives beside release 1.0's (ss_100C_1v60 for
+setup and the clock, ff_n40C_1v95 for hold). Release 1.1 comes from
+release-1.1-record and its own clock check from run spares-1. Release 1.0
+comes from run release-1.0, whose figures equal those of release-4 for the
+base and eco-1 for the ECO. The pins, their order and places, the outline, the
 clock tree and every start cell's place are unchanged, so the pin order view
 and the abstract are the same for both databases.
 
-==================================  ================  ================
-Figure                              base              eco
-==================================  ================  ================
-setup slack, func / shift (ns)      +0.929 / +2.775   +0.791 / +2.426
-hold slack (ns)                     +0.073            +0.079
-clk_core insertion / skew (ns)      3.182 / 0.585     3.294 / 0.619
-clock-pin slew at tt (ps)           138               148
-clk_core mean arrival (ns)          2.880             2.972
-==================================  ================  ================
+==================================  ================  ================  ================  ================
+Figure                              base, 1.1         eco, 1.1          base, 1.0         eco, 1.0
+==================================  ================  ================  ================  ================
+setup slack, func / shift (ns)      +0.916 / +3.627   +0.731 / +3.317   +0.929 / +2.775   +0.791 / +2.426
+hold slack (ns)                     +0.066            +0.074            +0.073            +0.079
+clk_core insertion / skew (ns)      3.221 / 0.562     3.317 / 0.594     3.182 / 0.585     3.294 / 0.619
+clock-pin slew at tt (ps)           122               131               138               148
+clk_core mean arrival (ns)          2.936             3.027             2.880             2.972
+workload power (mW)                 111.1             112.6             107.4             108.9
+==================================  ================  ================  ================  ================
 
 The clk_core latency that the top balances to therefore rises by about
-0.09 ns with the updated kit; the timing views of each database carry their
-own figure.
+0.09 ns with the updated kit, and the timing views of each database carry
+their own figure.
+
+10 Spare Cells and Metal-only Changes
+=====================================
+
+Both databases carry 136 groups of spare cells, spread over the core so
+that every placed cell lies within 150 um of a group's centre. Each group
+holds two inv_2 and one each of nand2_2, nor2_2, a21oi_2, o21ai_2, xor2_2,
+mux2_2, buf_2, a scan flip-flop (sdfxtp_2) and a scan flip-flop with reset
+(sdfrtp_2), with one conb_1 tie cell. The PDSCH_JD Specification, section
+12, gives their placement, names and ties. Every spare input is tied, so
+the spares do not switch, and their clock pins are not on the clock tree.
+They take 18,207 um2 of the 762,470 um2 of cell area (spares-1).
+
+The spare list of each database's hand-off views (PDSCH_JD Hand-off Views,
+section 6) gives every spare and tie cell, one to a line and sorted by
+group. Its columns are listed below.
+
+==============  ============================================================
+Column          Contents
+==============  ============================================================
+instance        instance name, spare_NNN_FUNCTION_INDEX or spare_NNN_tie
+cell            cell name without the library prefix
+group           group number NNN
+function        function in the group (inv, nand2, dff, tie and so on)
+x, y            lower left corner of the cell, in um in die coordinates
+orient          orientation
+status          placement status, FIXED for every spare
+use             free while the outputs are open, used once a change loads
+                one, and tie for a tie cell
+==============  ============================================================
+
+In release 1.1 every spare of both databases is free, and the kit-update ECO
+used none.
+
+A functional change after tape-out is made by the metal-only change stage
+with a change file. The file names the spares that the change takes into
+use, the new nets, and each pin to connect to a net. The stage starts from a
+copy of a signed-off database (the ECO database unless another is named),
+moves the named spare inputs off their tie net onto the logic, and reroutes
+only the nets that it touches, on met1 to met4. It fails if a cell is added,
+removed, moved or resized, if a pin is left open or a net has other than
+one driver, or on a router or antenna violation or signal wire on met5. The
+outline, the pins, the pin order and the abstract therefore stay as they
+are, and the top keeps its floorplan and its routing to the block. The
+antenna figures that the abstract gives for a pin can change only if the
+change reroutes a net that reaches a port.
+
+Run metal-1 tried the stage on the ECO database with a pair of spare
+inverters in series on one net of group 068, which keeps the logic. It
+rerouted 4 nets, moved no cell and left the worst slacks of the layout
+where they were. Its sign-off with the figures recorded gave SIGNOFF PASS,
+and its frozen check held ports, pins, pin order and outline against the
+start with no cell added, removed, resized or moved. Its setup, hold,
+clock-pin slew and power equal the ECO database's. No hand-off views were
+written for the trial, and the layout's own checks were not run on it.
+
+A changed database is a new layout for the top. Its Liberty timing views
+and its SPEF must be rebuilt from the changed layout, as must the netlist,
+the GDS and the spare list, and the changed database must be signed off
+again before the top takes it. The views are rebuilt as described in the
+PDSCH_JD Hand-off Views, section 7.
