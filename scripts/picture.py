@@ -17,6 +17,7 @@ MACRO = (2, 0x7d8790, 0)
 CELL = (3, 0x3c6fb0, 0)
 BLOCKAGE = (4, 0xd0a040, 8)
 PIN = (5, 0xd02020, 0)
+SPARE = (6, 0xe08020, 0)
 
 PHYSICAL_ONLY = re.compile(r"__(tap|decap|fill)")
 
@@ -35,6 +36,7 @@ def read_def(def_file, lefs):
     config.lef_files = [os.path.abspath(lef) for lef in lefs]
     config.produce_cell_outlines = True
     config.macro_resolution_mode = 1
+    config.instance_property_name = "name"
     layout = db.Layout()
     layout.read(def_file, options)
     return layout
@@ -48,7 +50,7 @@ def summary_layout(placed):
     picture.dbu = placed.dbu
     cell = picture.create_cell(top.name)
     layers = {}
-    for number, _, _ in (DIE, MACRO, CELL, BLOCKAGE, PIN):
+    for number, _, _ in (DIE, MACRO, CELL, BLOCKAGE, PIN, SPARE):
         layers[number] = picture.layer(number, 0)
 
     cell.shapes(layers[DIE[0]]).insert(top.bbox())
@@ -59,6 +61,8 @@ def summary_layout(placed):
         box = instance.bbox()
         if master.name.startswith("sky130_sram"):
             layer = MACRO[0]
+        elif str(instance.property("name")).startswith("spare_"):
+            layer = SPARE[0]
         else:
             layer = CELL[0]
         cell.shapes(layers[layer]).insert(box)
@@ -94,7 +98,7 @@ def main():
     index = view.create_layout(True)
     view.cellview(index).layout().assign(picture)
     view.cellview(index).cell = view.cellview(index).layout().top_cell()
-    for number, colour, stipple in (DIE, MACRO, CELL, BLOCKAGE, PIN):
+    for number, colour, stipple in (DIE, MACRO, CELL, BLOCKAGE, PIN, SPARE):
         props = lay.LayerPropertiesNode()
         props.source = f"{number}/0@1"
         props.fill_color = colour
