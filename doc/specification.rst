@@ -589,7 +589,8 @@ and no banned instance, which the updated kit's layout views cannot even
 represent. On the release-4 base the ECO added eight hold buffers and one
 slew buffer, 0.01% of the 63,211 instances (run eco-1), and the
 replacement was exercised on a copy of the start with each banned cell
-planted.
+planted. On the release 1.1 base, with its spare cells, it added eight hold
+buffers to 66,005 instances and moved no cell (run spares-1).
 
 12 Spare Cells
 ==============
@@ -688,10 +689,13 @@ The static IR drop is judged with the supplies ideal at the block's met5
 straps. Fed only at the two ends of each strap, where the top's ring meets
 them, the drop is 6.0 mV per rail (0.375%, run ir-endfed-1) against the
 32 mV limit, and the via4 cuts next to the feed points carry 7% of their
-current limit. The top's own drop adds to this.
+current limit. The release 1.1 layouts drop 6.19 mV (base) and 6.33 mV (ECO
+database) fed that way (run ir-endfed-2). The top's own drop adds to this.
 
 Hold at ff_n40C_1v95 keeps about 35 ps on the channel input paths into the
 channel table, which start at the ports with no input delay at the fast
 corner. The kit update's capacitance rise does not reduce it (run impact-1).
-The clock-pin slew at tt_025C_1v80 rises by about 10 ps with the update and
-keeps only a few picoseconds under the 150 ps limit, so the ECO checks it.
+The clock-pin slew at tt_025C_1v80 rises by about 10 ps with the update.
+The tree keeps it at 122 ps on the base and 131 ps on the ECO database
+(run spares-1), which leaves room for an ECO load on a leaf, and the ECO
+checks it.
