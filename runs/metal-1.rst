@@ -180,6 +180,15 @@ passed:
   PASS  drc          3 of 3 items passed, 1919 s
   SIGNOFF PASS pdsch_jd_metal: 30 passed; not applicable: rebuilt, levels, faults, record
 
+A third run, `make metal-signoff` without `--record`, then judged the
+same layout against those rows (build/metal/signoff.log, 42 minutes beside
+the release run), and every check passed, the record check among them:
+
+::
+
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS pdsch_jd_metal: 31 passed; not applicable: rebuilt, levels, faults
+
 Its figures equal the ECO database's, but for the wire: setup +0.731 ns
 (func, ss), +3.317 ns (shift, ss), hold +0.074 ns (ff), clock-pin slew
 125 ps at tt, 112.6 mW, 3,040,520 um of wire against 3,040,490.
