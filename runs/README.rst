@@ -27,6 +27,8 @@ rel-1.0    ECO        +0.791     0    +0.079     0         0    722,817     63,2
 clock-3    slack      +0.968     0    +0.063     -         -    740,707     64,724
 spares-1   routed     +0.732     0    +0.070     -         0    762,470     66,005
 metal-1    study      +0.731     0    +0.074     -         0    762,500     66,013
+rel-1.1    sign-off   +0.916     0    +0.066     0         0    762,470     66,005
+rel-1.1    ECO        +0.731     0    +0.074     0         0    762,500     66,013
 =========  =========  =========  ===  =========  ========  ===  ==========  ======
 
 bench-1 records the first full bench and mutant runs, which changed the
@@ -58,3 +60,7 @@ release 1.1 base (the flow's final report), spef-1 the hand-off SPEF's
 cause and fix, metal-1 the metal-only stage's trial on the release 1.1 ECO
 database (its sign-off's figures), and ir-endfed-2 the end-fed IR drop of
 both release 1.1 layouts.
+
+release-1.1 (rel-1.1 in the table, base and ECO rows) records the figure
+run with --record and the release sign-off of both release 1.1 databases
+from a clean checkout, whose figures equal the figure run's.

@@ -11,100 +11,120 @@ hierarchy does not apply to it.
 
 ![Routed layout](runs/final.png)
 
-The picture shows the routed design (cells only): the two history SRAMs on the west, the
-four lane SRAMs in two rows around the central channel that holds the
-engine, inputs on the west edge, the output on the east edge, and the
-register port, clocks, resets and test ports on the south edge.
+The picture shows the routed design (cells only, spare groups in orange):
+the two history SRAMs on the west, the four lane SRAMs in two rows around
+the central channel that holds the engine, inputs on the west edge, the
+output on the east edge, and the register port, clocks, resets and test
+ports on the south edge.
 
 ## Release
 
-Release 1.0 is commit 971eac6. `make signoff SIGNOFF_FLAGS=--release` ran
-from a clean checkout standing beside the locked limits (at 9b6d1d9, which
-differs from 971eac6 only in run records, documents and one recorded
-figure) and gave SIGNOFF PASS for pdsch_jd, with every own check of both
-databases passing. pdsch_jd_eco failed only its record check, for the ECO's
-goal figure that the figure run had not written; once recorded (971eac6),
-its sign-off with the release bars in the same checkout gave SIGNOFF PASS
-(run release-1.0). signoff/pending and tb/pending are empty. Later commits
-change only documents and run records.
+Release 1.1 is commit a50467a. `make signoff SIGNOFF_FLAGS=--release` ran
+from a clean checkout of that commit standing beside the locked limits and
+gave SIGNOFF PASS for both pdsch_jd and pdsch_jd_eco in one run, with every
+own check of both databases passing (run release-1.1). The figures had
+been recorded first by a separate run with `--record` (release-1.1-record)
+in the working tree at 2fee10d, whose layouts the release run rebuilt file
+for file. Later commits change only documents, run records and
+the layout picture's script.
+
+Release 1.1 adds spare cells to the base for metal-only changes, a scripted
+metal-only stage that was tried on the ECO database, more room on the
+clock-pin slew, and hand-off parasitics that agree with the sign-off's. The
+RTL is unchanged. Release 1.0 is commit 971eac6.
 
 Two databases are delivered. The base layout is signed off on the original
 kit. The ECO database absorbs the kit update (eight banned cells, met1 to
 met3 capacitance raised by 15%) by a scripted ECO on the signed-off routed
 base, and is signed off on the updated kit. Both come with GDS, netlist,
 abstract LEF, Liberty timing views and SPEF for each corner, a standalone
-SDC and the pin order (views/README.rst); doc/integration.rst holds the
-notes for the chip top.
+SDC, the pin order and the spare list (views/README.rst); doc/integration.rst
+holds the notes for the chip top.
 
 ## Targets and results
 
-The table gives each target against the figures of the release run,
-release-1.0, unless a row names another run (runs/README.rst lists the runs
-and their records). The base is timed with the original kit, the ECO with
-the updated kit. SRAM timing and power rest on the macros' typical-only
-views and are estimates.
+The table gives each target against the figures of release 1.1
+(release-1.1-record, equal to the release run's) beside release 1.0's,
+unless a row names another run (runs/README.rst lists the runs and their
+records). The base is timed with the original kit, the ECO with the
+updated kit. SRAM timing and power rest on the macros' typical-only views
+and are estimates.
 
-| Target | Limit | Base, original kit | ECO, updated kit |
-|---|---|---|---|
-| Sign-off command with the release bars | SIGNOFF PASS | SIGNOFF PASS, 32 checks (frozen, levels not applicable) | SIGNOFF PASS, 32 checks (levels, faults not applicable) |
-| Project's own checks | all pass | floorplan, scan shift, four-state, clock, hold area pass | the same, and the ECO count and the planted replacement pass |
-| Throughput, clk_core cycles per symbol | at most 325 | 308 | 308 |
-| Bench runs against the reference model | all pass | 12 of 12 | 12 of 12 |
-| Mutants caught, all / control | 85% / 70% | 29 of 30 / 15 of 20 | the same |
-| Coverage, lines / branches | 90% | 100% / 99.3% | the same |
-| Planted faults of the review's findings | every one caught | 15 of 15 | (base configuration) |
-| Setup slack at ss_100C_1v60, 5% OCV, 0.4 ns, func / shift | at least 0 | +0.929 / +2.775 ns | +0.791 / +2.426 ns |
-| Hold slack, every corner | at least 0 | +0.073 ns (ff_n40C_1v95) | +0.079 ns (ff_n40C_1v95) |
-| clk_core insertion at ss with OCV, latest sink | at most 3.5 ns | 3.182 ns | 3.294 ns |
-| clk_core skew at ss with OCV | at most 0.7 ns | 0.585 ns (sign-off's own figure 0.338 ns) | 0.619 ns (0.384 ns) |
-| Clock-pin slew at typical | at most 150 ps | 138 ps | 148 ps |
-| Port budgets from the mean clock arrival | as specified | met, port skew 0.137 ns | met, port skew 0.153 ns |
-| Outline | 1.5:1 at 45%, 4,700,000 to 4,726,000 um2 | 2660.18 x 1776.16 um (4,724,905 um2), 45.01% | the same |
-| Static IR drop per rail, 6 mW per SRAM | at most 2% | 1.0 mV (0.064%) with ideal met5 straps; 6.0 mV (0.375%) fed at the strap ends (ir-endfed-1, release-3's grid) | 1.0 mV (0.064%) |
-| Hold buffers | under 8% of cell area | 211, 0.13% | 219, 0.14% |
-| Signals on met1 to met4 | met5 grid only | no signal wire on met5 | the same |
-| DRC, LVS, antennas | clean | 0 DRC, LVS pass, antennas pass | 0 DRC, LVS pass, antennas pass |
-| Macro area | at least 1,519,000 um2 | 1,519,579 um2 | the same |
-| Cells | about 36,000 planned, 72,000 ceiling | 48,675 synthesized, 63,211 placed and routed | 63,220 |
-| Banned cells | none left | none (section 11 of the specification) | none |
-| ECO changes | at most 8% of instances | | 9 of 63,211 (0.014%): 8 hold buffers, 1 slew buffer; frozen ports, pins, pin order, outline, logic, clock tree and placement pass |
-| Power on the workload at ss | (reported) | 107.4 mW | 108.9 mW |
+| Target | Limit | Base 1.1 | ECO 1.1 | Base 1.0 | ECO 1.0 |
+|---|---|---|---|---|---|
+| Sign-off command with the release bars | SIGNOFF PASS | SIGNOFF PASS, 32 checks (frozen, levels not applicable) | SIGNOFF PASS, 32 checks (levels, faults not applicable) | SIGNOFF PASS | SIGNOFF PASS |
+| Project's own checks | all pass | floorplan, spares, scan shift, four-state, clock, hold area, view SPEF pass | the same, and the ECO count and planted replacement pass | pass | pass |
+| Throughput, clk_core cycles per symbol | at most 325 | 308 | 308 | 308 | 308 |
+| Mutants caught, all / control | 85% / 70% | 29 of 30 / 15 of 20 | the same | the same | the same |
+| Coverage, lines / branches | 90% | 100% / 99.3% | the same | the same | the same |
+| Setup slack at ss_100C_1v60, 5% OCV, 0.4 ns, func / shift | at least 0 | +0.916 / +3.627 ns | +0.731 / +3.317 ns | +0.929 / +2.775 ns | +0.791 / +2.426 ns |
+| Hold slack, every corner | at least 0 | +0.066 ns (ff_n40C_1v95) | +0.074 ns | +0.073 ns | +0.079 ns |
+| clk_core insertion at ss with OCV, latest sink (own check) | at most 3.5 ns | 3.221 ns | 3.317 ns | 3.182 ns | 3.294 ns |
+| clk_core skew at ss with OCV (own check; sign-off's figure) | at most 0.7 ns | 0.562 ns (0.278 ns) | 0.594 ns (0.299 ns) | 0.585 ns (0.338 ns) | 0.619 ns (0.384 ns) |
+| Clock-pin slew at typical (own check; sign-off's figure) | at most 150 ps, 140 ps for room | 122 ps (118 ps) | 131 ps (125 ps) | 138 ps (131 ps) | 148 ps (141 ps) |
+| Port skew | as specified | 0.116 ns | 0.136 ns | 0.137 ns | 0.153 ns |
+| Outline | 1.5:1 at 45%, 4,700,000 to 4,726,000 um2 | 2660.18 x 1776.16 um (4,724,905 um2), 45.01% | the same | the same | the same |
+| Static IR drop per rail, 6 mW per SRAM, ideal met5 straps | at most 2% | 1.02 mV (0.064%) | 1.02 mV (0.064%) | 1.0 mV | 1.0 mV |
+| Static IR drop fed at the met5 strap ends (ir-endfed-2; release 1.0 column from ir-endfed-1 on release-3) | at most 2% | 6.19 mV (0.387%) | 6.33 mV (0.396%) | 6.0 mV (0.375%) | - |
+| Spare groups: reach from every placed cell, share of cell area | 150 um, 1 to 3% | 144 um, 2.45% (2.80% at placement) | 144 um, 2.45%, no spare moved | none | none |
+| Hand-off SPEF against the sign-off's extraction, each corner | within 1% | equal (views-spef-check) | equal | +10% at ss (spef-1) | +10% |
+| Hold buffers | under 8% of cell area | 182, 0.11% | 190, 0.12% | 211, 0.13% | 219, 0.14% |
+| Signals on met1 to met4 | met5 grid only | no signal wire on met5 | the same | the same | the same |
+| DRC, LVS, antennas | clean | 0 DRC, LVS pass, antennas pass | the same | the same | the same |
+| Cells | about 36,000 planned, 72,000 ceiling | 48,675 synthesized, 66,005 placed and routed (1,632 of them spares and ties) | 66,013 | 63,211 | 63,220 |
+| Banned cells | none left | none (section 11 of the specification) | none | none | none |
+| ECO changes | at most 8% of instances | | 8 of 66,005 (0.012%): 8 hold buffers; no spare moved; frozen ports, pins, pin order, outline, logic, clock tree and placement pass | | 9 (0.014%) |
+| Power on the workload at ss | (reported) | 111.1 mW | 112.6 mW | 107.4 mW | 108.9 mW |
+
+The margins that shrank against release 1.0 are these. Setup on both
+databases is set by the lane 0 scaling multiplier (reciprocal[4] to
+u_scale_real.rounded_q[17]), whose capture flop the reworked tree clocks
+0.44 ns before its launch flop at ss with OCV (0.46 ns with the updated
+kit), and whose data path the kit update slows by 0.17 ns. Hold is set by
+des_data[38] into u_in.in_data[38] at ff_n40C_1v95, an input with no input
+delay at the fast corner whose margin follows the placement of its input
+buffer and the clk_fe leaf of its register; it moved by 7 ps. Insertion
+rose by 0.04 and 0.02 ns with the smaller cluster loads of the tree
+(run clock-3), and still keeps 0.18 ns on the updated kit. Power rose by
+3.7 mW with the tree's added padding buffers and gate copies; the spares
+are tied and do not switch.
+
+The metal-only trial (run metal-1) took the two spare inverters of one
+group into a net with 9.3 ns of setup slack on a copy of the ECO database,
+rerouted only the four touched nets on met1 to met3, and its study
+sign-off (signoff/pdsch_jd_metal.toml, base layers, logic, ports, pins,
+pin order and outline frozen against the ECO database) gave SIGNOFF PASS.
 
 ## Status
 
-Closed in this release:
+Closed in release 1.1:
 
-- The outline is a constant of the floorplan, 2660.18 x 1776.16 um, and the
-  floorplan keeps the sizing from the cell area as a check (45.01%).
-- The kit update is a Python script (flow/kit_update.py) that writes an
-  updated copy of the kit under build/; its entry-by-entry test runs in CI
-  and fails on an unchanged copy (kit-update-1).
-- The signed-off layout of release-3 was timed with the updated kit
-  (impact-1): every sign-off timing check passed, but clk_core insertion
-  rose to 3.519 ns, over 3.5 ns. The clock tree was reworked (two inverters a
-  branch at the root and the two levels below it) and signed off again as
-  release-4, whose only failure was the record of release-3's figures. It
-  reaches 3.294 ns with the updated kit.
-- The base is signed off on the original kit with the eight banned cells
-  excluded from every repair step, and the clock delay buffers excluded from
-  hold repair, so that the ECO's 8% budget is not used up by delay cells
-  (review finding R9). Synthesis does not bar them and maps one mux2i_1,
-  which the placement's repair resizes, so the ECO finds no banned instance
-  in the base. A synthesis with the eight barred gives 94 fewer cells and
-  953 um2 less area (cell-set-1).
-- The ECO (`make eco`) runs on the signed-off routed base with the updated
-  kit and adds nine buffers (eco-1). The replacement of banned cells was
-  exercised on a copy of the start with each of the eight planted.
-- Hand-off views of both databases, with the small ones committed under
-  views/ and checked by the sign-off's rebuilt check; integration notes in
-  doc/integration.rst.
-- Fifteen planted faults of the review's function findings, each caught by
-  the bench; the stall run was made to catch a missed resynchronisation
-  (S1), which it did not before.
-- The IR drop with the supplies fed only at the met5 strap ends
-  (ir-endfed-1), the SRAMs' derate margin at ss (sram-derate-1), the
-  exceptions table of the specification, and the worst paths of each
-  sign-off run.
+- Spare cells: 136 groups of eleven spares (inv_2 twice, nand2_2, nor2_2,
+  a21oi_2, o21ai_2, xor2_2, mux2_2, buf_2, sdfxtp_2, sdfrtp_2) and a tie
+  cell, placed by a layout stage after scan stitching, every input tied,
+  outputs open, fixed, and held by a check in the flow that fails on a
+  layout with one group removed (specification, section 12; run spares-1).
+  The spare list is a hand-off view of both databases.
+- Metal-only changes: `make metal-trial` applies a change file to a copy of
+  the ECO database and reroutes only the touched nets (run metal-1);
+  `make metal-signoff` signs it off as a study.
+- Clock-pin slew: 122 ps on the original kit and 131 ps on the updated kit
+  against 150 ps, from leaf clusters sized by a spanning-tree estimate of
+  their wire at the updated kit's capacitance (run clock-3).
+- Hand-off SPEF: extracted as the sign-off extracts it and checked against
+  the sign-off's own extraction after every sign-off run (run spef-1).
+  doc/integration.rst, section 3.4, lists the exceptions that the Liberty
+  views drop and what the top applies in their place.
+- End-fed IR drop of both delivered layouts (run ir-endfed-2).
+- The ECO's make rules are its own: `make signoff` runs without make
+  warnings.
+
+Closed in release 1.0 and still holding: the frozen outline, the kit
+update as a script with its own test (kit-update-1), the base signed off
+with the banned cells and the clock delay buffers kept out of repair (cell
+set in run cell-set-1), the scripted ECO (eco-1) with its planted
+replacement test, fifteen planted faults of the review's findings, and
+the studies of release 1.0 (impact-1, ir-endfed-1, sram-derate-1).
 
 Open and known weaknesses:
 
@@ -112,12 +132,10 @@ Open and known weaknesses:
   eight scaling multipliers take about 11,500 cells), under the ceiling of
   72,000.
 - The clock tree differs from the plan's clkbuf_16 trunk (specification,
-  section 9). With the updated kit the clock-pin slew at typical keeps only
-  2 ps under its 150 ps limit.
+  section 9). Its insertion on the updated kit keeps 0.18 ns under the
+  3.5 ns limit, now the smallest clock margin.
 - The SRAMs have typical-only views; their late derate margin at ss is
-  10.97 times the typical view on release-3's layout (sram-derate-1). The
-  end-fed IR figure was measured on release-3's layout, whose grid is the
-  same.
+  10.97 times the typical view on release-3's layout (sram-derate-1).
 - Equivalence against the RTL is not a full proof: 1,176 of 32,660 compare
   points rest on random cycles, as the sign-off reports. Six mutants survive
   (runs/mutants-1.rst).
@@ -125,11 +143,12 @@ Open and known weaknesses:
   the original kit, as extra libraries, only to read the synthesized
   reference netlist, which holds the one mux2i_1; the layout's views lack
   them.
-- The Liberty timing views leave out exceptions with -through or -to. Their
-  SPEF is now extracted as the sign-off extracts it and equals the sign-off's
-  at every corner (545.110 pF at ss in run spef-1, which gives the cause of
-  the earlier 10% excess). The Liberty views committed in views/ are still
-  those of the earlier SPEF until they are published again.
+- The spare groups' reach is measured to the placed cells, not to the nets
+  of a future change. The spare flip-flops cannot be marked dont_touch in
+  the layout tool; the spare check finds them unchanged on both databases.
+- The metal-only trial ran on the ECO database only, with an inverter pair
+  that keeps the logic. The layout's own clock, hold-area and scan checks
+  were not run on its result, and it wrote no hand-off views.
 
 RTL freeze was declared at commit 2c089fb. Later RTL changes need a reason
 from a report, a review or a failing test.
@@ -155,17 +174,22 @@ layout stage and the GDS of the base, the updated kit's copy, the ECO on the
 base's routed database, and the hand-off views of both databases. It then
 runs the project's own checks on both (floorplan and scan check, scan shift
 simulation of the routed netlist, four-state run of the RTL, clk_core
-insertion, skew and clock-pin slew, hold-buffer area, and for the ECO the
-change count and the replacement of planted banned cells) and the whole
-sign-off command for each configuration, signoff/pdsch_jd.toml and
-signoff/pdsch_jd_eco.toml, in about 75 minutes and up to 30 GB.
+insertion, skew and clock-pin slew, hold-buffer area, the spare groups and
+the spare check's own failing test, and for the ECO the change count and
+the replacement of planted banned cells) and the whole sign-off command
+for each configuration, signoff/pdsch_jd.toml and
+signoff/pdsch_jd_eco.toml, and then compares each database's view SPEF
+with the sign-off's extraction, in about 75 minutes and up to 30 GB.
 `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, `SIGNOFF_FLAGS=--release`
 applies the release bars.
 
 Other targets: `make synth`, `make placed`, `make final`, `make gds`,
 `make kit-update`, `make eco`, `make views` (and `make publish-views` to copy
 the small views into views/), `make impact` (the base timed with the updated
-kit), `make ir-endfed`, `make sram-derate`, `make worst-paths`,
+kit), `make ir-endfed` and `make ir-endfed-eco`, `make sram-derate`,
+`make metal-trial` and `make metal-signoff` (the metal-only stage and its
+study sign-off, METAL_CHANGE naming the change file), `make spare-check`,
+`make views-spef-check`, `make worst-paths`,
 `make picture`, `make equivalence`, `make bench`, `make model-check`. The
 layout stages save one database each under build/pnr/ and build/eco/, and a
 stage runs again only when its inputs change. build/ may be a link to a
@@ -185,14 +209,14 @@ versions and steps.
 | doc/ | specification, interface, design review, integration notes |
 | rtl/ | SystemVerilog RTL, one module per file |
 | model/ | bit-accurate reference model and the case generator |
-| tests/cases/ | generated stimulus and expected outputs |
+| tests/cases/ | generated stimulus and expected outputs, the metal-only trial's change file |
 | tests/faults/ | planted faults of the review's findings |
 | tests/kit_update/ | test of the updated kit's copy |
 | tb/ | testbench, SRAM simulation models, scan and four-state benches |
 | constraints/ | SDC by mode |
 | tools/ | tool commands, synthesis script, equivalence job |
-| flow/ | layout stages, kit update, ECO stages, hand-off views, studies |
-| scripts/ | floorplan, clock, hold-area and ECO checks, studies, picture |
+| flow/ | layout stages, spare stage, kit update, ECO and metal-only stages, hand-off views, studies |
+| scripts/ | floorplan, spare, clock, hold-area and ECO checks, spare list, studies, picture |
 | signoff/ | sign-off configurations, limits, faults, studies |
 | views/ | committed hand-off views of both databases |
 | runs/ | run table and records |
