@@ -603,8 +603,15 @@ rerouted 4 nets, moved no cell and left the worst slacks of the layout
 where they were. Its sign-off with the figures recorded gave SIGNOFF PASS,
 and its frozen check held ports, pins, pin order and outline against the
 start with no cell added, removed, resized or moved. Its setup, hold,
-clock-pin slew and power equal the ECO database's. No hand-off views were
-written for the trial, and the layout's own checks were not run on it.
+clock-pin slew and power equal the ECO database's. Release 1.1 wrote no
+hand-off views for the trial and ran none of the layout's own checks on it.
+Since then, `make metal-checks` runs the floorplan and scan-chain check, the
+spare check and its test, the scan shift, the clock check and the
+hold-buffer area on the changed layout. `make views-metal` writes its views
+into the stage's build folder, and `make metal-spef-check` compares their
+SPEF with the study sign-off's extraction. Run metal-2 passed all three on
+the trial's layout: the clock check equals the ECO database's, and the
+SPEF equals the sign-off's at every corner.
 
 A changed database is a new layout for the top. Its Liberty timing views
 and its SPEF must be rebuilt from the changed layout, as must the netlist,

@@ -12,6 +12,7 @@ METAL_CHANGE       ?= tests/cases/metal_trial.txt
 METAL_SIGNOFF_TOML ?= signoff/pdsch_jd_metal.toml
 METAL_SIGNOFF_DIR  ?= build/signoff/pdsch_jd_metal
 METAL_TEST_DIR     ?= $(METAL_DIR)/spare_test
+METAL_CHECK_DIR    ?= $(METAL_DIR)/checks
 
 ifneq ($(filter $(call eco_path,$(METAL_DIR)),$(call eco_path,$(METAL_START) $(PNR_DIR) $(ECO_DIR) $(ECO_PLANT))),)
   $(error METAL_DIR must be none of METAL_START, PNR_DIR, ECO_DIR and ECO_PLANT)
@@ -24,7 +25,8 @@ METAL_START_DB  := $(addprefix $(METAL_DIR)/,0_start.odb start.def 0_start.slow.
 METAL_VIEWS     := $(addprefix $(METAL_DIR)/,1_metal.odb final.def final.v final_pg.v)
 METAL_BANNED    := $(addprefix $(METAL_DIR)/banned_views/sky130_fd_sc_hd__,ss_100C_1v60.lib tt_025C_1v80.lib ff_n40C_1v95.lib)
 
-.PHONY: metal metal-trial metal-gds metal-spare-check metal-spare-check-test metal-signoff
+.PHONY: metal metal-trial metal-gds metal-spare-check metal-spare-check-test metal-signoff \
+        metal-floorplan metal-scan-sim metal-clock-check metal-hold-area metal-checks metal-views metal-spef-check
 
 # ---------------------------------------------------------------
 # Stage
@@ -82,6 +84,69 @@ metal-spare-check-test: $(METAL_VIEWS) $(METAL_CHANGE) scripts/check_spares.py
 	  cat $(METAL_TEST_DIR)/open_input.log; echo "metal-spare-check-test: the check passed a used spare with an open pin"; exit 1; \
 	fi; grep -E "FAIL" $(METAL_TEST_DIR)/open_input.log | tail -4
 	@echo "metal-spare-check-test: passed"
+
+# ---------------------------------------------------------------
+# Own checks of the changed layout
+# ---------------------------------------------------------------
+# The layout's floorplan and scan-chain check, the scan shift through the
+# routed netlist, the clk_core insertion, skew and clock-pin slew, and the
+# hold-buffer area, with the recipes of the base and the ECO (backend.mk)
+# under the kit of the start
+metal-floorplan: $(METAL_VIEWS)
+	$(PYTHON) scripts/check_floorplan.py --def $(METAL_DIR)/final.def --netlist $(NETLIST) --settings flow/settings.tcl
+
+metal-scan-sim: $(METAL_VIEWS) $(METAL_KIT_VIEWS) tb/scan/scan_tb.sv $(SRAM_MODELS)
+	$(call scan_sim,$(METAL_DIR),$(METAL_CHECK_DIR),$(METAL_KIT))
+
+metal-clock-check: $(METAL_VIEWS) $(METAL_KIT_VIEWS) scripts/clock_check.tcl
+	$(call clock_check,$(METAL_DIR),$(METAL_CHECK_DIR),$(METAL_KIT))
+
+# The stage adds no cell, so the start's list of hold buffers holds for
+# the changed layout
+$(METAL_DIR)/hold_buffers.txt: $(METAL_START)/hold_buffers.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+metal-hold-area: $(METAL_VIEWS) $(METAL_DIR)/hold_buffers.txt $(METAL_KIT_VIEWS) scripts/hold_area.py
+	$(call hold_area,$(METAL_DIR),$(METAL_CHECK_DIR),$(METAL_KIT))
+
+# Each check runs, whatever the ones before gave, and any failure fails
+# the target
+METAL_CHECKS := metal-floorplan metal-spare-check metal-spare-check-test metal-scan-sim metal-clock-check metal-hold-area
+
+metal-checks: $(METAL_VIEWS)
+	@failed=""; \
+	for check in $(METAL_CHECKS); do \
+	  echo "=== $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "metal-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "metal-checks: PASS ($(words $(METAL_CHECKS)) checks)"
+
+# ---------------------------------------------------------------
+# Hand-off views of the changed layout
+# ---------------------------------------------------------------
+# A changed database goes to the top with views of its own, written by
+# the recipes of the base and the ECO (views.mk) into METAL_DIR/views.
+# They are not published into views/: that takes a change that is to be
+# delivered, and its own sign-off with [[rebuilt]] on them.
+view_layout.metal := $(METAL_DIR)
+view_dir.metal    := $(METAL_DIR)/views
+view_kit.metal    := $(METAL_KIT)
+
+# The views read the final database under the name that the layout and
+# ECO stages give it
+$(METAL_DIR)/11_final.odb: $(METAL_DIR)/1_metal.odb
+	cp $< $@
+
+$(eval $(call view_rules,metal))
+
+metal-views: views-metal
+
+# The views' SPEF against the study sign-off's own extraction, after
+# make metal-signoff
+metal-spef-check: scripts/spef_compare.py
+	$(call spef_check,$(view_dir.metal),$(METAL_SIGNOFF_DIR)/parasitics)
 
 # ---------------------------------------------------------------
 # Sign-off

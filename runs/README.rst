@@ -64,4 +64,6 @@ both release 1.1 layouts.
 release-1.1 (rel-1.1 in the table, base and ECO rows) records the figure
 run with --record and the release sign-off of both release 1.1 databases
 from a clean checkout, whose figures equal the figure run's, and
-worst-paths-release-1.1 the worst paths of both.
+worst-paths-release-1.1 the worst paths of both. metal-2 runs the layout's
+own checks and writes the hand-off views on metal-1's layout, unchanged,
+with the stage's new targets after release 1.1.

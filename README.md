@@ -147,8 +147,11 @@ Open and known weaknesses:
   of a future change. The spare flip-flops cannot be marked dont_touch in
   the layout tool; the spare check finds them unchanged on both databases.
 - The metal-only trial ran on the ECO database only, with an inverter pair
-  that keeps the logic. The layout's own clock, hold-area and scan checks
-  were not run on its result, and it wrote no hand-off views.
+  that keeps the logic. Since release 1.1, `make metal-checks` runs the
+  layout's own checks on the changed layout and `make views-metal` writes
+  its hand-off views (run metal-2, on the trial's layout of metal-1); the
+  trial's views are not committed, and its study sign-off has no
+  [[rebuilt]] entry for them.
 
 RTL freeze was declared at commit 2c089fb. Later RTL changes need a reason
 from a report, a review or a failing test.
@@ -187,8 +190,10 @@ Other targets: `make synth`, `make placed`, `make final`, `make gds`,
 `make kit-update`, `make eco`, `make views` (and `make publish-views` to copy
 the small views into views/), `make impact` (the base timed with the updated
 kit), `make ir-endfed` and `make ir-endfed-eco`, `make sram-derate`,
-`make metal-trial` and `make metal-signoff` (the metal-only stage and its
-study sign-off, METAL_CHANGE naming the change file), `make spare-check`,
+`make metal-trial`, `make metal-checks`, `make views-metal`,
+`make metal-signoff` and `make metal-spef-check` (the metal-only stage, its
+own checks, its hand-off views, its study sign-off and the views' SPEF
+against that sign-off's extraction, METAL_CHANGE naming the change file), `make spare-check`,
 `make views-spef-check`, `make worst-paths`,
 `make picture`, `make equivalence`, `make bench`, `make model-check`. The
 layout stages save one database each under build/pnr/ and build/eco/, and a
