@@ -118,8 +118,9 @@ clean:
 # ---------------------------------------------------------------
 # The model's own checks, the bench against the model, synthesis and its
 # equivalence to the RTL, the flow through placement with the floorplan
-# check and the early sign-off check, and the updated kit's copy against
-# the installed kit.
+# check and the early sign-off check, the updated kit's copy against the
+# installed kit, and the counter fix's patched model and bench on the
+# patched RTL.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci model-check bench
@@ -129,11 +130,13 @@ model-check:
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only $(CI_CHECKS) --out build/signoff/bench
 
-ci: model-check bench synth equivalence ci-flow kit-update-check
-	@echo "ci: 7 passed, 0 failed"
+ci: model-check bench synth equivalence ci-flow kit-update-check fix-bench
+	@echo "ci: 8 passed, 0 failed"
 
 # ---------------------------------------------------------------
 # Clock tree to GDS and the sign-off run
 # ---------------------------------------------------------------
 include flow/backend.mk
 include flow/metal_eco.mk
+include flow/fix.mk
+include flow/spare_reach.mk

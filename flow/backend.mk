@@ -160,21 +160,21 @@ eco-scan-sim: $(ECO_VIEWS) $(ECO_KIT_VIEWS) tb/scan/scan_tb.sv $(SRAM_MODELS)
 # ---------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------
-# Every result of both databases is built first (from a clean checkout,
-# everything): the base on the installed kit, the ECO on the updated
-# kit, and the hand-off views of both. Each check then runs, whatever the
-# ones before gave, and any failure fails the target. Each sign-off run
-# takes about 35 minutes and up to 30 GB, so the two run one after the
-# other.
+# Every result of the three databases is built first (from a clean
+# checkout, everything): the base on the installed kit, the ECO on the
+# updated kit, the counter fix on the ECO database (fix.mk), and the
+# hand-off views of each. Each check then runs, whatever the ones before
+# gave, and any failure fails the target. Each sign-off run takes about
+# 35 minutes and up to 30 GB, so they run one after the other.
 SIGNOFF_ECO_TOML ?= signoff/pdsch_jd_eco.toml
 BASE_CHECKS := check-floorplan spare-check-test final-spare-check scan-sim xprop clock-check hold-area signoff-run views-spef-check-base
 ECO_CHECKS  := eco-check eco-floorplan eco-spare-check eco-scan-sim eco-clock-check eco-hold-area eco-plant-test signoff-run-eco views-spef-check-eco
 
 .PHONY: signoff-run-eco eco-floorplan eco-scan-sim final-spare-check eco-spare-check
 
-signoff: $(SYNTH_NETLIST) $(PNR_DIR)/placed.def $(FINAL_VIEWS) $(PNR_DIR)/final.gds eco views
+signoff: $(SYNTH_NETLIST) $(PNR_DIR)/placed.def $(FINAL_VIEWS) $(PNR_DIR)/final.gds eco views fix-all
 	@status=0; \
-	for check in $(BASE_CHECKS) $(ECO_CHECKS); do \
+	for check in $(BASE_CHECKS) $(ECO_CHECKS) $(FIX_CHECKS); do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || { echo "=== $$check FAILED"; status=1; }; \
 	done; \
