@@ -29,6 +29,7 @@ spares-1   routed     +0.732     0    +0.070     -         0    762,470     66,0
 metal-1    study      +0.731     0    +0.074     -         0    762,500     66,013
 rel-1.1    sign-off   +0.916     0    +0.066     0         0    762,470     66,005
 rel-1.1    ECO        +0.731     0    +0.074     0         0    762,500     66,013
+reach-1    study      -          -    -          -         -    762,500     66,013
 =========  =========  =========  ===  =========  ========  ===  ==========  ======
 
 bench-1 records the first full bench and mutant runs, which changed the
