@@ -3,11 +3,12 @@
 # ---------------------------------------------------------------
 # Included by the Makefile after metal_eco.mk. The frozen RTL, model and
 # bench stay as they are. The patches in eco/ are applied to copies under
-# FIX_SRC, whose design.json names the copies.
+# FIX_SRC, whose design.json names the copies. The cases come along for
+# the model's own checks; the bench reads them where they stand.
 FIX_DIR     ?= build/fix
 FIX_SRC     := $(FIX_DIR)/src
 FIX_PATCHES := $(sort $(wildcard eco/*.patch))
-FIX_COPIED  := $(shell find rtl tb model -type f -not -name '*.pyc') design.json
+FIX_COPIED  := $(shell find rtl tb model tests/cases -type f -not -name '*.pyc') design.json
 FIX_DESIGN  := $(FIX_SRC)/design.json
 FIX_RTL      = $(addprefix $(FIX_SRC)/,$(RTL_FILES))
 
@@ -19,7 +20,9 @@ FIX_RTL      = $(addprefix $(FIX_SRC)/,$(RTL_FILES))
 $(FIX_DESIGN): $(FIX_COPIED) $(FIX_PATCHES) scripts/fix_design.py
 	rm -rf $(FIX_SRC)
 	mkdir -p $(FIX_SRC)
+	mkdir -p $(FIX_SRC)/tests
 	cp -r rtl tb model $(FIX_SRC)/
+	cp -r tests/cases $(FIX_SRC)/tests/
 	cp design.json $(FIX_SRC)/design.frozen.json
 	cp design.json $(FIX_SRC)/design.json
 	for patch in $(FIX_PATCHES); do \
@@ -48,8 +51,12 @@ FIX_RTL_VARS   = SYNTH_DIR=$(FIX_SYNTH_DIR) RTL_FILES="$(FIX_RTL)"
 
 .PHONY: fix-synth fix-equivalence
 
+# The synthesis rule itself runs in a make of its own with the copies as
+# RTL_FILES, where this rule must not stand beside it
+ifneq ($(abspath $(SYNTH_DIR)),$(abspath $(FIX_SYNTH_DIR)))
 $(FIX_SYNTH): $(FIX_DESIGN) tools/synth.tcl $(SYNTH_SDC) constraints/common.sdc $(SRAM_LIBS) $(SRAM_LEFS)
 	$(MAKE) --no-print-directory $(FIX_RTL_VARS) synth
+endif
 
 fix-synth: $(FIX_SYNTH)
 
@@ -85,14 +92,14 @@ fix-spef-check:
 # ECO database's routed netlist, and pass on the patched RTL and on the
 # changed layout's netlist. Each outcome is built and run on its own; the
 # summary fails if any verdict differs from the one expected.
-FIX_TEST      ?= counters
-FIX_OUTCOMES  := $(FIX_DIR)/outcomes
+FIX_TEST      ?= stall_counters
+FIX_OUTCOMES  ?= $(FIX_DIR)/outcomes
 FIX_BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 FIX_BENCH      = $(addprefix $(FIX_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
 FIX_CELLS      = $(call check_kit_verilog,$(ECO_KIT))/primitives.v $(call check_kit_verilog,$(ECO_KIT))/sky130_fd_sc_hd.v
 
-fix_design.frozen_rtl  = $(RTL_FILES)
-fix_design.patched_rtl = $(FIX_RTL)
+fix_design.frozen_rtl  = $(FIX_CELLS) $(RTL_FILES)
+fix_design.patched_rtl = $(FIX_CELLS) $(FIX_RTL)
 fix_design.eco_netlist = $(FIX_CELLS) $(ECO_DIR)/final.v
 fix_design.fix_netlist = $(FIX_CELLS) $(FIX_DIR)/final.v
 
@@ -105,7 +112,8 @@ FIX_OUTCOME_NAMES := frozen_rtl patched_rtl eco_netlist fix_netlist
 
 .PHONY: fix-outcomes
 
-# A run passes when its last line is BENCH PASS, as in the sign-off
+# A run passes when it prints BENCH PASS and no BENCH FAIL. The
+# simulator adds its own report after the bench's last line.
 $(FIX_OUTCOMES)/%.verdict: $(FIX_DESIGN) $(ECO_DIR)/final.v $(FIX_DIR)/final.v
 	@test -n "$(fix_expect.$*)" || { echo "fix-outcomes: no design $*"; exit 1; }
 	@mkdir -p $(FIX_OUTCOMES)
@@ -114,7 +122,8 @@ $(FIX_OUTCOMES)/%.verdict: $(FIX_DESIGN) $(ECO_DIR)/final.v $(FIX_DIR)/final.v
 	  > $(FIX_OUTCOMES)/$*.build.log 2>&1 || { tail -n 20 $(FIX_OUTCOMES)/$*.build.log; exit 1; }
 	$(FIX_OUTCOMES)/$*/$(FIX_BENCH_TOP) +verilator+seed+1 +test=$(FIX_TEST) +period_ns=12.8 \
 	  > $(FIX_OUTCOMES)/$*.log 2>&1; \
-	  if [ "$$(tail -n 1 $(FIX_OUTCOMES)/$*.log)" = "BENCH PASS" ]; then verdict=pass; else verdict=fail; fi; \
+	  if grep -qx "BENCH PASS" $(FIX_OUTCOMES)/$*.log && ! grep -q "BENCH FAIL" $(FIX_OUTCOMES)/$*.log; then \
+	    verdict=pass; else verdict=fail; fi; \
 	  echo "$* $$verdict $(fix_expect.$*) $$(grep -m 1 'BENCH FAIL' $(FIX_OUTCOMES)/$*.log | cut -c 1-160)" > $@
 
 fix-outcomes: $(addprefix $(FIX_OUTCOMES)/,$(addsuffix .verdict,$(FIX_OUTCOME_NAMES)))

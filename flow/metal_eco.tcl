@@ -490,6 +490,13 @@ tee -quiet -file $report -append {report_checks -path_delay max -corner slow -gr
 tee -quiet -file $report -append {report_checks -path_delay min -corner fast -group_path_count 3 -digits 3}
 tee -quiet -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 
+# A patch wire on a weak driver shows as a slew or capacitance violation
+set electrical [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+  fanout [sta::max_fanout_violation_count]]
+set output [open $report a]
+puts $output "Electrical violations after the change: $electrical"
+close $output
+
 if {[llength $placement_changes] > 0} {
   utl::error FLW 956 "[llength $placement_changes] instances added, removed, moved or resized, see $report"
 }
@@ -501,4 +508,9 @@ if {$antenna_count > 0} {
 }
 if {$met5_length > 0} {
   utl::error FLW 959 "[format %.2f $met5_length] um of signal wire on met5"
+}
+foreach {kind count} $electrical {
+  if {$count > 0} {
+    utl::error FLW 960 "$count max $kind violations, see $report"
+  }
 }

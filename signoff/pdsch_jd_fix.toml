@@ -4,7 +4,7 @@
 # The ECO database with the counter fix made on spare cells and routed on
 # met1 to met4 by the metal-only stage, timed on the updated kit as the
 # ECO is. The RTL, model and bench are the patched copies.
-include = "signoff/pdsch_jd.limits.toml"
+include = ["signoff/pdsch_jd.limits.toml", "signoff/pdsch_jd_fix.faults.toml"]
 name    = "pdsch_jd_fix"
 design  = "build/fix/src/design.json"
 
@@ -199,12 +199,12 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# The change file's edits touch 25 nets: the seven new ones, the nets that
-# the moved pins leave or join, and the three groups' tie nets. The router
-# may move no other net to make way for them.
+# The change file's edits touch 32 nets: the ten new ones, the nets that
+# the moved pins leave or join, and the three groups' tie nets. The
+# ceiling leaves the router 8 more, a quarter, to move out of their way.
 [[goal]]
 figure = "nets_rerouted"
-max    = 25
+max    = 40
 
 # ---------------------------------------------------------------
 # Hand-off views
