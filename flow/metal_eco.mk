@@ -25,7 +25,7 @@ METAL_START_DB  := $(addprefix $(METAL_DIR)/,0_start.odb start.def 0_start.slow.
 METAL_VIEWS     := $(addprefix $(METAL_DIR)/,1_metal.odb final.def final.v final_pg.v)
 METAL_BANNED    := $(addprefix $(METAL_DIR)/banned_views/sky130_fd_sc_hd__,ss_100C_1v60.lib tt_025C_1v80.lib ff_n40C_1v95.lib)
 
-.PHONY: metal metal-trial metal-gds metal-spare-check metal-spare-check-test metal-signoff \
+.PHONY: metal metal-banned metal-trial metal-gds metal-spare-check metal-spare-check-test metal-signoff \
         metal-floorplan metal-scan-sim metal-clock-check metal-hold-area metal-checks metal-views metal-spef-check
 
 # ---------------------------------------------------------------
@@ -58,9 +58,10 @@ $(METAL_DIR)/final.gds: $(METAL_DIR)/final.def flow/gds.py $(SRAM_LEFS) $(METAL_
 $(METAL_BANNED) &: $(METAL_KIT_VIEWS) flow/eco_banned_lib.tcl
 	tclsh flow/eco_banned_lib.tcl $(METAL_KIT) $(METAL_DIR)/banned_views
 
-metal:       $(METAL_VIEWS) $(METAL_DIR)/final.gds $(METAL_BANNED)
-metal-trial: metal
-metal-gds:   $(METAL_DIR)/final.gds
+metal:        $(METAL_VIEWS) $(METAL_DIR)/final.gds $(METAL_BANNED)
+metal-banned: $(METAL_BANNED)
+metal-trial:  metal
+metal-gds:    $(METAL_DIR)/final.gds
 
 # ---------------------------------------------------------------
 # Spare groups
