@@ -75,3 +75,58 @@ S6    The symbol before a gap was corrected       medium    The follows bit mark
       with the estimates of the symbol after                before it uses zero next-symbol
       the gap.                                              estimates.
 ====  ==========================================  ========  ==========================================  ==============================
+
+3 Counter Fix on the Metal Layers
+=================================
+
+The change of the PDSCH_JD Specification, section 11.1, was reviewed
+against the requirements before work on it began, by working cases through
+it. No high-severity fault was found. The findings are M1 to M5. The review
+of release 1.1 added P1 to P3, which concern the release's records and the
+reach of its spare groups.
+
+====  ==========================================  ========  ==========================================  ==============================
+ID    Failing case                                Severity  Fix                                         Covered by
+====  ==========================================  ========  ==========================================  ==============================
+M1    The model counts no drops and the bench     medium    The bench counts drops from the ports       run stall_counters on both RTL
+      took the stored stream from DROP_COUNT, so            (symbols offered against symbols that       copies and both netlists (make
+      a sum check of that counter compared the              leave, each resumption marked by            fix-outcomes, run fix-1)
+      reads with themselves, and one forced drop            frame_start) and the lag events over the
+      counts every symbol discarded up to the               stored stream found that way.
+      next frame start.
+M2    The interface document and the registers    medium    PDSCH_JD Interface, sections 6.2 and 6.4,   every run of the patched bench
+      run kept the released behaviour: a second             give both behaviours keyed by ID. Every     on the patched RTL (sign-off
+      read of SYMBOL_COUNT expected no decrease             mid-run counter read of the bench is a      of pdsch_jd_fix)
+      and LAG_COUNT a cumulative count, which               running sum of the values read.
+      fail once a read clears.
+M3    A clk_reg reset just after the core         medium    The specification, section 11.1, states     run reset_reg of the patched
+      samples a read still lets the core perform            both outcomes. The register-port reset run  bench
+      it and clear the counter two edges later,             cuts a read of each counter at every
+      though the host never gets the data; one              clk_reg cycle of the access and accepts
+      edge earlier nothing is performed.                    either total.
+M4    The drop and lag events fire inside the     low       SYMBOL_COUNT's event is steered from        run stall_counters; equiv
+      block once a symbol period, so a blind                sym_ready across a window around the        check of pdsch_jd_fix
+      sweep of reads meets the clearing cycle               clearing read. DROP_COUNT and LAG_COUNT
+      about once in 325 reads.                              rest on the equivalence of the changed
+                                                            layout with the resynthesised RTL, which
+                                                            decides every point.
+M5    The fix's configuration had only the        low       Goals on the sign-off's change figures: no  goals of pdsch_jd_fix; make
+      locked limits and a [frozen] table, which             cell added, removed, resized or moved, and  fix-spares-used
+      bounds no rerouted net.                               at most 40 nets rerouted. The spares in
+                                                            use are held to the change file's list by
+                                                            an own check.
+P1    The metal-only study was not signed off     low       The fix's sign-off, on the same stage with  sign-off of pdsch_jd_fix; make
+      again after its stage gained its own                  those checks and views, stands as the       fix-checks
+      checks and view rules.                                stage's proof. The README names the run
+                                                            behind each database's figures.
+P2    The README said that the commits after      low       The README lists what those commits         README, section Release
+      release 1.1 change only documents, records            change, file by file.
+      and the picture's script, but one adds the
+      metal-only stage's check and view rules to
+      its make file.
+P3    The spare groups stand in the sparse north  low       The groups within 150 um of the register    run reach-1 (make spare-reach)
+      and east margins as densely as in the                 bank and of each lane are counted, with
+      central channel, and the reach of the next            their free spares.
+      change to the register bank and the lanes
+      was not known.
+====  ==========================================  ========  ==========================================  ==============================

@@ -618,3 +618,75 @@ and its SPEF must be rebuilt from the changed layout, as must the netlist,
 the GDS and the spare list, and the changed database must be signed off
 again before the top takes it. The views are rebuilt as described in the
 PDSCH_JD Hand-off Views, section 7.
+
+11 Counter Fix
+==============
+
+A third database, pdsch_jd_fix, is the ECO database with a functional fix
+made on the metal layers: a read of DROP_COUNT, LAG_COUNT or SYMBOL_COUNT
+clears the counter, an event in the cycle of a clearing access counts as
+the first of the next period, and ID reads 4A440101 in place of 4A440100.
+The PDSCH_JD Specification, section 11.1, gives the change, and the PDSCH_JD
+Interface, sections 6.2 and 6.4, the register behaviour keyed by the ID
+value. Software tells the two apart by reading ID, and drivers written to
+the read-clear convention must only be run with 4A440101.
+
+For the top the fixed database is a drop-in for the ECO database. It keeps
+the pins, their shapes, order and places, the outline, the abstract LEF, the
+supplies, the clock tree and the port budgets, and it is signed off under
+the same limits and on the updated kit. Its hand-off views are in
+views/fix, and its timing views and SPEF must replace the ECO database's,
+since the changed nets have new parasitics.
+
+The change takes seven spares of groups 001, 012 and 022 into use and
+rewires three gates of the register bank. No cell is added, removed,
+resized or moved. The masks that differ from the ECO database's, found by a
+per-layer comparison of the two GDS files (make fix-masks) with every layer
+flattened and merged, are listed below. No base layer differs.
+
+=========  ========  ================  =========================================
+Layer      GDS       XOR area (um2)    Role
+=========  ========  ================  =========================================
+mcon       67/44     1.581             contacts from the cells' li1 pins to met1
+met1       68/20     93.012            patch wires
+via        68/44     3.127             met1 to met2
+met2       69/20     144.909           patch wires
+via2       69/44     2.320             met2 to met3
+met3       70/20     232.697           patch wires
+via3       70/44     1.120             met3 to met4
+met4       71/20     139.756           patch wires
+=========  ========  ================  =========================================
+
+Every other layer of the two files is equal after merging, among them
+nwell, diff, tap, poly, licon1, li1, the implants, via4 and met5, and the
+pin and label datatypes. The new mcon contacts add li1 pads, which lie
+inside the spare cells' own li1 pins, so the li1 mask does not change. A
+new mask set therefore takes the eight layers above (run fix-1).
+
+The fixed database keeps the ECO database's figures, as the table below
+gives (ss_100C_1v60 for setup and the clock, ff_n40C_1v95 for hold, the
+updated kit for both). The fix's figures come from the sign-off of
+run fix-1 and its own clock check; the ECO database's from
+release-1.1-record and run spares-1.
+
+==================================  ================  ================
+Figure                              eco               fix
+==================================  ================  ================
+setup slack, func / shift (ns)      +0.731 / +3.317   +0.731 / +3.316
+hold slack (ns)                     +0.074            +0.074
+clk_core insertion / skew (ns)      3.317 / 0.594     3.317 / 0.594
+clock-pin slew at tt (ps)           131               131
+clk_core mean arrival (ns)          3.027             3.027
+port skew (ns)                      0.136             0.136
+static IR drop (mV)                 1.02              1.02
+workload power (mW)                 112.6             112.6
+cells / spares in use               66,013 / 0        66,013 / 10
+==================================  ================  ================
+
+The patched paths of the fix keep at least +6.2 ns setup at ss_100C_1v60
+and +0.510 ns hold at ff_n40C_1v95 (run fix-1), and the port budgets are
+those of the ECO database. The fix's abstract LEF, pin order and
+standalone SDC of both modes equal the ECO database's apart from their
+header line. Its Liberty views were written from its own SPEF and differ
+in their table indices, so the top takes them in place of the ECO
+database's, as it does the SPEF.

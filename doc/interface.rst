@@ -100,7 +100,7 @@ progress, which is then neither stored nor counted as dropped. Duplicate words
 of one code and antenna overwrite each other and each counts.
 
 A symbol is dropped when its sym_start word arrives while all sixteen history
-slots are in use. A drop increments DROP_COUNT (section 7) and puts the front
+slots are in use. A drop increments DROP_COUNT (section 6.2) and puts the front
 end into resynchronisation, as does a reset of either the front-end or the
 core domain. In resynchronisation every word is discarded until a sym_start
 word with frame_start, so the stored stream always resumes with symbol 0 of a
@@ -223,19 +223,22 @@ rst_core_n has been released.
 Addresses are byte addresses of 32-bit registers. A read of an address not in
 the table returns 0, and a write there is ignored. Bits not listed read 0.
 
-========  ===============  ====  ========  ====================================
+========  ===============  ====  ========  ====================================================
 Address   Name             Type  Reset     Contents
-========  ===============  ====  ========  ====================================
-0x0000    ID               RO    4A440100  block identifier
+========  ===============  ====  ========  ====================================================
+0x0000    ID               RO    4A440100  block identifier, releases 1.0 and 1.1 (base and ECO)
+0x0000    ID               RO    4A440101  block identifier, fixed database (pdsch_jd_fix)
 0x0004    SCRAMBLING_CODE  RW    0         [14:0] scrambling code number
 0x0008    MODULATION       RW    0         [1:0] 0 QPSK, 1 16QAM, 2 64QAM
 0x000C    STATUS           RW1C  0         see below
 0x0010    DROP_COUNT       RC    0         [15:0] symbols dropped, saturating
 0x0014    LAG_COUNT        RC    0         [15:0] symbols with a lag over 15 chips
 0x0018    SYMBOL_COUNT     RC    0         [31:0] symbols sent, wrapping
-========  ===============  ====  ========  ====================================
+========  ===============  ====  ========  ====================================================
 
-RC registers are cleared by any write. A write of 3 to MODULATION is ignored.
+RC registers are cleared by a write, and with ID 4A440101 by a read as well,
+as section 6.4 gives in full. The other registers behave alike under both ID
+values. A write of 3 to MODULATION is ignored.
 zero_diagonal and lag_exceeded are set during the period in which the symbol
 concerned is in the diagonal stage, so they are set before that symbol's
 soft-symbol words leave.
@@ -268,8 +271,51 @@ goes out in their soft-symbol words. The host therefore writes the modulation
 of slot S during slot S-1.
 
 Reads of the counters and STATUS while the engine runs return their value at
-the time of the access. A write that clears a counter in the same cycle as an
-event loses that event's count.
+the time of the access.
+
+6.4 Counter reads
+-----------------
+
+DROP_COUNT, LAG_COUNT and SYMBOL_COUNT count events in the core domain. An
+access that clears a counter is a clearing access. It clears the counter in
+the clk_core cycle in which the core performs the access, and a read returns
+the counter's value at the start of that cycle. The two behaviours are given
+below by ID value.
+
+=======================================  ================================  ==================================
+Case                                     ID 4A440100                       ID 4A440101
+=======================================  ================================  ==================================
+Write to a counter                       The write clears the counter.     The write clears the counter.
+Read of a counter                        The read returns the value and    The read returns the value and
+                                         leaves the counter unchanged.     clears the counter.
+Event in the cycle of a clearing access  The event is lost, and the        The event is kept as the first
+                                         counter is 0 after the write.     count of the next period, and the
+                                                                           counter is 1 after the access.
+Events between two successive reads      Every event is counted, since no  Every event is counted and
+                                         read clears the counter.          returned by one read only.
+=======================================  ================================  ==================================
+
+With ID 4A440101 the values returned by successive reads of a counter add up
+to the events counted between them, unless DROP_COUNT or LAG_COUNT reaches
+its saturation value FFFF.
+
+A reset during a clearing read with ID 4A440101 has the effects in the table
+below. The core samples a request about two clk_core cycles after the request
+level reaches the core's synchroniser.
+
+============  ================================================================
+Reset         Effect on the counters
+============  ================================================================
+rst_reg_n     If the core has already sampled the request, it performs the
+              read and clears the counter. Those counts go with the read data,
+              which the host never receives. Otherwise the request is dropped
+              and the counter keeps its counts.
+rst_core_n    Clears the counters, whether or not the read was performed.
+rst_fe_n      Leaves the counters unchanged.
+============  ================================================================
+
+With ID 4A440100 a read clears nothing, and of the resets only rst_core_n
+clears the counters.
 
 7 Clocks, Resets and Modes
 ==========================
@@ -313,7 +359,9 @@ rst_fe_n      Clears the front end, which then resynchronises. The core sees it
               output FIFO are still sent. Registers and the channel table keep
               their contents.
 rst_reg_n     Clears the register-port handshake. The core sees it and drops a
-              request that it has not yet performed; a performed write stays.
+              request that it has not yet performed. A performed write stays,
+              and so does the clear of a performed counter read with ID
+              4A440101 (section 6.4).
 ============  ================================================================
 
 The minimum lengths below cover two synchroniser stages and one cycle of the

@@ -592,6 +592,101 @@ replacement was exercised on a copy of the start with each banned cell
 planted. On the release 1.1 base, with its spare cells, it added eight hold
 buffers to 66,005 instances and moved no cell (run spares-1).
 
+11.1 Counters that clear on read
+--------------------------------
+
+The register map types DROP_COUNT, LAG_COUNT and SYMBOL_COUNT as RC, and by
+the usual convention a read of an RC register clears it. Releases 1.0 and
+1.1 clear them only on a write. Driver software written to the convention
+then adds the same events again at every read, and software that reads and
+then writes loses every event that falls between its two accesses (about
+1 us). The change below is made on the metal layers of the ECO database
+with spare cells (section 12), as the database pdsch_jd_fix, whose ID reads
+4A440101. Nothing else changes.
+
+The table below gives the two behaviours. A clearing access is a read or a
+write of one of the three counters, and takes effect in the clk_core cycle
+in which the core performs it, which is also the cycle in which the read
+value is sampled.
+
+=====================================  ==================  ==================
+Case                                   ID 4A440100         ID 4A440101
+=====================================  ==================  ==================
+Read of a counter                      value, kept         value, cleared
+Write of a counter                     cleared             cleared
+Event in the cycle of a clearing       lost, counter 0     kept, counter 1
+access
+Read of ID                             4A440100            4A440101
+=====================================  ==================  ==================
+
+So with ID 4A440101 every event counts in exactly one read, and the sum of
+the values read equals the events counted, up to the saturation of
+DROP_COUNT and LAG_COUNT at FFFF.
+
+A reset of one domain during a clearing read has the effect below. The core
+samples the request through the two-flop synchroniser of clk_core and
+performs it at once, while a rst_reg_n reaches the core through a
+synchroniser of its own.
+
+==========  ================================================================
+Reset       Effect on a clearing read in progress
+==========  ================================================================
+rst_reg_n   Two outcomes. If the core has already sampled the request, it
+            performs the read and clears the counter, and the counts go
+            with the read data, which the host never receives. Otherwise
+            the request is dropped and the counts stay for the next read.
+rst_core_n  Clears the counters in any case. The request is held and
+            performed after the reset, and reads the events since then.
+rst_fe_n    None. The counters and the access are in the other domains.
+==========  ================================================================
+
+The released netlist keeps one clear net per counter, decoded from perform
+and hold_we. The change widens the three clears to reads by taking perform
+alone, and puts the event into bit 0 by a 2:1 mux on the clear, whose other
+input is bit 0's next state without a clear (bit 0 toggled by an event).
+It also forms the drop event from the drop synchroniser's output and sets
+bit 0 of the ID read value. The change file is derived from the logic
+difference between the frozen and the patched RTL: the equivalence checker
+finds 65 compare points of the patched synthesis that differ from the
+frozen RTL, which are the next state of every counter bit and of
+core_rdata[0]. The change uses the ten spares below, from the three groups
+nearest the register bank, and rewires one input of three gates.
+
+=================  =====  ===================================  ===========
+Spare              Group  Use                                  Output wire
+=================  =====  ===================================  ===========
+spare_001_inv_0    001    perform inverted, for the clears of  132 um
+                          DROP_COUNT and SYMBOL_COUNT
+spare_001_nand2_0  001    drop event, inverted                 4 um
+spare_001_inv_1    001    drop event                           27 um
+spare_001_xor2_0   001    DROP_COUNT bit 0 toggled             7 um
+spare_001_mux2_0   001    DROP_COUNT bit 0                     100 um
+spare_022_mux2_0   022    LAG_COUNT bit 0                      93 um
+spare_012_xor2_0   012    SYMBOL_COUNT bit 0 toggled           5 um
+spare_012_mux2_0   012    SYMBOL_COUNT bit 0                   131 um
+spare_012_nor2_0   012    ID bit 0, inverted                   8 um
+spare_012_inv_0    012    ID bit 0                             135 um
+=================  =====  ===================================  ===========
+
+The spares lie about 100 um from the register bank, so a patch wire is
+driven only by a spare or by an existing gate with an output stage of at
+least _1 size. Bit 0's toggled value is therefore formed again in the spare
+group from the flop's output, because the register bank's own gates for it
+(o21ai_0, o22ai_1) cannot drive 100 um within the 0.75 ns slew limit.
+
+Only met1 to met4 and their vias change. No cell is added, removed, resized
+or moved, and no base layer differs (PDSCH_JD Integration, section 11).
+Hold on the new short paths is met at ff_n40C_1v95 on the updated kit
+without spare buffers, with 0.510 ns on the shortest, and the router left
+no antenna violation, so no repair was needed (run fix-1).
+
+The bench steers an event into the cycle of a clearing read only for
+SYMBOL_COUNT, whose event follows the transfer of a symbol's code-15 word
+from the sym_ready port. The drop and lag events fire inside the block, so
+their coincident case rests on the equivalence of the changed layout with
+the synthesised patched RTL, which the sign-off of pdsch_jd_fix decides
+at every compare point.
+
 12 Spare Cells
 ==============
 

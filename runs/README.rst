@@ -30,6 +30,7 @@ metal-1    study      +0.731     0    +0.074     -         0    762,500     66,0
 rel-1.1    sign-off   +0.916     0    +0.066     0         0    762,470     66,005
 rel-1.1    ECO        +0.731     0    +0.074     0         0    762,500     66,013
 reach-1    study      -          -    -          -         -    762,500     66,013
+fix-1      metal      +0.731     0    +0.074     -         0    762,500     66,013
 =========  =========  =========  ===  =========  ========  ===  ==========  ======
 
 bench-1 records the first full bench and mutant runs, which changed the
@@ -68,3 +69,10 @@ from a clean checkout, whose figures equal the figure run's, and
 worst-paths-release-1.1 the worst paths of both. metal-2 runs the layout's
 own checks and writes the hand-off views on metal-1's layout, unchanged,
 with the stage's new targets after release 1.1.
+
+reach-1 counts the spare groups within reach of the register bank and of
+each lane on the release 1.1 ECO database. fix-1 records the counter fix
+on the metal layers: the reference synthesis and its proof, the first
+change file's failed sign-off on slew and the second's passing one with
+its figures recorded, the mask comparison and the counter run on the four
+designs.

@@ -1,6 +1,6 @@
-========================================================
-spare-reach-1: spare groups near the registers and lanes
-========================================================
+======================================================
+reach-1: spare groups near the register bank and lanes
+======================================================
 
 The spare stage spreads its 136 groups over every standard-cell region of
 the core, so the sparse north and east margins hold as many groups per

@@ -28,6 +28,20 @@ pdsch_jd_eco,setup_slack_ns,0.730828
 pdsch_jd_eco,synth_cells,48675
 pdsch_jd_eco,timed_endpoints,51735
 pdsch_jd_eco,wire_length_um,3.04049e+06
+pdsch_jd_fix,bench_symbol_cycles,308
+pdsch_jd_fix,cell_area_um2,762500
+pdsch_jd_fix,core_area_um2,4.539e+06
+pdsch_jd_fix,die_area_um2,4.72491e+06
+pdsch_jd_fix,excepted_endpoints,7484
+pdsch_jd_fix,exceptions,14
+pdsch_jd_fix,hold_slack_ns,0.073843
+pdsch_jd_fix,max_delays_ns,12.8
+pdsch_jd_fix,period_ns,12.8
+pdsch_jd_fix,power_mw,112.608
+pdsch_jd_fix,setup_slack_ns,0.730828
+pdsch_jd_fix,synth_cells,48846
+pdsch_jd_fix,timed_endpoints,51735
+pdsch_jd_fix,wire_length_um,3.04234e+06
 pdsch_jd_metal,bench_symbol_cycles,308
 pdsch_jd_metal,cell_area_um2,762500
 pdsch_jd_metal,core_area_um2,4.539e+06

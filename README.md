@@ -19,64 +19,89 @@ ports on the south edge.
 
 ## Release
 
-Release 1.1 is commit a50467a. `make signoff SIGNOFF_FLAGS=--release` ran
-from a clean checkout of that commit standing beside the locked limits and
-gave SIGNOFF PASS for both pdsch_jd and pdsch_jd_eco in one run, with every
-own check of both databases passing (run release-1.1). The figures had
-been recorded first by a separate run with `--record` (release-1.1-record)
-in the working tree at 2fee10d, whose layouts the release run rebuilt file
-for file. Later commits change only documents, run records and
-the layout picture's script.
+Release 1.2 is commit RELEASE_COMMIT. `make signoff SIGNOFF_FLAGS=--release`
+ran from a clean checkout of that commit standing beside the locked limits
+and gave SIGNOFF PASS for pdsch_jd, pdsch_jd_eco and pdsch_jd_fix in one
+run, with every own check of the three databases passing (run
+release-1.2). The fix's figures had been recorded first by a separate run
+with `--record` (fix-1, in the working tree at RECORD_COMMIT); the base's
+and the ECO's recorded figures are those of release 1.1, whose layouts
+release 1.2 rebuilds unchanged.
 
-Release 1.1 adds spare cells to the base for metal-only changes, a scripted
-metal-only stage that was tried on the ECO database, more room on the
-clock-pin slew, and hand-off parasitics that agree with the sign-off's. The
-RTL is unchanged. Release 1.0 is commit 971eac6.
+Release 1.2 adds a third database, pdsch_jd_fix: the ECO database with the
+register counters made to clear on a read, changed on the metal layers
+with ten spare cells (specification, section 11.1; doc/interface.rst,
+sections 6.2 and 6.4). Its ID reads 4A440101. The frozen RTL, model and
+bench are unchanged, so releases 1.1 and 1.0 rebuild from their commits;
+the fix's RTL, model and bench changes are patches in eco/ that make
+applies to copies under build/fix/src.
 
-Two databases are delivered. The base layout is signed off on the original
-kit. The ECO database absorbs the kit update (eight banned cells, met1 to
-met3 capacitance raised by 15%) by a scripted ECO on the signed-off routed
-base, and is signed off on the updated kit. Both come with GDS, netlist,
-abstract LEF, Liberty timing views and SPEF for each corner, a standalone
-SDC, the pin order and the spare list (views/README.rst); doc/integration.rst
-holds the notes for the chip top.
+Release 1.1 is commit a50467a, and release 1.0 is commit 971eac6. The
+commits between release 1.1 and the work on release 1.2 (7e278da, 5153db8
+and those before them back to a50467a) changed README.md,
+doc/integration.rst, doc/specification.rst, views/README.rst, the run
+records and picture under runs/, the picture's colours in
+scripts/picture.py, and flow/metal_eco.mk, where 5153db8 added the
+metal-only stage's own check and view rules (metal-checks, views-metal,
+metal-spef-check). None of them changed a rule or input of the base's or
+the ECO's build.
+
+Three databases are delivered. The base layout is signed off on the
+original kit. The ECO database absorbs the kit update (eight banned cells,
+met1 to met3 capacitance raised by 15%) by a scripted ECO on the signed-off
+routed base, and is signed off on the updated kit. The fix database is the
+ECO database with the counter fix, also on the updated kit. Each comes
+with GDS, netlist, abstract LEF, Liberty timing views and SPEF for each
+corner, a standalone SDC, the pin order and the spare list
+(views/README.rst); doc/integration.rst holds the notes for the chip top.
 
 ## Targets and results
 
-The table gives each target against the figures of release 1.1
-(release-1.1-record, equal to the release run's) beside release 1.0's,
-unless a row names another run (runs/README.rst lists the runs and their
-records). The base is timed with the original kit, the ECO with the
-updated kit. SRAM timing and power rest on the macros' typical-only views
-and are estimates.
+The table gives each target against the figures of the three databases.
+The base's and the ECO's are those of release 1.1 (release-1.1-record,
+equal to the release run's), which release 1.2 leaves unchanged; the fix's
+come from its recorded sign-off (fix-1), unless a row names another run
+(runs/README.rst lists the runs and their records). Release 1.0's figures
+are in runs/release-1.1.rst. The base is timed with the original kit, the
+ECO and the fix with the updated kit. SRAM timing and power rest on the
+macros' typical-only views and are estimates.
 
-| Target | Limit | Base 1.1 | ECO 1.1 | Base 1.0 | ECO 1.0 |
-|---|---|---|---|---|---|
-| Sign-off command with the release bars | SIGNOFF PASS | SIGNOFF PASS, 32 checks (frozen, levels not applicable) | SIGNOFF PASS, 32 checks (levels, faults not applicable) | SIGNOFF PASS | SIGNOFF PASS |
-| Project's own checks | all pass | floorplan, spares, scan shift, four-state, clock, hold area, view SPEF pass | the same, and the ECO count and planted replacement pass | pass | pass |
-| Throughput, clk_core cycles per symbol | at most 325 | 308 | 308 | 308 | 308 |
-| Mutants caught, all / control | 85% / 70% | 29 of 30 / 15 of 20 | the same | the same | the same |
-| Coverage, lines / branches | 90% | 100% / 99.3% | the same | the same | the same |
-| Setup slack at ss_100C_1v60, 5% OCV, 0.4 ns, func / shift | at least 0 | +0.916 / +3.627 ns | +0.731 / +3.317 ns | +0.929 / +2.775 ns | +0.791 / +2.426 ns |
-| Hold slack, every corner | at least 0 | +0.066 ns (ff_n40C_1v95) | +0.074 ns | +0.073 ns | +0.079 ns |
-| clk_core insertion at ss with OCV, latest sink (own check) | at most 3.5 ns | 3.221 ns | 3.317 ns | 3.182 ns | 3.294 ns |
-| clk_core skew at ss with OCV (own check; sign-off's figure) | at most 0.7 ns | 0.562 ns (0.278 ns) | 0.594 ns (0.299 ns) | 0.585 ns (0.338 ns) | 0.619 ns (0.384 ns) |
-| Clock-pin slew at typical (own check; sign-off's figure) | at most 150 ps, 140 ps for room | 122 ps (118 ps) | 131 ps (125 ps) | 138 ps (131 ps) | 148 ps (141 ps) |
-| Port skew | as specified | 0.116 ns | 0.136 ns | 0.137 ns | 0.153 ns |
-| Outline | 1.5:1 at 45%, 4,700,000 to 4,726,000 um2 | 2660.18 x 1776.16 um (4,724,905 um2), 45.01% | the same | the same | the same |
-| Static IR drop per rail, 6 mW per SRAM, ideal met5 straps | at most 2% | 1.02 mV (0.064%) | 1.02 mV (0.064%) | 1.0 mV | 1.0 mV |
-| Static IR drop fed at the met5 strap ends (ir-endfed-2; release 1.0 column from ir-endfed-1 on release-3) | at most 2% | 6.19 mV (0.387%) | 6.33 mV (0.396%) | 6.0 mV (0.375%) | - |
-| Spare groups: reach from every placed cell, share of cell area | 150 um, 1 to 3% | 144 um, 2.45% (2.80% at placement) | 144 um, 2.45%, no spare moved | none | none |
-| Hand-off SPEF against the sign-off's extraction, each corner | within 1% | equal (views-spef-check) | equal | +10% at ss (spef-1) | +10% |
-| Hold buffers | under 8% of cell area | 182, 0.11% | 190, 0.12% | 211, 0.13% | 219, 0.14% |
-| Signals on met1 to met4 | met5 grid only | no signal wire on met5 | the same | the same | the same |
-| DRC, LVS, antennas | clean | 0 DRC, LVS pass, antennas pass | the same | the same | the same |
-| Cells | about 36,000 planned, 72,000 ceiling | 48,675 synthesized, 66,005 placed and routed (1,632 of them spares and ties) | 66,013 | 63,211 | 63,220 |
-| Banned cells | none left | none (section 11 of the specification) | none | none | none |
-| ECO changes | at most 8% of instances | | 8 of 66,005 (0.012%): 8 hold buffers; no spare moved; frozen ports, pins, pin order, outline, logic, clock tree and placement pass | | 9 (0.014%) |
-| Power on the workload at ss | (reported) | 111.1 mW | 112.6 mW | 107.4 mW | 108.9 mW |
+| Target | Limit | Base | ECO | Fix |
+|---|---|---|---|---|
+| Sign-off command with the release bars | SIGNOFF PASS | SIGNOFF PASS, 32 checks (frozen, levels not applicable) | SIGNOFF PASS, 32 checks (levels, faults not applicable) | SIGNOFF PASS, 32 checks (levels not applicable) |
+| Project's own checks | all pass | floorplan, spares, scan shift, four-state, clock, hold area, view SPEF pass | the same, and the ECO count and planted replacement pass | floorplan, spares, scan shift, clock, hold area, view SPEF, spares in use, masks, counter run outcomes and reference proof pass |
+| Throughput, clk_core cycles per symbol | at most 325 | 308 | 308 | 308 |
+| Mutants caught, all / control | 85% / 70% | 29 of 30 / 15 of 20 | the same | 29 of 30 / 15 of 20 on the patched RTL; 4 of 4 planted faults of the new logic |
+| Coverage, lines / branches | 90% | 100% / 99.3% | the same | 100% / 99.3% |
+| Setup slack at ss_100C_1v60, 5% OCV, 0.4 ns, func / shift | at least 0 | +0.916 / +3.627 ns | +0.731 / +3.317 ns | +0.731 / +3.316 ns |
+| Hold slack, every corner | at least 0 | +0.066 ns (ff_n40C_1v95) | +0.074 ns | +0.074 ns |
+| clk_core insertion at ss with OCV, latest sink (own check) | at most 3.5 ns | 3.221 ns | 3.317 ns | 3.317 ns |
+| clk_core skew at ss with OCV (own check; sign-off's figure) | at most 0.7 ns | 0.562 ns (0.278 ns) | 0.594 ns (0.299 ns) | 0.594 ns (0.299 ns) |
+| Clock-pin slew at typical (own check; sign-off's figure) | at most 150 ps, 140 ps for room | 122 ps (118 ps) | 131 ps (125 ps) | 131 ps (125 ps) |
+| Port skew | as specified | 0.116 ns | 0.136 ns | 0.136 ns |
+| Outline | 1.5:1 at 45%, 4,700,000 to 4,726,000 um2 | 2660.18 x 1776.16 um (4,724,905 um2), 45.01% | the same | the same |
+| Static IR drop per rail, 6 mW per SRAM, ideal met5 straps | at most 2% | 1.02 mV (0.064%) | 1.02 mV (0.064%) | 1.02 mV (0.064%) |
+| Static IR drop fed at the met5 strap ends (ir-endfed-2) | at most 2% | 6.19 mV (0.387%) | 6.33 mV (0.396%) | not run |
+| Spare groups: reach from every placed cell, share of cell area | 150 um, 1 to 3% | 144 um, 2.45% (2.80% at placement) | 144 um, 2.45%, no spare moved | 10 spares used, the other 1,486 free and tied, no spare moved |
+| Hand-off SPEF against the sign-off's extraction, each corner | within 1% | equal (views-spef-check) | equal | equal |
+| Hold buffers | under 8% of cell area | 182, 0.11% | 190, 0.12% | 190, 0.12%, none added |
+| Signals on met1 to met4 | met5 grid only | no signal wire on met5 | the same | the same; masks changed: mcon, met1 to met4 and via to via3 |
+| DRC, LVS, antennas | clean | 0 DRC, LVS pass, antennas pass | the same | the same |
+| Cells | about 36,000 planned, 72,000 ceiling | 48,675 synthesized, 66,005 placed and routed (1,632 of them spares and ties) | 66,013 | 66,013; reference 48,846 synthesized |
+| Banned cells | none left | none (section 11 of the specification) | none | none |
+| ECO changes | at most 8% of instances | | 8 of 66,005 (0.012%): 8 hold buffers; no spare moved; frozen ports, pins, pin order, outline, logic, clock tree and placement pass | no cell added, removed, resized or moved; 33 nets rerouted (ceiling 40); frozen base layers, placement, clock tree, ports, pins, pin order and outline pass |
+| Power on the workload at ss | (reported) | 111.1 mW | 112.6 mW | 112.6 mW |
 
-The margins that shrank against release 1.0 are these. Setup on both
+The fix keeps every margin of the ECO database. Its worst setup and hold
+paths are the ECO's (the lane 0 scaling multiplier and des_data[38]), and
+its patched paths keep at least +6.2 ns setup and +0.510 ns hold at
+ff_n40C_1v95 (run fix-1). The shift-mode setup moved by 1 ps. The changed
+layout's equiv check against the synthesised patched RTL decides every
+point; its rtl check against the patched RTL leaves 1,233 of 32,660 points
+to random cycles, none of them in the register bank, whose cones the
+change touches.
+
+The margins that shrank from release 1.0 to 1.1 are these. Setup on both
 databases is set by the lane 0 scaling multiplier (reciprocal[4] to
 u_scale_real.rounded_q[17]), whose capture flop the reworked tree clocks
 0.44 ns before its launch flop at ss with OCV (0.46 ns with the updated
@@ -89,13 +114,30 @@ rose by 0.04 and 0.02 ns with the smaller cluster loads of the tree
 3.7 mW with the tree's added padding buffers and gate copies; the spares
 are tied and do not switch.
 
-The metal-only trial (run metal-1) took the two spare inverters of one
-group into a net with 9.3 ns of setup slack on a copy of the ECO database,
-rerouted only the four touched nets on met1 to met3, and its study
-sign-off (signoff/pdsch_jd_metal.toml, base layers, logic, ports, pins,
-pin order and outline frozen against the ECO database) gave SIGNOFF PASS.
-
 ## Status
+
+Closed in release 1.2:
+
+- Counters that clear on read: the fix database pdsch_jd_fix, made by the
+  metal-only stage (`make fix`, build/fix) from eco/fix_change.txt with ten
+  spares of groups 001, 012 and 022, no cell added, removed, resized or
+  moved, and only mcon, met1 to met4 and via to via3 changed
+  (`make fix-masks`). Its sign-off, signoff/pdsch_jd_fix.toml, freezes base
+  layers, placement, clock tree, ports, pins, pin order and outline against
+  the ECO database, and holds the change figures to goals (run fix-1).
+- The fix's RTL, model and bench are patches in eco/, applied to copies
+  under build/fix/src. The new bench run stall_counters, which absorbs the
+  stall run and all its checks, sums the counters' reads against drops and
+  lag events counted from the ports. It fails on the frozen RTL and on the
+  ECO database's netlist and passes on the patched RTL and the fix's
+  netlist (`make fix-outcomes`). The patched RTL is synthesised as the
+  fix's reference and proved equal to it (`make fix-equivalence`).
+- The findings M1 to M5 of the change's review, and P1 to P3 of the review
+  of release 1.1, each with a row in doc/design_review.rst. The fix's
+  sign-off now stands as the metal-only stage's proof in place of the
+  study of run metal-1.
+- Spare reach to the register bank and to each lane (run reach-1): 7
+  groups within 150 um of the register bank and 12 to 21 of each lane.
 
 Closed in release 1.1:
 
@@ -137,8 +179,19 @@ Open and known weaknesses:
 - The SRAMs have typical-only views; their late derate margin at ss is
   10.97 times the typical view on release-3's layout (sram-derate-1).
 - Equivalence against the RTL is not a full proof: 1,176 of 32,660 compare
-  points rest on random cycles, as the sign-off reports. Six mutants survive
-  (runs/mutants-1.rst).
+  points rest on random cycles for the base and the ECO, and 1,233 for the
+  fix, as the sign-off reports. Six mutants survive (runs/mutants-1.rst).
+  No mutant was drawn in the fix's changed lines, so four planted faults of
+  the new logic stand in for them (signoff/pdsch_jd_fix.faults.toml).
+- The coincident event of DROP_COUNT and LAG_COUNT, an event in the cycle
+  of a clearing read, cannot be steered from the ports. Only the
+  equivalence of the fix's layout with its synthesised reference covers
+  it; the bench steers that case for SYMBOL_COUNT alone.
+- On the frozen RTL the register-port reset cuts of DROP_COUNT and
+  LAG_COUNT reads run on case gap, where those counters stay at 0, so they
+  show only that no count appears from nowhere.
+- The end-fed IR drop was not run on the fix database; its cells and
+  supplies are the ECO database's.
 - The ECO's sign-off reads the eight banned cells' Liberty views, copied from
   the original kit, as extra libraries, only to read the synthesized
   reference netlist, which holds the one mux2i_1; the layout's views lack
@@ -146,12 +199,9 @@ Open and known weaknesses:
 - The spare groups' reach is measured to the placed cells, not to the nets
   of a future change. The spare flip-flops cannot be marked dont_touch in
   the layout tool; the spare check finds them unchanged on both databases.
-- The metal-only trial ran on the ECO database only, with an inverter pair
-  that keeps the logic. Since release 1.1, `make metal-checks` runs the
-  layout's own checks on the changed layout and `make views-metal` writes
-  its hand-off views (run metal-2, on the trial's layout of metal-1); the
-  trial's views are not committed, and its study sign-off has no
-  [[rebuilt]] entry for them.
+- The metal-only study of run metal-1 (signoff/pdsch_jd_metal.toml) was
+  not signed off again after its stage gained its own checks and views;
+  the fix's sign-off supersedes it as the stage's proof.
 
 RTL freeze was declared at commit 2c089fb. Later RTL changes need a reason
 from a report, a review or a failing test.
@@ -168,21 +218,25 @@ mutants and coverage), synthesis, the equivalence proof of the synthesized
 netlist against the RTL, the layout flow through detailed placement with its
 checks (unconstrained endpoints, unmatched constraints, illegal macros, open
 supplies, the banned-cell estimate), the floorplan and scan check,
-`signoff run --early` on the placed DEF, and the test of the updated kit's
-copy against the installed kit. `.ci/run` installs the Python packages and
-calls it; it takes about 8 minutes.
+`signoff run --early` on the placed DEF, the test of the updated kit's
+copy against the installed kit, and the fix's patched model checks and
+patched bench on the patched RTL (`make fix-bench`). `.ci/run` installs the
+Python packages and calls it; it takes about 10 minutes.
 
 `make signoff` rebuilds every result from a clean checkout: synthesis, every
 layout stage and the GDS of the base, the updated kit's copy, the ECO on the
-base's routed database, and the hand-off views of both databases. It then
-runs the project's own checks on both (floorplan and scan check, scan shift
-simulation of the routed netlist, four-state run of the RTL, clk_core
-insertion, skew and clock-pin slew, hold-buffer area, the spare groups and
-the spare check's own failing test, and for the ECO the change count and
-the replacement of planted banned cells) and the whole sign-off command
-for each configuration, signoff/pdsch_jd.toml and
-signoff/pdsch_jd_eco.toml, and then compares each database's view SPEF
-with the sign-off's extraction, in about 75 minutes and up to 30 GB.
+base's routed database, the fix's patched sources, reference synthesis and
+metal-only change on the ECO database, and the hand-off views of the three
+databases. It then runs the project's own checks on each (floorplan and
+scan check, scan shift simulation of the routed netlist, four-state run of
+the RTL, clk_core insertion, skew and clock-pin slew, hold-buffer area, the
+spare groups and the spare check's own failing test, for the ECO the change
+count and the replacement of planted banned cells, and for the fix the
+reference proof, the counter run on the four designs, the spares in use
+and the mask comparison) and the whole sign-off command for each
+configuration, signoff/pdsch_jd.toml, signoff/pdsch_jd_eco.toml and
+signoff/pdsch_jd_fix.toml, and then compares each database's view SPEF
+with the sign-off's extraction, in about two hours and up to 30 GB.
 `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, `SIGNOFF_FLAGS=--release`
 applies the release bars.
 
@@ -193,10 +247,15 @@ kit), `make ir-endfed` and `make ir-endfed-eco`, `make sram-derate`,
 `make metal-trial`, `make metal-checks`, `make views-metal`,
 `make metal-signoff` and `make metal-spef-check` (the metal-only stage, its
 own checks, its hand-off views, its study sign-off and the views' SPEF
-against that sign-off's extraction, METAL_CHANGE naming the change file), `make spare-check`,
+against that sign-off's extraction, METAL_CHANGE naming the change file),
+`make fix-src`, `make fix-synth`, `make fix-equivalence`, `make fix`,
+`make fix-outcomes`, `make fix-checks`, `make fix-masks`,
+`make fix-spares-used`, `make views-fix` and `make publish-views-fix`,
+`make fix-spef-check` (the counter fix), `make spare-reach`, `make spare-check`,
 `make views-spef-check`, `make worst-paths`,
 `make picture`, `make equivalence`, `make bench`, `make model-check`. The
-layout stages save one database each under build/pnr/ and build/eco/, and a
+layout stages save one database each under build/pnr/, build/eco/ and
+build/fix/, and a
 stage runs again only when its inputs change. build/ may be a link to a
 folder elsewhere.
 
@@ -215,7 +274,8 @@ versions and steps.
 | rtl/ | SystemVerilog RTL, one module per file |
 | model/ | bit-accurate reference model and the case generator |
 | tests/cases/ | generated stimulus and expected outputs, the metal-only trial's change file |
-| tests/faults/ | planted faults of the review's findings |
+| tests/faults/ | planted faults of the review's findings and of the counter fix |
+| eco/ | the counter fix: patches of the RTL, model, bench and design description, and the metal-only change file |
 | tests/kit_update/ | test of the updated kit's copy |
 | tb/ | testbench, SRAM simulation models, scan and four-state benches |
 | constraints/ | SDC by mode |
@@ -223,5 +283,5 @@ versions and steps.
 | flow/ | layout stages, spare stage, kit update, ECO and metal-only stages, hand-off views, studies |
 | scripts/ | floorplan, spare, clock, hold-area and ECO checks, spare list, studies, picture |
 | signoff/ | sign-off configurations, limits, faults, studies |
-| views/ | committed hand-off views of both databases |
+| views/ | committed hand-off views of the three databases |
 | runs/ | run table and records |
