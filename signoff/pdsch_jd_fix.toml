@@ -168,12 +168,20 @@ reason = "test_mode bypasses the reset synchronisers, and the resets stay releas
 # ---------------------------------------------------------------
 # Frozen start
 # ---------------------------------------------------------------
-# The ECO database that the stage copied. Every instance, fill included,
-# keeps its master, place and orientation (base layers, placement), the
-# clock tree its cells, places and sinks, and the block its ports, pin
-# shapes, pin order and outline, so that the base masks and the top's
-# view of the block stay as they were. The logic changes, so it is not
-# kept; the equivalence checks judge it against the patched RTL.
+# The ECO database that the stage copied, with the reason for each kept
+# item:
+#   base_layers  every instance, fill included, keeps its master, place
+#                and orientation, so the base masks are reused
+#   placement    no start cell moves, as base_layers implies for the cells
+#                that carry function
+#   clock_tree   the tree's cells, places and sinks stay, so its insertion
+#                and skew are those signed off for the ECO database
+#   ports        the block's ports are those of the top's netlist
+#   pins         the pin shapes are those of the abstract the top uses
+#   pin_order    the top's routing to the block stays
+#   outline      the die and core stay those of the floorplan
+# The logic changes, so it is not kept; the equivalence checks judge it
+# against the patched RTL.
 [frozen]
 start = "$layout/start.def"
 keep  = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
