@@ -186,3 +186,15 @@ FIX_CHECKS := fix-equivalence fix-outcomes fix-checks fix-spares-used fix-masks 
 # Every build of the fix: sources, reference, layout, GDS and views
 fix-all: $(FIX_DESIGN) $(FIX_SYNTH)
 	$(MAKE) --no-print-directory $(FIX_VARS) metal views-metal
+
+# ---------------------------------------------------------------
+# Picture
+# ---------------------------------------------------------------
+# The register bank's corner of the changed layout, with the wires that
+# differ from the ECO database's and the spares in use
+FIX_WINDOW ?= 440 0 800 360
+
+.PHONY: fix-picture
+fix-picture: scripts/fix_picture.py scripts/picture.py $(FIX_CHANGE)
+	$(PYTHON_EXE) scripts/fix_picture.py --def $(FIX_DIR)/final.def --start-gds $(ECO_DIR)/final.gds \
+	  --gds $(FIX_DIR)/final.gds --change $(FIX_CHANGE) --window $(FIX_WINDOW) --out $(FIX_DIR)/fix.png
