@@ -646,11 +646,12 @@ alone, and puts the event into bit 0 by a 2:1 mux on the clear, whose other
 input is bit 0's next state without a clear (bit 0 toggled by an event).
 It also forms the drop event from the drop synchroniser's output and sets
 bit 0 of the ID read value. The change file is derived from the logic
-difference between the frozen and the patched RTL: the equivalence checker
+difference between the frozen and the patched RTL. The equivalence checker
 finds 65 compare points of the patched synthesis that differ from the
-frozen RTL, which are the next state of every counter bit and of
-core_rdata[0]. The change uses the ten spares below, from the three groups
-nearest the register bank, and rewires one input of three gates.
+frozen RTL, the count of the registers whose next state the RTL change
+touches (the 64 counter bits and core_rdata[0]). The change uses the ten
+spares below, from the three groups nearest the register bank, and rewires
+one input of three gates.
 
 =================  =====  ===================================  ===========
 Spare              Group  Use                                  Output wire
@@ -674,11 +675,12 @@ least _1 size. Bit 0's toggled value is therefore formed again in the spare
 group from the flop's output, because the register bank's own gates for it
 (o21ai_0, o22ai_1) cannot drive 100 um within the 0.75 ns slew limit.
 
-Only met1 to met4 and their vias change. No cell is added, removed, resized
-or moved, and no base layer differs (PDSCH_JD Integration, section 11).
-Hold on the new short paths is met at ff_n40C_1v95 on the updated kit
-without spare buffers, with 0.510 ns on the shortest, and the router left
-no antenna violation, so no repair was needed (run fix-1).
+Only met1 to met4 and their vias (mcon, via, via2 and via3) change. No
+cell is added, removed, resized or moved, and no base layer differs
+(PDSCH_JD Integration, section 11). Hold on the new short paths is met at
+ff_n40C_1v95 on the updated kit without spare buffers, with 0.510 ns on
+the shortest, and the router left no antenna violation, so no repair was
+needed (run fix-1).
 
 The bench steers an event into the cycle of a clearing read only for
 SYMBOL_COUNT, whose event follows the transfer of a symbol's code-15 word

@@ -31,6 +31,9 @@ rel-1.1    sign-off   +0.916     0    +0.066     0         0    762,470     66,0
 rel-1.1    ECO        +0.731     0    +0.074     0         0    762,500     66,013
 reach-1    study      -          -    -          -         -    762,500     66,013
 fix-1      metal      +0.731     0    +0.074     -         0    762,500     66,013
+rel-1.2    sign-off   +0.916     0    +0.066     0         0    762,470     66,005
+rel-1.2    ECO        +0.731     0    +0.074     0         0    762,500     66,013
+rel-1.2    fix        +0.731     0    +0.074     0         0    762,500     66,013
 =========  =========  =========  ===  =========  ========  ===  ==========  ======
 
 bench-1 records the first full bench and mutant runs, which changed the
@@ -76,3 +79,6 @@ on the metal layers: the reference synthesis and its proof, the first
 change file's failed sign-off on slew and the second's passing one with
 its figures recorded, the mask comparison and the counter run on the four
 designs.
+
+release-1.2 (rel-1.2 in the table, base, ECO and fix rows) records the
+release sign-off of the three databases from a clean checkout of 11b4bc9.

@@ -152,13 +152,18 @@ tt_025C_1v80.
 other, marked in use in the changed layout's spare list. With one spare
 line removed from a copy of the change file it failed, as it must.
 
+``make fix-picture`` drew runs/fix.png, the register bank's corner with
+the changed wires and the spares in use. It fails when a spare of the
+change file lies outside its window, as it did on a window of 1,000 to
+1,200 um.
+
 4 Sign-off
 ==========
 
 ``signoff run signoff/pdsch_jd_fix.toml --record`` on the second change's
-layout, in the working tree at 871c8c1 with the documents still being
-written, gave SIGNOFF PASS in 41 minutes and wrote the fix's rows of
-runs/signoff.csv::
+layout, in the working tree with the sign-off's inputs as commit 1c3cff9
+holds them (the documents still being written), gave SIGNOFF PASS in 41
+minutes and wrote the fix's rows of runs/signoff.csv::
 
   PASS  equiv        6 of 6 items passed, 174 s
   PASS  frozen       7 of 7 items passed, 293 s

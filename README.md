@@ -19,12 +19,15 @@ ports on the south edge.
 
 ## Release
 
-Release 1.2 is commit RELEASE_COMMIT. `make signoff SIGNOFF_FLAGS=--release`
+Release 1.2 is commit 11b4bc9. `make signoff SIGNOFF_FLAGS=--release`
 ran from a clean checkout of that commit standing beside the locked limits
 and gave SIGNOFF PASS for pdsch_jd, pdsch_jd_eco and pdsch_jd_fix in one
 run, with every own check of the three databases passing (run
-release-1.2). The fix's figures had been recorded first by a separate run
-with `--record` (fix-1, in the working tree at RECORD_COMMIT); the base's
+release-1.2, 124 minutes). Later commits add the run records and documents
+of the release, and the fix's picture (scripts/fix_picture.py with its
+fix-picture target in flow/fix.mk and runs/fix.png); none changes an input
+of the three databases. The fix's figures had been recorded first by a separate run
+with `--record` (fix-1, on the inputs of commit 1c3cff9); the base's
 and the ECO's recorded figures are those of release 1.1, whose layouts
 release 1.2 rebuilds unchanged.
 
@@ -35,6 +38,14 @@ sections 6.2 and 6.4). Its ID reads 4A440101. The frozen RTL, model and
 bench are unchanged, so releases 1.1 and 1.0 rebuild from their commits;
 the fix's RTL, model and bench changes are patches in eco/ that make
 applies to copies under build/fix/src.
+
+![Counter fix](runs/fix.png)
+
+The second picture shows the register bank's corner of the fix database
+(from 440, 0 to 800, 360 um): the register bank's cells in blue, the ten
+spares in use in red beside the free ones in tan, and the wires that
+differ from the ECO database's on met1 (green), met2 (purple), met3
+(orange) and met4 (dark blue), drawn by `make fix-picture`.
 
 Release 1.1 is commit a50467a, and release 1.0 is commit 971eac6. The
 commits between release 1.1 and the work on release 1.2 (7e278da, 5153db8
@@ -68,7 +79,7 @@ macros' typical-only views and are estimates.
 
 | Target | Limit | Base | ECO | Fix |
 |---|---|---|---|---|
-| Sign-off command with the release bars | SIGNOFF PASS | SIGNOFF PASS, 32 checks (frozen, levels not applicable) | SIGNOFF PASS, 32 checks (levels, faults not applicable) | SIGNOFF PASS, 32 checks (levels not applicable) |
+| Sign-off command with the release bars (release-1.2) | SIGNOFF PASS | SIGNOFF PASS, 32 checks (frozen, levels not applicable) | SIGNOFF PASS, 32 checks (levels, faults not applicable) | SIGNOFF PASS, 33 checks (levels not applicable) |
 | Project's own checks | all pass | floorplan, spares, scan shift, four-state, clock, hold area, view SPEF pass | the same, and the ECO count and planted replacement pass | floorplan, spares, scan shift, clock, hold area, view SPEF, spares in use, masks, counter run outcomes and reference proof pass |
 | Throughput, clk_core cycles per symbol | at most 325 | 308 | 308 | 308 |
 | Mutants caught, all / control | 85% / 70% | 29 of 30 / 15 of 20 | the same | 29 of 30 / 15 of 20 on the patched RTL; 4 of 4 planted faults of the new logic |
@@ -187,9 +198,10 @@ Open and known weaknesses:
   of a clearing read, cannot be steered from the ports. Only the
   equivalence of the fix's layout with its synthesised reference covers
   it; the bench steers that case for SYMBOL_COUNT alone.
-- On the frozen RTL the register-port reset cuts of DROP_COUNT and
-  LAG_COUNT reads run on case gap, where those counters stay at 0, so they
-  show only that no count appears from nowhere.
+- In the register-port reset run, the cuts of DROP_COUNT and LAG_COUNT
+  reads run on case gap, where those counters stay at 0, so they show only
+  that no count appears from nowhere. Both outcomes of a cut read were seen
+  for SYMBOL_COUNT alone.
 - The end-fed IR drop was not run on the fix database; its cells and
   supplies are the ECO database's.
 - The ECO's sign-off reads the eight banned cells' Liberty views, copied from
