@@ -15,8 +15,18 @@ set_thread_count 4
 # Libraries and wires
 # ---------------------------------------------------------------
 # Standard cells first, since the first library sets the units. The SRAMs
-# come from the run-time copies without the 0.04 ns pin slew limit.
-read_liberty $pdk/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+# come from the run-time copies without the 0.04 ns pin slew limit. An
+# updated kit copy named by SYNTH_KIT replaces the cell views and the
+# technology LEF, so that its banned cells are never mapped.
+set cell_liberty $pdk/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set tech_lef     $platform/lef/sky130_fd_sc_hd.tlef
+set cell_lef     $platform/lef/sky130_fd_sc_hd_merged.lef
+if {[info exists ::env(SYNTH_KIT)] && $::env(SYNTH_KIT) ne ""} {
+    set cell_liberty $::env(SYNTH_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+    set tech_lef     $::env(SYNTH_KIT)/lef/sky130_fd_sc_hd.tlef
+    set cell_lef     $::env(SYNTH_KIT)/lef/sky130_fd_sc_hd_merged.lef
+}
+read_liberty $cell_liberty
 foreach sram $srams {
     read_liberty $kit_dir/${sram}_TT_1p8V_25C.lib
 }
@@ -27,8 +37,8 @@ if {[info exists ::env(SYNTH_DONT_USE)] && [string trim $::env(SYNTH_DONT_USE)] 
 }
 
 # Technology and cell LEF give the wire estimate in place of a wire load model
-read_lef $platform/lef/sky130_fd_sc_hd.tlef
-read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+read_lef $tech_lef
+read_lef $cell_lef
 foreach sram $srams {
     read_lef $kit_dir/$sram.lef
 }

@@ -35,11 +35,13 @@ SYNTH_DIR     ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/pdsch_jd.v
 SYNTH_SDC     ?= constraints/flow.sdc
 
-# Library cells that synthesis may not use, read by the synthesis script
+# Library cells that synthesis may not use, and an updated kit copy in
+# place of the installed views, read by the synthesis script
 SYNTH_DONT_USE ?=
-export SYNTH_DONT_USE
+SYNTH_KIT      ?=
+export SYNTH_DONT_USE SYNTH_KIT
 
-$(SYNTH_NETLIST): design.json $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) constraints/common.sdc $(SRAM_LIBS) $(SRAM_LEFS)
+$(SYNTH_NETLIST): design.json $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) constraints/common.sdc $(SRAM_LIBS) $(SRAM_LEFS) $(if $(SYNTH_KIT),$(SYNTH_KIT)/kit_update.json)
 	mkdir -p $(SYNTH_DIR)
 	$(GATESYN) tools/synth.tcl $(DESIGN_TOP) $(SYNTH_DIR) $(SYNTH_SDC) $(KIT_DIR) $(RTL_FILES) \
 		> $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
