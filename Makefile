@@ -8,9 +8,12 @@ PNR_DIR  ?= build/pnr
 FLOW_SDC ?= constraints/flow.sdc
 NETLIST  ?= $(SYNTH_NETLIST)
 
-export PNR_DIR KIT_DIR FLOW_SDC NETLIST
+# A variant's own settings, read after flow/settings.tcl
+FLOW_SETTINGS ?=
 
-FLOW_COMMON := flow/settings.tcl flow/common.tcl flow/report_eco.tcl
+export PNR_DIR KIT_DIR FLOW_SDC NETLIST FLOW_SETTINGS
+
+FLOW_COMMON := flow/settings.tcl flow/common.tcl flow/report_eco.tcl $(FLOW_SETTINGS)
 
 .PHONY: floorplan pdn scan place placed ci-flow check-floorplan spare-check spare-check-test early picture clean
 .DELETE_ON_ERROR:
@@ -119,8 +122,9 @@ clean:
 # The model's own checks, the bench against the model, synthesis and its
 # equivalence to the RTL, the flow through placement with the floorplan
 # check and the early sign-off check, the updated kit's copy against the
-# installed kit, and the counter fix's patched model and bench on the
-# patched RTL.
+# installed kit, the counter fix's patched model and bench on the patched
+# RTL, and the low-power database's synthesis and flow through placement
+# with the same checks.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci model-check bench
@@ -130,8 +134,8 @@ model-check:
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only $(CI_CHECKS) --out build/signoff/bench
 
-ci: model-check bench synth equivalence ci-flow kit-update-check fix-bench
-	@echo "ci: 8 passed, 0 failed"
+ci: model-check bench synth equivalence ci-flow kit-update-check fix-bench lp-ci-flow
+	@echo "ci: 9 passed, 0 failed"
 
 # ---------------------------------------------------------------
 # Clock tree to GDS and the sign-off run
@@ -139,4 +143,5 @@ ci: model-check bench synth equivalence ci-flow kit-update-check fix-bench
 include flow/backend.mk
 include flow/metal_eco.mk
 include flow/fix.mk
+include flow/lp.mk
 include flow/spare_reach.mk

@@ -22,12 +22,15 @@ SRAM_GDS      := $(foreach sram,$(SRAMS),$(PDK_LIBS)/sky130_sram_macros/gds/$(sr
 KIT_VERILOG   := $(PDK_LIBS)/sky130_fd_sc_hd/verilog
 SRAM_MODELS   := $(foreach sram,$(SRAMS),tb/models/$(sram).v)
 
-BACKEND_COMMON := flow/settings.tcl flow/common.tcl flow/corners.tcl flow/report_eco.tcl
+BACKEND_COMMON := flow/settings.tcl flow/common.tcl flow/corners.tcl flow/report_eco.tcl $(FLOW_SETTINGS)
 FINAL_VIEWS    := $(addprefix $(PNR_DIR)/,11_final.odb final.def final.v final_pg.v)
 
-export ROUTE_THREADS
+# The database that the final stage reads
+FINAL_START   ?= 10_droute
 
-.PHONY: cts repair groute route final gds signoff signoff-run clock-check hold-area scan-sim xprop
+export ROUTE_THREADS FINAL_START
+
+.PHONY: cts repair groute route downsize final gds signoff signoff-run clock-check hold-area scan-sim xprop
 
 # ---------------------------------------------------------------
 # Layout stages
@@ -46,18 +49,28 @@ $(PNR_DIR)/9_groute.odb: $(PNR_DIR)/8_repair.odb flow/global_route.tcl
 $(PNR_DIR)/10_droute.odb: $(PNR_DIR)/9_groute.odb flow/detail_route.tcl
 	$(call run_stage,10_droute,detail_route)
 
-$(FINAL_VIEWS) &: $(PNR_DIR)/10_droute.odb flow/finish.tcl
+# Power recovery on the routed layout, for a variant that asks for it
+# with FINAL_START = 10_downsize
+$(PNR_DIR)/10_downsize.odb: $(PNR_DIR)/10_droute.odb flow/downsize.tcl flow/eco_common.tcl
+	$(call run_stage,10_downsize,downsize)
+
+$(FINAL_VIEWS) &: $(PNR_DIR)/$(FINAL_START).odb flow/finish.tcl
 	$(call run_stage,11_final,finish)
+
+# The cell views of the merge: the installed kit's, or an updated copy's
+GDS_CELL_LEFS ?= $(TECH_LEF) $(CELL_LEF)
+GDS_CELL_GDS  ?= $(CELL_GDS)
 
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds.py $(SRAM_LEFS)
 	$(PYTHON_EXE) flow/gds.py --def $< --tech $(PLATFORM_DIR)/sky130hd.lyt \
-	  --lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(SRAM_LEFS)) \
-	  --gds $(CELL_GDS) $(addprefix --gds ,$(SRAM_GDS)) --top $(DESIGN_TOP) --out $@
+	  $(addprefix --lef ,$(GDS_CELL_LEFS) $(SRAM_LEFS)) \
+	  $(addprefix --gds ,$(GDS_CELL_GDS) $(SRAM_GDS)) --top $(DESIGN_TOP) --out $@
 
 cts:    $(PNR_DIR)/7_cts.odb
 repair: $(PNR_DIR)/8_repair.odb
 groute: $(PNR_DIR)/9_groute.odb
 route:  $(PNR_DIR)/10_droute.odb
+downsize: $(PNR_DIR)/10_downsize.odb
 final:  $(FINAL_VIEWS)
 gds:    $(PNR_DIR)/final.gds
 

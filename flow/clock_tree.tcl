@@ -38,7 +38,7 @@ set branch_splits  {2 2 2 1 1}
 # the clock pins near 0.13 ns on the updated kit and leaves room for an
 # ECO load on a leaf.
 set wire_cap       0.00020
-set gate_load      0.038
+set gate_load      $clock_gate_load
 set buffer_load    0.06
 
 set block [ord::get_db_block]
@@ -110,8 +110,8 @@ proc spanning_length {points} {
   return $length
 }
 
-proc group_load {group} {
-  set points [linsert [lmap item $group {lrange $item 0 1}] 0 [centre $group]]
+proc group_load {group {middle 0}} {
+  set points [linsert [lmap item $group {lrange $item 0 1}] 0 [centre $group $middle]]
   set load   [expr {[spanning_length $points] / double($::dbu) * $::wire_cap}]
   foreach item $group {
     set load [expr {$load + [pin_cap [lindex $item 2]]}]
@@ -130,7 +130,9 @@ proc pick_cell {ladder load} {
 # The mean position of a group, unless a macro covers it: the placer
 # would then push the cell up to 200 um to the macro's nearest edge,
 # which may lie away from the group, so the cell goes to the group's
-# pin nearest the mean instead.
+# pin nearest the mean instead. With middle set, the centre of the
+# group's box stands for the mean: a branch whose pins crowd at one end
+# then reaches its far pins no later than its near ones.
 set halo        [expr {int($macro_halo * $dbu)}]
 set macro_boxes {}
 foreach inst [sram_instances] {
@@ -139,15 +141,22 @@ foreach inst [sram_instances] {
                             [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
 }
 
-proc centre {group} {
-  set x 0.0
-  set y 0.0
-  foreach item $group {
-    set x [expr {$x + [lindex $item 0]}]
-    set y [expr {$y + [lindex $item 1]}]
+proc centre {group {middle 0}} {
+  if {$middle} {
+    set xs [lmap item $group {lindex $item 0}]
+    set ys [lmap item $group {lindex $item 1}]
+    set x  [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y  [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  } else {
+    set x 0.0
+    set y 0.0
+    foreach item $group {
+      set x [expr {$x + [lindex $item 0]}]
+      set y [expr {$y + [lindex $item 1]}]
+    }
+    set x [expr {int($x / [llength $group])}]
+    set y [expr {int($y / [llength $group])}]
   }
-  set x [expr {int($x / [llength $group])}]
-  set y [expr {int($y / [llength $group])}]
   foreach box $::macro_boxes {
     lassign $box x0 y0 x1 y1
     if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
@@ -166,12 +175,12 @@ proc centre {group} {
 # Each group gets a cell of the ladder at its centre, which drives the
 # group's pins from a new net. The cells' inputs are the items of the
 # next level.
-proc drive_groups {groups ladder prefix} {
+proc drive_groups {groups ladder prefix {middle 0}} {
   global block tree_insts tree_count
   set inputs {}
   foreach group $groups {
     incr tree_count
-    set master [[ord::get_db] findMaster [pick_cell $ladder [group_load $group]]]
+    set master [[ord::get_db] findMaster [pick_cell $ladder [group_load $group $middle]]]
     set inst [odb::dbInst_create $block $master ${prefix}_$tree_count]
     set net  [odb::dbNet_create $block ${prefix}_net_$tree_count]
     $net setSigType CLOCK
@@ -185,10 +194,10 @@ proc drive_groups {groups ladder prefix} {
       $iterm disconnect
       $iterm connect $net
     }
-    $inst setLocation {*}[centre $group]
+    $inst setLocation {*}[centre $group $middle]
     $inst setPlacementStatus PLACED
     lappend tree_insts $inst
-    lappend inputs [list {*}[centre $group] [$inst findITerm A]]
+    lappend inputs [list {*}[centre $group $middle] [$inst findITerm A]]
   }
   return $inputs
 }
@@ -223,6 +232,7 @@ foreach iterm [$tap_net getITerms] {
 set driver_inputs [drive_groups [bisect $free_sinks $leaf_fanout $leaf_span $buffer_load] $buffers clk_core_leaf]
 
 set gate_copies 0
+set gate_parts  [dict create]
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
   set sinks {}
@@ -260,6 +270,7 @@ foreach gate $gates {
     $copy setPlacementStatus PLACED
     lappend tree_insts $copy
     lappend driver_inputs [list {*}[centre $group] [$copy findITerm CLK]]
+    dict lappend gate_parts [$gate getName] $copy
     incr part
   }
 }
@@ -285,7 +296,8 @@ proc build_branch {items fanouts splits} {
   }
   set copies [expr {[llength $splits] > 0 ? [lindex $splits 0] : 1}]
   set share  [expr {int(ceil(double([llength $items]) / $copies))}]
-  drive_groups [bisect $items $share 1e9] $::inverters clk_core_branch
+  set span   [expr {[llength $fanouts] == 0 ? $::clock_leaf_branch_span : 1e9}]
+  drive_groups [bisect $items $share $span $::clock_branch_load] $::inverters clk_core_branch $::clock_branch_middle
 }
 
 set level [expr {[llength $branch_fanouts] + 1}]
@@ -326,13 +338,11 @@ if {$level % 2 == 1} {
 # Balance
 # ---------------------------------------------------------------
 # A clock gate is slower than the clock buffer that drives an ungated
-# cluster, so the faster clusters get padding buffers (at most three)
-# ahead of their driver, until every cluster's sinks see the clock
-# within one padding step of the latest one. The step is a routed pad's
-# mean delay at the slow corner (0.21 to 0.30 ns), so that a cluster is
-# left no more than one pad early.
-set pad_cell  sky130_fd_sc_hd__clkbuf_4
-set pad_delay 0.24
+# cluster, so the faster clusters get padding buffers (at most
+# clock_pad_most) ahead of their driver, until every cluster's sinks see
+# the clock within one padding step of the latest one. The step is a
+# routed pad's mean delay at the slow corner (0.21 to 0.30 ns), so that a
+# cluster is left no more than one pad early.
 set pad_count 0
 
 proc sink_arrival {driver} {
@@ -342,7 +352,9 @@ proc sink_arrival {driver} {
       continue
     }
     foreach load [[$driven getNet] getITerms] {
-      if {[$load isInputSignal]} {
+      if {[$load isInputSignal] && [string match clk_core_lifted_* [[$load getInst] getName]]} {
+        set latest [expr {max($latest, [sink_arrival [$load getInst]])}]
+      } elseif {[$load isInputSignal]} {
         set time [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] arrival_max_rise]
         set latest [expr {max($latest, $time)}]
       }
@@ -367,22 +379,297 @@ proc pad_input {iterm cell} {
   lappend tree_insts $pad
 }
 
+proc clock_input {inst} {
+  set iterm [$inst findITerm A]
+  if {$iterm eq "NULL"} {
+    set iterm [$inst findITerm CLK]
+  }
+  return $iterm
+}
+
+# The inputs of the tree above a cluster driver, from the root inverter
+# down to the driver's own clock pin. Pads already in the path are passed
+# over, so a branch keeps its place in the list from round to round.
+proc tree_inputs {iterm} {
+  set path [list $iterm]
+  set net  [$iterm getNet]
+  while {[$net getName] ne $::clock_tap_net} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq ""} {
+      utl::error FLW 213 "clock net [$net getName] has no driver below the tap"
+    }
+    set input [clock_input $driver]
+    if {![string match clk_core_pad_* [$driver getName]]} {
+      set path [linsert $path 0 $input]
+    }
+    set net [$input getNet]
+  }
+  return $path
+}
+
+proc input_key {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# The tie cells keep their padding while the pads are legalised, or a
+# pad can land beside one, where the tree's fixed cells then stop the
+# stage's last legalisation
+if {$clock_tie_padding} {
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
+}
 global_connect
 detailed_placement
 set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------
+# Seldom-enabled gates up the tree
+# ---------------------------------------------------------------
+# The copies of a gate each drive their cluster beside its registers
+# and take the clock in every cycle, while most gates are seldom
+# enabled. With clock_lift_gates set, every gate but the busy ones in
+# clock_busy_gates may move. Each copy of such a gate whose cluster is
+# early by clock_moved_gap or more becomes a clock buffer, and the
+# buffers hang in groups of up to clock_moved_fanout within
+# clock_moved_span on one copy of the gate each, placed at the group's
+# centre on the lowest branch of the member nearest to it. The gate
+# and the buffer below it then take the place of the copy, one stage
+# more, and the buffers toggle only while the gate is enabled. A lift
+# after which a cluster of the gate would reach its sinks later than
+# the tree's latest cluster is taken back.
+proc lift_gate {gate parts} {
+  global block tree_count buffers clock_moved_fanout clock_moved_span
+  set gate_name [$gate getName]
+  set undo      [dict create parts {} made {}]
+
+  # A clock buffer in place of each copy, on the copy's cluster net
+  set below {}
+  foreach part $parts {
+    set clock_pin   [$part findITerm CLK]
+    set cluster_net [[$part findITerm GCLK] getNet]
+    dict lappend undo parts [list $part [$clock_pin getNet] $cluster_net [$part getLocation]]
+    [$part findITerm GCLK] disconnect
+    incr tree_count
+    set load   [group_load [lmap iterm [$cluster_net getITerms] {clock_item $iterm}]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [pick_cell $buffers $load]] clk_core_lifted_$tree_count]
+    [$buffer findITerm X] connect $cluster_net
+    $buffer setLocation {*}[$part getLocation]
+    $buffer setPlacementStatus PLACED
+    dict lappend undo made $buffer
+    lappend below [list {*}[lrange [clock_item $clock_pin] 0 1] [$buffer findITerm A] [$clock_pin getNet]]
+  }
+  foreach part $parts {
+    [$part findITerm CLK] disconnect
+  }
+
+  # One copy of the gate for each group of buffers, the gate itself first
+  set copies {}
+  foreach group [bisect $below $clock_moved_fanout $clock_moved_span] {
+    set point   [centre $group]
+    set nearest [lindex [lsort -real -index 1 [lmap item $group {
+      list [lindex $item 3] [expr {abs([lindex $item 0] - [lindex $point 0]) + abs([lindex $item 1] - [lindex $point 1])}]
+    }]] 0 0]
+    if {[llength $copies] == 0 && $gate in $parts} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] ${gate_name}_lift[expr {[llength $copies] + 1}]]
+      foreach pin {GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      dict lappend undo made $copy
+    }
+    incr tree_count
+    set net [odb::dbNet_create $block clk_core_lifted_net_$tree_count]
+    $net setSigType CLOCK
+    dict lappend undo nets $net
+    [$copy findITerm CLK] connect $nearest
+    [$copy findITerm GCLK] connect $net
+    foreach item $group {
+      [lindex $item 2] connect $net
+    }
+    $copy setLocation {*}$point
+    $copy setPlacementStatus PLACED
+    lappend copies $copy
+  }
+  dict set undo copies $copies
+  return $undo
+}
+
+proc unlift_gate {undo} {
+  foreach copy [dict get $undo copies] {
+    [$copy findITerm CLK] disconnect
+    [$copy findITerm GCLK] disconnect
+  }
+  foreach inst [dict get $undo made] {
+    foreach iterm [$inst getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $inst
+  }
+  foreach net [dict get $undo nets] {
+    odb::dbNet_destroy $net
+  }
+  foreach entry [dict get $undo parts] {
+    lassign $entry part feed cluster_net location
+    [$part findITerm CLK] connect $feed
+    [$part findITerm GCLK] connect $cluster_net
+    $part setLocation {*}$location
+  }
+}
+
+set moved_gates {}
+if {$clock_lift_gates} {
+  estimate_parasitics -placement
+  set arrival [dict create]
+  foreach item $driver_inputs {
+    set driver [[lindex $item 2] getInst]
+    dict set arrival [$driver getName] [sink_arrival $driver]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrival]]
+
+  set lifted  [dict create]
+  set removed [dict create]
+  set added   {}
+  foreach gate $gates {
+    set gate_name [$gate getName]
+    if {[string map {\\ {}} $gate_name] in $clock_busy_gates} {
+      continue
+    }
+    # The copies whose clusters are early enough move; the others stay
+    set parts {}
+    foreach part [dict get $gate_parts $gate_name] {
+      if {$latest - [dict get $arrival [$part getName]] >= $clock_moved_gap} {
+        lappend parts $part
+      }
+    }
+    if {[llength $parts] < 2} {
+      continue
+    }
+    # The lift stands if no cluster of the gate now comes later than the
+    # latest cluster of the tree; the clusters that would are left at the
+    # leaves, and the rest are tried again, twice at most.
+    for {set attempt 0} {$attempt < 3} {incr attempt} {
+      set names [lmap part $parts {$part getName}]
+      set undo  [lift_gate $gate $parts]
+      estimate_parasitics -placement
+      set buffers_made [lrange [dict get $undo made] 0 [expr {[llength $parts] - 1}]]
+      set times [lmap buffer $buffers_made {sink_arrival $buffer}]
+      if {[tcl::mathfunc::max {*}$times] <= $latest} {
+        break
+      }
+      unlift_gate $undo
+      set parts [lmap part $parts time $times {expr {$time <= $latest ? $part : [continue]}}]
+      if {[llength $parts] < 2} {
+        break
+      }
+    }
+    if {[llength $parts] < 2 || [tcl::mathfunc::max {*}$times] > $latest} {
+      utl::info FLW 214 "$gate_name stays at the leaves: its lifted clusters would come after the latest"
+      continue
+    }
+    set gap [tcl::mathfunc::min {*}[lmap part $parts {expr {$latest - [dict get $arrival [$part getName]]}}]]
+    foreach name $names buffer $buffers_made time $times {
+      dict set lifted $name [$buffer findITerm A]
+      lappend added [expr {$time - [dict get $arrival $name]}]
+      lappend tree_insts $buffer
+    }
+    foreach copy [dict get $undo copies] {
+      if {$copy ne $gate} {
+        lappend tree_insts $copy
+      }
+    }
+
+    # The old copies go, but for the gate itself, which is reused above
+    set tree_insts [lmap inst $tree_insts {
+      if {[$inst getName] in $names && [$inst getName] ne $gate_name} continue
+      set inst
+    }]
+    foreach part $parts {
+      if {$part ne $gate} {
+        odb::dbInst_destroy $part
+      }
+    }
+    incr gate_copies [expr {[llength [dict get $undo copies]] - [llength $parts]}]
+    lappend moved_gates [list $gate_name [llength [dict get $gate_parts $gate_name]] [llength $parts] \
+      [llength [dict get $undo copies]] [format %.3f $gap]]
+  }
+
+  # The buffers are the cluster drivers of the moved gates' clusters
+  set driver_inputs [lmap item $driver_inputs name [dict keys $arrival] {
+    if {[dict exists $lifted $name]} {
+      set iterm [dict get $lifted $name]
+      list {*}[lrange [clock_item $iterm] 0 1] $iterm
+    } else {
+      set item
+    }
+  }]
+  if {[llength $added] > 0} {
+    set mean [expr {[::tcl::mathop::+ 0.0 {*}$added] / [llength $added]}]
+    utl::info FLW 216 [format "%d gates lifted over %d clusters: %.3f ns added on average, %.3f ns at most" \
+      [llength $moved_gates] [llength $added] $mean [tcl::mathfunc::max {*}$added]]
+  }
+  global_connect
+  detailed_placement
+}
+
+set target 0.0
 for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   set arrivals {}
   foreach item $driver_inputs {
     lappend arrivals [sink_arrival [[lindex $item 2] getInst]]
   }
-  set target [tcl::mathfunc::max {*}$arrivals]
+  if {!$clock_pad_hoist || $round == 0} {
+    set target [tcl::mathfunc::max {*}$arrivals]
+  }
   set padded 0
-  foreach item $driver_inputs arrival $arrivals {
-    set gap [expr {$target - $arrival}]
-    for {set count 0} {$count < min(3, int($gap / $pad_delay))} {incr count} {
-      pad_input [lindex $item 2] $pad_cell
-      incr padded
+  if {!$clock_pad_hoist} {
+    foreach item $driver_inputs arrival $arrivals {
+      set gap [expr {$target - $arrival}]
+      for {set count 0} {$count < min($clock_pad_most, int($gap / $clock_pad_delay))} {incr count} {
+        pad_input [lindex $item 2] $clock_pad_cell
+        incr padded
+      }
+    }
+  } else {
+    # Each input of the tree takes the pads that every cluster below it
+    # still needs, less those already above it, so that a branch whose
+    # clusters are all early is delayed once at its top. Each pad is the
+    # smallest cell of the ladder for the pin it drives, which keeps its
+    # delay near one step. The target stays the latest arrival of the
+    # first round, so that a pad that overshoots does not raise it.
+    set least [dict create]
+    set paths {}
+    foreach item $driver_inputs arrival $arrivals {
+      set need [expr {max(0, min($clock_pad_most, int(($target - $arrival) / $clock_pad_delay)))}]
+      set path [tree_inputs [lindex $item 2]]
+      lappend paths $path
+      foreach input $path {
+        set key [input_key $input]
+        if {![dict exists $least $key] || $need < [dict get $least $key]} {
+          dict set least $key $need
+        }
+      }
+    }
+    set placed [dict create]
+    foreach path $paths {
+      set above 0
+      foreach input $path {
+        set key [input_key $input]
+        if {![dict exists $placed $key]} {
+          set count [expr {max(0, [dict get $least $key] - $above)}]
+          dict set placed $key $count
+          for {set index 0} {$index < $count} {incr index} {
+            pad_input $input [pick_cell $clock_pad_ladder [pin_cap $input]]
+            incr padded
+          }
+        }
+        incr above [dict get $placed $key]
+      }
     }
   }
   incr pad_count $padded

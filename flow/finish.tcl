@@ -6,7 +6,9 @@ source $flow_dir/settings.tcl
 source $flow_dir/common.tcl
 source $flow_dir/corners.tcl
 
-open_corners 10_droute.odb
+# The routed layout, or the stage that recovered power on it
+set start [expr {[info exists ::env(FINAL_START)] ? $::env(FINAL_START) : "10_droute"}]
+open_corners $start.odb
 set report $pnr_dir/11_final.rpt
 file delete $report
 

@@ -13,10 +13,15 @@ set_repair_dont_use
 # Routability-driven placement stays off: a trial global route of this
 # placement, with the routing stage's layer adjustments, left two gcell
 # edges over capacity.
+set place_options {}
+if {$place_keep_resize ne ""} {
+  lappend place_options -keep_resize_below_overflow $place_keep_resize
+}
 global_placement \
   -timing_driven \
   -density     $place_density \
-  -random_seed $place_seed
+  -random_seed $place_seed \
+  {*}$place_options
 
 # ---------------------------------------------------------------
 # Electrical repair

@@ -46,9 +46,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # ---------------------------------------------------------------
 # Setup
 # ---------------------------------------------------------------
-set setup_margin 0.1
-
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $repair_setup_margin
 
 # ---------------------------------------------------------------
 # Hold

@@ -146,6 +146,76 @@ set place_seed         1
 set conb_padding       1
 set placed_utilization_max 0.60
 
+# Share of the timing-driven placer's own buffering and sizing that it
+# keeps (its -keep_resize_below_overflow); empty keeps the tool's default
+set place_keep_resize  ""
+
+# ---------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------
+# Load limit (pF) of a cluster on a clock gate copy, wire and pins
+set clock_gate_load    0.038
+
+# Padding that balances the clk_core clusters: the cell, its routed
+# delay at the slow corner as the step, and the most pads ahead of one
+# cluster. With clock_pad_hoist set, a pad goes to the highest input of
+# the tree whose clusters all need it, and takes the smallest cell of
+# clock_pad_ladder for the pin capacitance (pF) that it drives.
+set clock_pad_cell     sky130_fd_sc_hd__clkbuf_4
+set clock_pad_delay    0.24
+set clock_pad_most     3
+set clock_pad_hoist    0
+set clock_pad_ladder   {}
+set clock_tie_padding  0
+
+# Longest span (um) of the net that a lowest branch inverter drives. A
+# branch cut by count alone can reach 500 um in the sparse areas beside
+# the macros, which makes its clusters the latest of the tree.
+set clock_leaf_branch_span 1e9
+
+# Branch inverters at the centre of their pins' box (1) rather than at
+# their mean position (0)
+set clock_branch_middle 0
+
+# Load (pF, wire and pins) above which a branch inverter's group is cut,
+# each part driven by a copy of the inverter at the same input
+set clock_branch_load  1e9
+
+# Seldom-enabled gates that move up the tree: each copy becomes a clock
+# buffer below a shared copy of the gate, where the gate's clusters are
+# all early by the gap (ns), with up to the fanout of buffers within the
+# span (um) on one copy. The busy gates stay at the leaves.
+set clock_lift_gates   0
+set clock_busy_gates   {}
+set clock_moved_gap    0.35
+set clock_moved_fanout 4
+set clock_moved_span   100.0
+
+# Arrival at the port registers, for the top: the clocks whose tree's
+# root drives one lone buffer that is taken out, and cells added at a
+# clock's port, clock by clock
+set clock_chain_collapse {}
+set clock_port_delay   {}
+
+# ---------------------------------------------------------------
+# Repair behind the tree
+# ---------------------------------------------------------------
+# Setup slack (ns) that the repair behind the tree aims for
+set repair_setup_margin 0.1
+
+# ---------------------------------------------------------------
+# Power recovery
+# ---------------------------------------------------------------
+# Setup slack (ns) at the slow corner that downsizing on the routed
+# layout leaves on every path, 2% of the clk_core period, so that the
+# layout keeps room for an ECO
+set downsize_margin    0.25
+
+# Slack kept above that margin while cells are downsized, for the nets
+# that are routed again: the cells change width, so every net of a
+# downsized cell is rerouted.
+set downsize_guard     0.15
+
 # ---------------------------------------------------------------
 # Spare cells
 # ---------------------------------------------------------------
@@ -182,3 +252,12 @@ set core_chain_count   6
 set scan_clocks        {clk_core clk_fe clk_reg}
 set scan_band_height   27.2
 set sync_first_stage   {first_stage}
+
+# ---------------------------------------------------------------
+# Variant
+# ---------------------------------------------------------------
+# A variant of the layout, such as the low-power database, names a file
+# of its own settings in FLOW_SETTINGS, read last
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}

@@ -1,0 +1,258 @@
+# ---------------------------------------------------------------
+# downsize.tcl  power recovery on the routed layout
+# ---------------------------------------------------------------
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+source $flow_dir/common.tcl
+source $flow_dir/corners.tcl
+source $flow_dir/eco_common.tcl
+
+# The stage times the layout's own SDC, as the repairs do: its bound on
+# the trees of the static test pins keeps them from being downsized
+# into slews that sign-off would not time, and its functional paths
+# hold the stop.
+open_corners 10_droute.odb
+set_dont_use $eco_delay_cells
+set report $pnr_dir/10_downsize.rpt
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+file delete $report
+
+# ---------------------------------------------------------------
+# Start
+# ---------------------------------------------------------------
+# The routed nets carry their extraction; the records of the start let
+# the routing below find the cells that change and their nets.
+foreach corner {slow fast} {
+  read_spef -corner $corner $pnr_dir/10_droute.$corner.spef
+}
+write_start_records $pnr_dir/10_downsize_cells.txt $pnr_dir/10_downsize_nets.txt $pnr_dir/10_downsize_fillers.txt
+read_start_records $pnr_dir/10_downsize_cells.txt $pnr_dir/10_downsize_nets.txt
+report_corner_slack $report "routed, before downsizing"
+set start_worst [worst_slack -max -corner slow]
+
+# ---------------------------------------------------------------
+# Candidates
+# ---------------------------------------------------------------
+# Logic cells and flip-flops with a smaller drive of their own family.
+# The clock tree, the held port buffers, the spares and the tie cells
+# are dont_touch or fixed, and the physical cells have no smaller twin.
+set library_masters [dict create]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    dict set library_masters [$master getName] $master
+  }
+}
+set barred {}
+foreach pattern [concat $repair_dont_use $eco_delay_cells $banned_delay_cells $banned_mux_cells] {
+  foreach name [dict keys $library_masters $pattern] {
+    lappend barred $name
+  }
+}
+
+# The next smaller drive of each master's family
+set smaller_masters [dict create]
+set drives  [dict create]
+dict for {name master} $library_masters {
+  if {[regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $name -> family drive] && $name ni $barred} {
+    dict lappend drives $family [list $drive $master]
+  }
+}
+dict for {family list} $drives {
+  set sorted [lsort -integer -index 0 $list]
+  for {set index 1} {$index < [llength $sorted]} {incr index} {
+    dict set smaller_masters [[lindex $sorted $index 1] getName] [lindex $sorted [expr {$index - 1}] 1]
+  }
+}
+
+proc smaller_master {master_name} {
+  if {[dict exists $::smaller_masters $master_name]} {
+    return [dict get $::smaller_masters $master_name]
+  }
+  return ""
+}
+
+set skip_families {clkbuf clkinv clkinvlp clkdlybuf4s25 clkdlybuf4s50 sdlclkp dlclkp conb tapvpwrvgnd decap fill diode}
+set candidates {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set master_name [[$inst getMaster] getName]
+  regexp {^sky130_fd_sc_hd__([a-z0-9]+)_[0-9]+$} $master_name -> family
+  if {![info exists family] || $family in $skip_families} {
+    unset -nocomplain family
+    continue
+  }
+  unset family
+  if {[smaller_master $master_name] ne ""} {
+    lappend candidates $inst
+  }
+}
+utl::info FLW 901 "[llength $candidates] cells have a smaller drive"
+
+# ---------------------------------------------------------------
+# Downsizing
+# ---------------------------------------------------------------
+# Each cell steps down one drive at a time while every path through it
+# keeps downsize_margin of setup slack at the slow corner, plus a guard
+# for the routing of its nets; a step that leaves less, or breaks the
+# slew limit on its output, is taken back.
+set floor [expr {$downsize_margin + $downsize_guard}]
+set slew_limit 0.75
+
+proc worst_pin_slack {inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc output_slew {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        set slew [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] slew_max]
+        if {[string is double -strict $slew]} {
+          set worst [expr {max($worst, $slew)}]
+        }
+      }
+    }
+  }
+  return $worst
+}
+
+set steps    0
+set reverted 0
+set changed_cells [dict create]
+foreach inst $candidates {
+  while {1} {
+    set master [$inst getMaster]
+    set next_master [smaller_master [$master getName]]
+    if {$next_master eq "" || [worst_pin_slack $inst] < $floor} {
+      break
+    }
+    $inst swapMaster $next_master
+    if {[worst_pin_slack $inst] < $floor || [output_slew $inst] > $slew_limit} {
+      $inst swapMaster $master
+      incr reverted
+      break
+    }
+    incr steps
+    dict set changed_cells [$inst getName] 1
+  }
+}
+utl::info FLW 902 "downsizing: $steps steps on [dict size $changed_cells] cells, $reverted taken back"
+report_corner_slack $report "after downsizing, before routing"
+
+# ---------------------------------------------------------------
+# Hold
+# ---------------------------------------------------------------
+# A smaller cell loads its driver less, which can speed a side path, so
+# hold is checked again and mended with buffers as in the ECO.
+set hold_margin 0.02
+set before_hold [dict create]
+foreach inst [$block getInsts] {
+  dict set before_hold [$inst getName] 1
+}
+repair_timing -hold -hold_margin $hold_margin
+
+# The list of the tree stage's repair goes on with these buffers. A
+# line from an earlier run of this stage is kept only once, and only if
+# its cell is in the layout.
+set listed [dict create]
+set file [open $pnr_dir/hold_buffers.txt]
+while {[gets $file line] >= 0} {
+  set name [lindex $line 0]
+  if {[dict exists $before_hold $name]} {
+    dict set listed $name $line
+  }
+}
+close $file
+set hold_file [open $pnr_dir/hold_buffers.txt w]
+dict for {name line} $listed {
+  puts $hold_file $line
+}
+set hold_count 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before_hold [$inst getName]]} {
+    continue
+  }
+  set master [$inst getMaster]
+  set area   [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  puts $hold_file [format "%s %s %.3f" [$inst getName] [$master getName] $area]
+  incr hold_count
+}
+close $hold_file
+utl::info FLW 903 "hold repair added $hold_count buffers"
+
+# ---------------------------------------------------------------
+# Legalisation and routing
+# ---------------------------------------------------------------
+# Only the changed cells move; their nets are routed again, and any
+# antenna that the new wires make is repaired as in the ECO.
+set changed [changed_instances]
+if {[llength $changed] > 0} {
+  legalize_only $changed
+}
+eco_routing_layers
+lassign [eco_global_route] touched destroyed
+utl::info FLW 904 "[llength $changed] changed cells, [llength $touched] touched nets, $destroyed wires removed"
+
+set route_threads  [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $thread_count}]
+set antenna_rounds 3
+set_thread_count $route_threads
+
+file delete $pnr_dir/10_downsize_drc.rpt
+eco_detailed_route $pnr_dir/10_downsize_drc.rpt
+set antenna_count [check_antennas -report_file $pnr_dir/10_downsize_antenna.rpt]
+set round 0
+while {$antenna_count > 0 && $round < $antenna_rounds} {
+  incr round
+  utl::info FLW 905 "antenna round $round: $antenna_count violations"
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  eco_detailed_route $pnr_dir/10_downsize_drc.rpt
+  set antenna_count [check_antennas -report_file $pnr_dir/10_downsize_antenna.rpt]
+}
+
+# ---------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------
+close_stage 10_downsize
+
+set violations 0
+if {[file exists $pnr_dir/10_downsize_drc.rpt]} {
+  set drc [open $pnr_dir/10_downsize_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $drc]]
+  close $drc
+}
+set output [open $report a]
+puts $output "downsized cells: [dict size $changed_cells] in $steps steps, $reverted steps taken back"
+puts $output "hold buffers added: $hold_count"
+puts $output "router violations left: $violations"
+puts $output "antenna violations: $antenna_count\n"
+close $output
+extract_corners $pnr_dir/10_downsize
+report_corner_slack $report "downsized and routed, extracted parasitics"
+
+# The stop holds after routing too: a layout whose slow-corner setup
+# slack fell under the margin fails here rather than at sign-off.
+set worst [worst_slack -max -corner slow]
+source $flow_dir/report_eco.tcl
+if {$violations > 0} {
+  utl::error FLW 906 "$violations router violations left, see $pnr_dir/10_downsize_drc.rpt"
+}
+if {$antenna_count > 0} {
+  utl::error FLW 907 "$antenna_count antenna violations, see $pnr_dir/10_downsize_antenna.rpt"
+}
+if {$worst < min($downsize_margin, $start_worst) - 0.01} {
+  utl::error FLW 908 [format "setup slack %.3f ns at the slow corner is under the downsizing stop of %.2f ns" $worst $downsize_margin]
+}

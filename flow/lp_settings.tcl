@@ -1,0 +1,50 @@
+# ---------------------------------------------------------------
+# lp_settings.tcl  settings of the low-power database
+# ---------------------------------------------------------------
+
+# ---------------------------------------------------------------
+# Repair and power recovery
+# ---------------------------------------------------------------
+# The repair behind the tree leaves the downsizing margin and its guard
+# on every path, so that downsizing starts from a layout with room
+set repair_setup_margin 0.4
+
+# ---------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------
+# Pads are hoisted up the tree. A pad ahead of a cluster driver is a
+# clkbuf_1, which takes 40% of a clkbuf_4's energy at about the same
+# delay into one clock pin; ahead of a branch inverter, the cell that
+# keeps its delay near one step.
+set clock_pad_hoist    1
+set clock_tie_padding  1
+set clock_gate_load    0.041
+set clock_branch_load  0.35
+set clock_pad_delay    0.24
+set clock_pad_ladder {
+  sky130_fd_sc_hd__clkbuf_1  0.008
+  sky130_fd_sc_hd__clkbuf_4  0.015
+  sky130_fd_sc_hd__clkbuf_8  0.030
+  sky130_fd_sc_hd__clkbuf_16 1e9
+}
+
+# Gates enabled in more than half of the cycles on the workload stay at
+# the leaves (run power-1); every other gate may move up the tree
+set clock_lift_gates   1
+set clock_moved_gap    0.1
+set clock_busy_gates {
+  u_build.u_datapath_gate.u_gate
+  gen_lane[0].u_lane.u_lane_gate.u_gate
+  gen_lane[1].u_lane.u_lane_gate.u_gate
+  gen_lane[2].u_lane.u_lane_gate.u_gate
+  gen_lane[3].u_lane.u_lane_gate.u_gate
+}
+
+# Arrivals at the port registers within reach of the fix database's:
+# clk_reg's tree builds a lone buffer below its root, a stage late, and
+# clk_core and clk_fe come early without cells at their ports
+set clock_chain_collapse {clk_reg}
+set clock_port_delay {
+  clk_core {sky130_fd_sc_hd__clkbuf_2}
+  clk_fe   {sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_2}
+}
