@@ -8,10 +8,12 @@ PNR_DIR  ?= build/pnr
 FLOW_SDC ?= constraints/flow.sdc
 NETLIST  ?= $(SYNTH_NETLIST)
 
-# A variant's own settings, read after flow/settings.tcl
+# A variant's own settings, read after flow/settings.tcl, and the DEF of
+# a layout whose pins it keeps
 FLOW_SETTINGS ?=
+PIN_DEF       ?=
 
-export PNR_DIR KIT_DIR FLOW_SDC NETLIST FLOW_SETTINGS
+export PNR_DIR KIT_DIR FLOW_SDC NETLIST FLOW_SETTINGS PIN_DEF
 
 FLOW_COMMON := flow/settings.tcl flow/common.tcl flow/report_eco.tcl $(FLOW_SETTINGS)
 
@@ -62,6 +64,11 @@ $(PNR_DIR)/placed.def: $(PNR_DIR)/6_detail_place.odb flow/write_views.tcl
 $(PNR_DIR)/6_detail_place_timing_%.rpt: export MODE = $*
 $(PNR_DIR)/6_detail_place_timing_%.rpt: $(PNR_DIR)/6_detail_place.odb flow/mode_timing.tcl constraints/%.sdc constraints/common.sdc
 	$(call run_stage,6_detail_place_timing_$*,mode_timing)
+
+# Both stages that place pins take them from PIN_DEF when it is set
+ifneq ($(PIN_DEF),)
+$(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/5_scan_stitch.odb: $(PIN_DEF)
+endif
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn:       $(PNR_DIR)/2_pdn.odb

@@ -173,21 +173,22 @@ eco-scan-sim: $(ECO_VIEWS) $(ECO_KIT_VIEWS) tb/scan/scan_tb.sv $(SRAM_MODELS)
 # ---------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------
-# Every result of the three databases is built first (from a clean
+# Every result of the four databases is built first (from a clean
 # checkout, everything): the base on the installed kit, the ECO on the
-# updated kit, the counter fix on the ECO database (fix.mk), and the
-# hand-off views of each. Each check then runs, whatever the ones before
-# gave, and any failure fails the target. Each sign-off run takes about
-# 35 minutes and up to 30 GB, so they run one after the other.
+# updated kit, the counter fix on the ECO database (fix.mk), the
+# low-power database from its own synthesis (lp.mk), and the hand-off
+# views of each. Each check then runs, whatever the ones before gave, and
+# any failure fails the target. Each sign-off run takes about 35 minutes
+# and up to 30 GB, so they run one after the other.
 SIGNOFF_ECO_TOML ?= signoff/pdsch_jd_eco.toml
 BASE_CHECKS := check-floorplan spare-check-test final-spare-check scan-sim xprop clock-check hold-area signoff-run views-spef-check-base
 ECO_CHECKS  := eco-check eco-floorplan eco-spare-check eco-scan-sim eco-clock-check eco-hold-area eco-plant-test signoff-run-eco views-spef-check-eco
 
 .PHONY: signoff-run-eco eco-floorplan eco-scan-sim final-spare-check eco-spare-check
 
-signoff: $(SYNTH_NETLIST) $(PNR_DIR)/placed.def $(FINAL_VIEWS) $(PNR_DIR)/final.gds eco views fix-all
+signoff: $(SYNTH_NETLIST) $(PNR_DIR)/placed.def $(FINAL_VIEWS) $(PNR_DIR)/final.gds eco views fix-all lp-all
 	@status=0; \
-	for check in $(BASE_CHECKS) $(ECO_CHECKS) $(FIX_CHECKS); do \
+	for check in $(BASE_CHECKS) $(ECO_CHECKS) $(FIX_CHECKS) $(LP_CHECKS); do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || { echo "=== $$check FAILED"; status=1; }; \
 	done; \

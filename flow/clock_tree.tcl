@@ -607,6 +607,32 @@ if {$clock_lift_gates} {
       set item
     }
   }]
+  # A branch inverter whose copies have all moved drives nothing, and
+  # goes, as does a parent left so
+  set emptied 0
+  set pruned  1
+  while {$pruned} {
+    set pruned 0
+    set kept {}
+    foreach inst $tree_insts {
+      if {[string match clk_core_branch_* [$inst getName]]} {
+        set net   [[$inst findITerm Y] getNet]
+        set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+        if {$loads == 0} {
+          odb::dbInst_destroy $inst
+          odb::dbNet_destroy $net
+          incr emptied
+          set pruned 1
+          continue
+        }
+      }
+      lappend kept $inst
+    }
+    set tree_insts $kept
+  }
+  if {$emptied > 0} {
+    utl::info FLW 218 "$emptied branch inverters left without loads by the lifts taken out"
+  }
   if {[llength $added] > 0} {
     set mean [expr {[::tcl::mathop::+ 0.0 {*}$added] / [llength $added]}]
     utl::info FLW 216 [format "%d gates lifted over %d clusters: %.3f ns added on average, %.3f ns at most" \
@@ -614,6 +640,53 @@ if {$clock_lift_gates} {
   }
   global_connect
   detailed_placement
+}
+
+# ---------------------------------------------------------------
+# Lowest branches sized to their clusters
+# ---------------------------------------------------------------
+# With clock_branch_sizing set, a lowest branch inverter whose clusters
+# all reach their sinks early steps down to the next smaller inverter of
+# the ladder, one size at a time, while all of them stay a guard of
+# clock_sizing_guard ahead of the tree's latest cluster. The smaller
+# inverter takes less power and leaves less for the pads to fill; the
+# guard covers its larger share of routed and derated delay.
+set resized_branches 0
+if {$clock_branch_sizing} {
+  estimate_parasitics -placement
+  set cluster_drivers [lmap item $driver_inputs {[lindex $item 2] getInst}]
+  set latest [tcl::mathfunc::max {*}[lmap driver $cluster_drivers {sink_arrival $driver}]]
+  set smaller_inverter [dict create]
+  foreach {cell limit} $inverters {
+    if {[info exists last_inverter]} {
+      dict set smaller_inverter $cell $last_inverter
+    }
+    set last_inverter $cell
+  }
+  foreach inst $tree_insts {
+    if {![string match clk_core_branch_* [$inst getName]]} {
+      continue
+    }
+    set children {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend children [$iterm getInst]
+      }
+    }
+    if {[llength $children] == 0 || [lsearch -glob [lmap child $children {$child getName}] clk_core_branch_*] >= 0} {
+      continue
+    }
+    while {[dict exists $smaller_inverter [[$inst getMaster] getName]]} {
+      set master [$inst getMaster]
+      $inst swapMaster [[ord::get_db] findMaster [dict get $smaller_inverter [$master getName]]]
+      if {[tcl::mathfunc::max {*}[lmap child $children {sink_arrival $child}]] > $latest - $clock_sizing_guard} {
+        $inst swapMaster $master
+        break
+      }
+      incr resized_branches
+    }
+  }
+  utl::info FLW 217 "$resized_branches steps down on the lowest branch inverters"
 }
 
 set target 0.0

@@ -84,8 +84,14 @@ proc port_names {patterns} {
   return $names
 }
 
-# Every pin but the fixed clk_core goes to its edge, placed by connectivity
+# Every pin but the fixed clk_core goes to its edge, placed by connectivity.
+# A layout that must keep another's pins (pin_def) takes each signal pin's
+# layer, shape and place from that layout's DEF instead.
 proc place_io_pins {} {
+  if {$::pin_def ne ""} {
+    place_pins_from_def $::pin_def
+    return
+  }
   set_io_pin_constraint -pin_names [port_names $::pins_west]  -region left:*
   set_io_pin_constraint -pin_names [port_names $::pins_east]  -region right:*
   set_io_pin_constraint -pin_names [port_names $::pins_south] -region bottom:*
@@ -94,6 +100,50 @@ proc place_io_pins {} {
     -ver_layers       $::pin_ver_layer \
     -min_distance     $::pin_min_distance \
     -corner_avoidance $::pin_corner_avoid
+}
+
+proc place_pins_from_def {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set start [string first "\nPINS " $text]
+  set end   [string first "\nEND PINS" $text]
+  if {$start < 0 || $end < 0} {
+    utl::error FLW 105 "$path has no PINS section"
+  }
+  regexp {UNITS DISTANCE MICRONS ([0-9]+)} $text -> units
+  set placed 0
+  set pattern {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) (-?[0-9]+) \)\s+\+ (PLACED|FIXED) \( (-?[0-9]+) (-?[0-9]+) \) N ;}
+  set block  [ord::get_db_block]
+  set tech   [[ord::get_db] getTech]
+  set factor [expr {[$block getDbUnitsPerMicron] / $units}]
+
+  # The shapes are copied to the database unit, since the pin placer
+  # would move a centre that falls off the manufacturing grid
+  foreach {match name layer x0 y0 x1 y1 status x y} [regexp -all -inline -- $pattern [string range $text $start $end]] {
+    set bterm [$block findBTerm [string map {\\ {}} $name]]
+    if {$bterm eq "NULL"} {
+      utl::error FLW 108 "$path has a pin $name that the design lacks"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] \
+      [expr {($x + $x0) * $factor}] [expr {($y + $y0) * $factor}] [expr {($x + $x1) * $factor}] [expr {($y + $y1) * $factor}]
+    $bpin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : $status}]
+    incr placed
+  }
+  set signals 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr signals
+    }
+  }
+  if {$placed != $signals} {
+    utl::error FLW 106 "$path places $placed signal pins, the design has $signals"
+  }
+  utl::info FLW 107 "$placed pins placed as in $path"
 }
 
 # ---------------------------------------------------------------

@@ -14,7 +14,12 @@ LP_SETTINGS  ?= flow/lp_settings.tcl
 LP_CHECK_DIR := $(LP_DIR)/checks
 LP_KIT       := $(ECO_KIT)
 
+# The pins, their shapes and their order are the base's, which the ECO
+# and fix databases keep, so the base's placed layout gives them
+LP_PIN_DEF   := $(PNR_DIR)/placed.def
+
 LP_VARS = PNR_DIR=$(LP_DIR) NETLIST=$(LP_SYNTH) KIT_UPDATE_DIR=$(LP_KIT) FLOW_SETTINGS=$(LP_SETTINGS) \
+          PIN_DEF=$(LP_PIN_DEF) \
           FINAL_START=10_downsize CHECK_DIR=$(LP_CHECK_DIR) SPARE_TEST_DIR=$(LP_DIR)/spare_test \
           RTL_FILES="$(FIX_RTL)" SIGNOFF_CONFIG=signoff/pdsch_jd_lp.toml \
           GDS_CELL_LEFS="$(ECO_KIT_LEFS)" GDS_CELL_GDS=$(ECO_KIT_GDS)
@@ -47,15 +52,16 @@ lp-equivalence: $(LP_SYNTH)
 # ---------------------------------------------------------------
 # Through placement with the floorplan, spare and early checks, which CI
 # runs, and to GDS
-lp-placed: $(LP_SYNTH)
+lp-placed: $(LP_SYNTH) $(LP_PIN_DEF)
 	$(MAKE) --no-print-directory $(LP_VARS) placed
 
-lp-ci-flow: $(LP_SYNTH)
+lp-ci-flow: $(LP_SYNTH) $(LP_PIN_DEF)
 	$(MAKE) --no-print-directory $(LP_VARS) ci-flow
 
-lp: $(LP_SYNTH) $(LP_KIT)/kit_update.json
+lp: $(LP_SYNTH) $(LP_PIN_DEF) $(LP_KIT)/kit_update.json
 	$(MAKE) --no-print-directory $(LP_VARS) final gds
 
+# The committed picture is runs/lp.png, a copy of this one
 lp-picture: lp
 	$(PYTHON) scripts/picture.py --def $(LP_DIR)/final.def --out $(LP_DIR)/final.png
 
@@ -68,7 +74,7 @@ lp-picture: lp
 # four-state run of the patched RTL, the clk_core insertion, skew and
 # clock-pin slew, and the hold-buffer area. Each check runs, whatever
 # the ones before gave, and any failure fails the target.
-LP_OWN_CHECKS := check-floorplan spare-check spare-check-test final-spare-check scan-sim xprop clock-check hold-area
+LP_OWN_CHECKS := check-floorplan spare-check spare-check-test final-spare-check scan-sim clock-check hold-area
 
 lp-checks:
 	@failed=""; \
@@ -76,8 +82,25 @@ lp-checks:
 	  echo "=== lp $$check"; \
 	  $(MAKE) --no-print-directory $(LP_VARS) $$check || failed="$$failed $$check"; \
 	done; \
+	echo "=== lp-xprop"; \
+	$(MAKE) --no-print-directory lp-xprop || failed="$$failed lp-xprop"; \
 	if [ -n "$$failed" ]; then echo "lp-checks: FAIL:$$failed"; exit 1; fi; \
-	echo "lp-checks: PASS ($(words $(LP_OWN_CHECKS)) checks)"
+	echo "lp-checks: PASS ($(words $(LP_OWN_CHECKS) lp-xprop) checks)"
+
+# Four-state run of the patched RTL. The four-state bench reads ID once
+# and expects the frozen RTL's 4A440100; the run takes a copy of it that
+# expects the patched 4A440101, and fails unless that one line changed.
+LP_XPROP_DIR := $(LP_DIR)/xprop
+
+.PHONY: lp-xprop
+lp-xprop: tb/xprop/xprop_tb.sv $(FIX_DESIGN) $(SRAM_MODELS)
+	@mkdir -p $(LP_XPROP_DIR)
+	sed "s/32'h4A44_0100/32'h4A44_0101/" tb/xprop/xprop_tb.sv > $(LP_XPROP_DIR)/xprop_tb.sv
+	@test "$$(diff tb/xprop/xprop_tb.sv $(LP_XPROP_DIR)/xprop_tb.sv | grep -c '^>')" = 1 \
+	  || { echo "lp-xprop: the bench's ID line did not change exactly once"; exit 1; }
+	$(call sim_four_state,xprop_tb,$(FIX_RTL) $(SRAM_MODELS) $(LP_XPROP_DIR)/xprop_tb.sv,\
+	  $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v) > $(LP_XPROP_DIR)/xprop.log 2>&1; status=$$?; \
+	  grep -E 'XPROP|unknown control output' $(LP_XPROP_DIR)/xprop.log; exit $$status
 
 # ---------------------------------------------------------------
 # Hand-off views
@@ -125,9 +148,12 @@ LP_TRIAL_VARS = PNR_DIR=$(LP_TRIAL_DIR) KIT_UPDATE_DIR=$(LP_KIT) FLOW_SETTINGS=$
                 CHECK_DIR=$(LP_TRIAL_DIR)/checks GDS_CELL_LEFS="$(ECO_KIT_LEFS)" GDS_CELL_GDS=$(ECO_KIT_GDS)
 
 .PHONY: lp-trial
+# The copy is made in the outer make alone, where PNR_DIR is the base's
+ifneq ($(abspath $(PNR_DIR)),$(abspath $(LP_TRIAL_DIR)))
 $(LP_TRIAL_DIR)/6_detail_place.odb: $(PNR_DIR)/6_detail_place.odb
 	@mkdir -p $(@D)
 	cp $< $@
+endif
 
 lp-trial: $(LP_TRIAL_DIR)/6_detail_place.odb $(ECO_BANNED_LIBS)
 	$(MAKE) --no-print-directory $(LP_TRIAL_VARS) -o $(LP_TRIAL_DIR)/6_detail_place.odb final gds
@@ -142,3 +168,21 @@ lp-trial: $(LP_TRIAL_DIR)/6_detail_place.odb $(ECO_BANNED_LIBS)
 	  $(PNR) $(PNR_FLAGS) scripts/lifted_gates.tcl < /dev/null > $(LP_TRIAL_DIR)/lifted_gates.log 2>&1 \
 	  || { tail -n 20 $(LP_TRIAL_DIR)/lifted_gates.log; exit 1; }
 	cat $(LP_TRIAL_DIR)/lifted_gates.txt
+
+# ---------------------------------------------------------------
+# End-fed IR drop
+# ---------------------------------------------------------------
+# The supplies fed only at the ends of the met5 straps, at the low-power
+# database's own workload power (see studies.mk)
+ENDFED_LP_CONFIG ?= signoff/pdsch_jd_lp_endfed.toml
+ENDFED_LP_OUT    ?= build/signoff/pdsch_jd_lp_endfed
+
+.PHONY: ir-endfed-lp
+ir-endfed-lp: $(LP_DIR)/final.def scripts/endfed_sources.py
+	@mkdir -p $(STUDY_DIR)
+	$(PYTHON) scripts/endfed_sources.py --def $(LP_DIR)/final.def --base signoff/pdsch_jd_lp.toml --out $(ENDFED_LP_CONFIG)
+	signoff run $(ENDFED_LP_CONFIG) -D layout=$(LP_DIR) --only power,ir -j 4 -v --out $(ENDFED_LP_OUT) \
+	  > $(STUDY_DIR)/ir_endfed_lp.log 2>&1; status=$$?; \
+	  grep -E "drop/|note:|SIGNOFF" $(STUDY_DIR)/ir_endfed_lp.log; \
+	  grep -q "drop/VPWR" $(STUDY_DIR)/ir_endfed_lp.log && grep -q "drop/VGND" $(STUDY_DIR)/ir_endfed_lp.log || status=1; \
+	  exit $$status

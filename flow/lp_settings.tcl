@@ -5,21 +5,28 @@
 # ---------------------------------------------------------------
 # Repair and power recovery
 # ---------------------------------------------------------------
-# The repair behind the tree leaves the downsizing margin and its guard
-# on every path, so that downsizing starts from a layout with room
+# The repair behind the tree aims past the downsizing stop and its
+# guard, so that downsizing starts from a layout with room
 set repair_setup_margin 0.4
 
 # ---------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------
+# Cluster load 0.040 pF: the clock-pin slew stays under the 140 ps
+# kept for room (0.045 pF gave 148 ps, run lp-4)
+set clock_gate_load    0.040
+
+# Branch groups over 0.35 pF are cut: the branch to the south-west
+# corner around the history SRAM reached its clusters 0.35 ns after the
+# rest of the tree (run lp-2)
+set clock_branch_load  0.35
+
 # Pads are hoisted up the tree. A pad ahead of a cluster driver is a
-# clkbuf_1, which takes 40% of a clkbuf_4's energy at about the same
-# delay into one clock pin; ahead of a branch inverter, the cell that
-# keeps its delay near one step.
+# clkbuf_1, which takes half a clkbuf_4's power at about the same delay
+# into one clock pin; ahead of a branch inverter, the cell that keeps its
+# delay near one step.
 set clock_pad_hoist    1
 set clock_tie_padding  1
-set clock_gate_load    0.041
-set clock_branch_load  0.35
 set clock_pad_delay    0.24
 set clock_pad_ladder {
   sky130_fd_sc_hd__clkbuf_1  0.008
@@ -40,11 +47,17 @@ set clock_busy_gates {
   gen_lane[3].u_lane.u_lane_gate.u_gate
 }
 
-# Arrivals at the port registers within reach of the fix database's:
-# clk_reg's tree builds a lone buffer below its root, a stage late, and
-# clk_core and clk_fe come early without cells at their ports
+# Lowest branch inverters step down where their clusters are early. A
+# guard of 0.1 ns left 0.73 ns of skew once routed (run lp-5).
+set clock_branch_sizing 1
+set clock_sizing_guard 0.2
+
+# Arrivals at the port registers within reach of the fix database's. The
+# tree builder gives clk_reg a lone buffer below its root, a stage late;
+# clk_core and clk_fe come early without the inverter pairs at their
+# ports (run lp-3).
 set clock_chain_collapse {clk_reg}
 set clock_port_delay {
-  clk_core {sky130_fd_sc_hd__clkbuf_2}
+  clk_core {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_4}
   clk_fe   {sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_2}
 }

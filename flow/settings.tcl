@@ -114,6 +114,9 @@ set clk_core_x         1373.0
 set pin_min_distance   10.0
 set pin_corner_avoid   100.0
 
+# A layout that keeps another layout's pins names its DEF in PIN_DEF
+set pin_def            [expr {[info exists ::env(PIN_DEF)] ? $::env(PIN_DEF) : ""}]
+
 # Channels between macro columns up to this width get a soft blockage, so
 # the placer leaves their mouths to the router
 set blockage_channel_max 200.0
@@ -190,6 +193,11 @@ set clock_busy_gates   {}
 set clock_moved_gap    0.35
 set clock_moved_fanout 4
 set clock_moved_span   100.0
+
+# Lowest branch inverters sized down where their clusters are early, by
+# more than the guard (ns)
+set clock_branch_sizing 0
+set clock_sizing_guard 0.1
 
 # Arrival at the port registers, for the top: the clocks whose tree's
 # root drives one lone buffer that is taken out, and cells added at a
