@@ -177,18 +177,33 @@ eco-scan-sim: $(ECO_VIEWS) $(ECO_KIT_VIEWS) tb/scan/scan_tb.sv $(SRAM_MODELS)
 # checkout, everything): the base on the installed kit, the ECO on the
 # updated kit, the counter fix on the ECO database (fix.mk), the
 # low-power database from its own synthesis (lp.mk), and the hand-off
-# views of each. Each check then runs, whatever the ones before gave, and
-# any failure fails the target. Each sign-off run takes about 35 minutes
-# and up to 30 GB, so they run one after the other.
+# views of each. The own checks then run, then the four sign-off runs,
+# two at a time, then the view SPEF checks against those runs. Each check
+# runs, whatever the ones before gave, and any failure fails the target.
+# A sign-off run takes 35 to 45 minutes and about 12 GB, so two fit side
+# by side.
 SIGNOFF_ECO_TOML ?= signoff/pdsch_jd_eco.toml
 BASE_CHECKS := check-floorplan spare-check-test final-spare-check scan-sim xprop clock-check hold-area signoff-run views-spef-check-base
 ECO_CHECKS  := eco-check eco-floorplan eco-spare-check eco-scan-sim eco-clock-check eco-hold-area eco-plant-test signoff-run-eco views-spef-check-eco
 
 .PHONY: signoff-run-eco eco-floorplan eco-scan-sim final-spare-check eco-spare-check
 
+signoff_all_checks = $(BASE_CHECKS) $(ECO_CHECKS) $(FIX_CHECKS) $(LP_CHECKS)
+signoff_runs       = signoff-run signoff-run-eco signoff-run-fix signoff-run-lp
+signoff_spef       = $(filter views-spef-check-% fix-spef-check,$(signoff_all_checks))
+signoff_own        = $(filter-out $(signoff_runs) $(signoff_spef),$(signoff_all_checks))
+
 signoff: $(SYNTH_NETLIST) $(PNR_DIR)/placed.def $(FINAL_VIEWS) $(PNR_DIR)/final.gds eco views fix-all lp-all
 	@status=0; \
-	for check in $(BASE_CHECKS) $(ECO_CHECKS) $(FIX_CHECKS) $(LP_CHECKS); do \
+	for check in $(signoff_own); do \
+	  echo "=== $$check"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || { echo "=== $$check FAILED"; status=1; }; \
+	done; \
+	for pair in "signoff-run signoff-run-eco" "signoff-run-fix signoff-run-lp"; do \
+	  echo "=== $$pair"; \
+	  $(MAKE) --no-print-directory -j 2 -f $(firstword $(MAKEFILE_LIST)) $$pair || { echo "=== $$pair FAILED"; status=1; }; \
+	done; \
+	for check in $(signoff_spef); do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || { echo "=== $$check FAILED"; status=1; }; \
 	done; \

@@ -96,10 +96,10 @@ utl::info FLW 901 "[llength $candidates] cells have a smaller drive"
 # ---------------------------------------------------------------
 # Each cell steps down one drive at a time while every path through it
 # keeps downsize_margin of setup slack at the slow corner, plus a guard
-# for the routing of its nets; a step that leaves less, or breaks the
-# slew limit on its output, is taken back.
+# for the routing of its nets; a step that leaves less, or a slew on its
+# output above downsize_slew, is taken back.
 set floor [expr {$downsize_margin + $downsize_guard}]
-set slew_limit 0.75
+set slew_limit $downsize_slew
 
 proc worst_pin_slack {inst} {
   set worst 1e9
@@ -151,6 +151,10 @@ foreach inst $candidates {
   }
 }
 utl::info FLW 902 "downsizing: $steps steps on [dict size $changed_cells] cells, $reverted taken back"
+
+# Electrical repair of what is left over the limits, with margins for
+# the routing to come, as the ECO repairs
+repair_design -slew_margin 10 -cap_margin 10
 report_corner_slack $report "after downsizing, before routing"
 
 # ---------------------------------------------------------------
@@ -242,6 +246,13 @@ puts $output "antenna violations: $antenna_count\n"
 close $output
 extract_corners $pnr_dir/10_downsize
 report_corner_slack $report "downsized and routed, extracted parasitics"
+utl::teeStringBegin
+report_check_types -max_slew -max_capacitance -violators
+set limits [utl::teeStringEnd]
+set electrical [regexp -all -line {\(VIOLATED\)$} $limits]
+set output [open $report a]
+puts $output "slew and capacitance violations: $electrical\n$limits"
+close $output
 
 # The stop holds after routing too: a layout whose slow-corner setup
 # slack fell under the margin fails here rather than at sign-off.
@@ -252,6 +263,9 @@ if {$violations > 0} {
 }
 if {$antenna_count > 0} {
   utl::error FLW 907 "$antenna_count antenna violations, see $pnr_dir/10_downsize_antenna.rpt"
+}
+if {$electrical > 0} {
+  utl::error FLW 910 "$electrical slew or capacitance violations after routing, see $report"
 }
 if {$worst < min($downsize_margin, $start_worst) - 0.01} {
   utl::error FLW 908 [format "setup slack %.3f ns at the slow corner is under the downsizing stop of %.2f ns" $worst $downsize_margin]

@@ -224,6 +224,12 @@ set downsize_margin    0.25
 # downsized cell is rerouted.
 set downsize_guard     0.15
 
+# Slew (ns) that a downsized cell's output may reach before routing. The
+# rerouted nets add up to a sixth, and the final extraction must meet
+# the SDC's 0.75 ns: 0.75 left 143 pins over at sign-off and 0.68 nine
+# after routing (run lp-6)
+set downsize_slew      0.64
+
 # ---------------------------------------------------------------
 # Spare cells
 # ---------------------------------------------------------------
