@@ -130,3 +130,38 @@ P3    The spare groups stand in the sparse north  low       The groups within 15
       change to the register bank and the lanes
       was not known.
 ====  ==========================================  ========  ==========================================  ==============================
+
+4 Low-Power Revision
+====================
+
+The plan of the low-power database, PDSCH_JD Specification, section 13,
+was reviewed against the requirements before its flow was written, by
+working its power budget and clock cases through it. The findings are L1
+to L4.
+
+====  ==========================================  ========  ==========================================  ==============================
+ID    Failing case                                Severity  Fix                                         Covered by
+====  ==========================================  ========  ==========================================  ==============================
+L1    The first estimate did not reach its own    high      Each measure is budgeted from the fix       runs power-1 and lp-6; goal
+      target, and its padding figure counted                database's power by instance, grouped by    power_mw of pdsch_jd_lp
+      the gate copies' pads twice.                          the flow's cell names, and the
+                                                            specification, section 13.2, sets the
+                                                            expected saving beside the measured one.
+L2    Removing gate copies does not remove the    high      A lifted copy becomes a clkbuf_8 that       runs power-1, clock-4 and lp-3
+      leaf drivers that they are: keeping 449               toggles only while its gate is enabled,
+      gates for 1,949 clusters needs about                  and only gates enabled in at most half of
+      1,500 new leaf drivers at about 2.6 uW                the cycles are lifted. The 715 buffers of
+      each.                                                 the final database take 0.07 mW.
+L3    A gate moved up the tree adds a stage: an   medium    The stage counts are stated (section        runs clock-4 and lp-3; own clock
+      unpadded gated cluster later than about               13.3). A lift is tried on the placed tree   check of pdsch_jd_lp (make
+      3.18 ns breaks skew with a 0.24 to 0.36 ns            and taken back, cluster by cluster, where   lp-checks); lifted gates'
+      stage, and later than 3.26 ns breaks                  a lifted cluster would come after the       enable slack (make lp-trial)
+      insertion. The enable path also loses the             tree's latest. Each lifted gate's enable
+      delay below the gate.                                 slack is listed.
+L4    A new tree moves the clock arrivals that    medium    Goals on the mean arrival of each clock at  goals of pdsch_jd_lp; run lp-6
+      the top balances to. One padding step is              ss_100C_1v60 and ff_n40C_1v95, within
+      0.24 ns at ss and about 0.09 ns at ff,                0.09 ns and 0.035 ns of the fix database's
+      more than the worst port hold margin of               figures, set by cells at the clock pins
+      0.074 ns at ff, and the block's own                   and a lone buffer taken out below
+      sign-off would not see it.                            clk_reg's root.
+====  ==========================================  ========  ==========================================  ==============================

@@ -690,3 +690,66 @@ standalone SDC of both modes equal the ECO database's apart from their
 header line. Its Liberty views were written from its own SPEF and differ
 in their table indices, so the top takes them in place of the ECO
 database's, as it does the SPEF.
+
+12 Low-Power Database
+=====================
+
+A fourth database, pdsch_jd_lp, implements the counter fix's function (ID
+4A440101, the register behaviour of section 11) again from synthesis on
+the updated kit, with a clock tree and a power recovery stage that take
+its workload power from 112.6 mW to 103.9 mW at ss_100C_1v60 (PDSCH_JD
+Specification, section 13). For the top it is a drop-in for the fix
+database. Its sign-off freezes the ports, the pin shapes and the pin
+order and the outline against the fix database's layout, and it keeps
+the macro places, floorplan, grid, keep-outs and spare groups of the
+base.
+
+Every layer differs from the fix database's, since the netlist is
+synthesised again, placed and routed anew, so a tape-out of it takes a
+full mask set. The timing views, SPEF and netlist differ too, and the top
+takes those of views/lp with the GDS and netlist of build/lp/views in
+place of the fix database's. The abstract LEF keeps the outline and pins;
+its obstructions follow the new routing.
+
+The clock arrivals that the top balances to (section 3.1) are held to the
+fix database's within 0.09 ns at ss_100C_1v60 and 0.035 ns at
+ff_n40C_1v95 by goals of the low-power sign-off, so the top's tree and
+port budgets stand as they are. The table below gives the mean arrival
+at the port registers of both databases (sign-off figures, without the
+on-chip variation derate).
+
+=========  =============  =============  =============  =============
+Clock      fix, ss        lp, ss         fix, ff        lp, ff
+=========  =============  =============  =============  =============
+clk_core   3.027 ns       3.054 ns       1.154 ns       1.153 ns
+clk_fe     2.117 ns       2.101 ns       0.816 ns       0.798 ns
+clk_reg    0.999 ns       0.975 ns       0.385 ns       0.368 ns
+=========  =============  =============  =============  =============
+
+The figures of the two databases are compared below, each from its own
+sign-off and clock check (runs fix-1 and lp-6).
+
+==================================  ================  ================
+Figure                              fix               lp
+==================================  ================  ================
+setup slack, func / shift (ns)      +0.731 / +3.316   +0.504 / +0.998
+hold slack (ns)                     +0.074            +0.084
+clk_core insertion / skew (ns)      3.317 / 0.594     3.341 / 0.617
+clock-pin slew at tt (ps)           131               137
+port skew (ns)                      0.136             0.125
+static IR drop (mV)                 1.02              1.02
+workload power (mW)                 112.6             103.9
+clock trees' power (mW)             24.9              17.0
+cells                               66,013            66,809
+==================================  ================  ================
+
+The lifted clock gates take their clock about one stage earlier than a
+gate at the leaves, and their enables keep at least 0.666 ns of setup
+slack at ss_100C_1v60 (scripts/lifted_gates.tcl on this layout, run lp-6).
+Setup in shift mode is +0.998 ns, on the path-delay group from rst_core_n
+to a lane gate copy, and the worst functional path keeps more than the
++0.25 ns that the power recovery leaves for an ECO. Hold is closed with buffers alone, 215
+of them (0.14% of the cell area). End-fed at the met5 strap ends, the
+static drop is 5.95 mV on VPWR and 6.03 mV on VGND (0.377%, make
+ir-endfed-lp). The low-power database has not yet been through a release
+run from a clean checkout.

@@ -766,7 +766,137 @@ Spare groups are checked in the flow for their contents, the tie of every
 input of a free spare, the 150 um reach and an area of 1 to 3% of the
 standard cells.
 
-13 Risks
+13 Low-Power Revision
+=====================
+
+The low-power database (pdsch_jd_lp) implements release 1.2's function,
+the patched RTL of section 11.1 with ID 4A440101, again from synthesis on
+the updated kit, with the banned cells never mapped. It is a drop-in for
+the counter-fix database at the top: outline, ports, pin shapes and pin
+order, macro places, floorplan, grid, keep-outs and spare groups are the
+base's, made by the same stages and held by the same checks. Its target
+is the sign-off's workload power at ss_100C_1v60 of at most 104.0 mW,
+7.6% under the fix database's 112.6 mW, with every other target of this
+specification held. Downsizing stops where a path would keep less than
++0.25 ns of setup slack at ss (2% of the period), and hold is closed
+without delay cells.
+
+13.1 Where the power goes
+-------------------------
+
+The fix database's 112.6 mW splits as follows (run power-1). The six SRAMs
+count 36 mW of allowance and 21.6 mW of Liberty power, a fixed 57.6 mW.
+Of the 55 mW of cells, the clk_core tree takes 24.6 mW.
+
+=============================  ======  =======
+Group                          Cells   mW
+=============================  ======  =======
+padding buffers (clkbuf_4)     2,532   9.45
+clock gate copies              1,949   7.05
+branch and root inverters      302     6.69
+leaf buffers of free clusters  150     1.39
+flip-flops                     10,748  11.66
+combinational logic            48,628  18.48
+=============================  ======  =======
+
+Of the 176 clock gates, five are enabled in more than half of the
+workload's cycles (the four lane gates at 0.91 and the datapath gate at
+0.72). Most others are enabled in less than 1.3% of the cycles, and a
+disabled copy still takes 1.7 uW at its clock pin.
+
+13.2 Measures
+-------------
+
+The measures below are applied in this order by the tree stage and the
+stage after routing, with the settings of flow/lp_settings.tcl. The
+expected saving is the plan's estimate; the measured one is the change of
+the group that the measure acts on, final database against the fix
+database (runs power-1 and lp-6). Lifting also takes pads away, so the two
+clock rows overlap, and the logic row holds the new synthesis as well as
+downsizing, whose own share was not measured apart.
+
+====================================  ================  ========  ========  ==========================
+Measure                               Group             Expected  Measured  Cost in margin
+====================================  ================  ========  ========  ==========================
+pads hoisted, clkbuf_1 at a cluster   padding buffers   7.5 mW    6.93 mW   residue within one step
+seldom-enabled gates lifted           gate copies       1 mW      0.70 mW   one stage, enable slack
+lowest branches sized down            branch inverters  -         0.34 mW   0.2 ns guard to the latest
+downsizing after routing              logic, flops      1 mW      0.82 mW   +0.25 ns setup kept
+all, with the other groups            total             9.5 mW    8.69 mW
+====================================  ================  ========  ========  ==========================
+
+Padding balances the early clusters against the tree's latest one. A pad
+goes to the highest input of the tree whose clusters all need it, so that
+a branch whose clusters are all early is delayed once at its top, and
+each pad is the smallest cell whose delay into the pin it drives stays
+near the step of 0.24 ns: a clkbuf_1 ahead of a cluster driver, a clkbuf_4,
+clkbuf_8 or clkbuf_16 ahead of a branch inverter. A clkbuf_1 pad takes
+2.1 uW against a clkbuf_4's 3.7 uW. Branch groups whose wire and pins
+exceed 0.35 pF are cut, which takes out the late branch around the
+western history SRAM that set the latest arrival.
+
+A gate that is enabled in at most half of the cycles is lifted where its
+clusters are early enough: each of its copies becomes a clkbuf_8 below a
+shared copy of the gate, one for up to four buffers within 100 um, which
+hangs on the lowest branch of the member nearest to it. The buffers then
+toggle only while the gate is enabled. A lift adds one stage, 0.27 ns on
+average at ss. Where a lifted cluster would come later than the tree's
+latest one, the lift is taken back, that cluster stays at the leaves and
+the rest are tried again. A lowest branch
+inverter whose clusters are all early by more than 0.2 ns steps down to
+the next smaller inverter while none of them comes within 0.2 ns of the
+latest cluster.
+
+After routing, every cell with a smaller drive of its family steps down
+while each path through it keeps 0.25 ns plus a guard of 0.15 ns of setup
+slack at the slow corner, and its output slew stays under 0.64 ns on the
+wires of the routed start, since the rerouted nets come out up to a sixth
+slower against the SDC's 0.75 ns. The changed cells are legalised alone,
+their nets routed again, and hold repaired with buffers. The stage fails
+if the routed slack falls under the stop or the extraction finds a slew
+or load over its limit.
+
+13.3 Stages from the root
+-------------------------
+
+Every clk_core sink sees the same branch levels. The stages from the
+clk_core pin to a sink are the following; a pad adds one stage of about
+0.24 ns each.
+
+=========================  ======================================================
+Sink                       Stages
+=========================  ======================================================
+free (ungated)             2 pin inverters, trunk, 5 branch levels, clock buffer
+gated, at the leaves       2 pin inverters, trunk, 5 branch levels, gate copy
+gated, lifted              2 pin inverters, trunk, 5 branch levels, gate copy,
+                           clock buffer
+=========================  ======================================================
+
+In the final database 144 of the 171 seldom-enabled gates are lifted over
+866 of their clusters on 420 shared copies, and the busy gates and 27
+others stay at the leaves. Of the 1,195 pads, 945 stand ahead of gate
+copies, 129 ahead of the free clusters' buffers, 53 ahead of branch
+inverters, and 68 below lifted gates, where they toggle only with their
+gate. A lifted gate's enable reaches it about one stage earlier than at
+the leaves. The worst enable keeps 0.666 ns of setup slack at
+ss_100C_1v60 on a lifted copy, against 0.818 ns on a copy at the leaves
+(scripts/lifted_gates.tcl, run lp-6), and the sign-off's slack check
+holds every one.
+
+13.4 Arrival rule
+-----------------
+
+The top balances its own tree to the block's mean clock arrival at the
+port registers (PDSCH_JD Integration, section 3.1). One padding step is
+0.24 ns at ss and about 0.09 ns at ff, more than the block's worst port
+hold margin, and the block's own sign-off, which counts from its own
+arrivals, would not see a shift. The mean arrivals of clk_core, clk_fe
+and clk_reg at ss_100C_1v60 and ff_n40C_1v95 must therefore stay within
+0.09 ns and 0.035 ns of the fix database's figures, which are goals of
+the low-power sign-off. Inverter pairs at the clk_core and clk_fe pins and
+a lone buffer taken out below clk_reg's root set them.
+
+14 Risks
 ========
 
 The SRAMs have a typical view only, and their late delays and setup checks

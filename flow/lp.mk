@@ -38,14 +38,14 @@ endif
 
 lp-synth: $(LP_SYNTH)
 
-# The synthesised and the routed netlist, each proved equal to the
-# patched RTL. The routed one is read with scan_en and test_mode held
-# low and without its scan outputs, as the synthesised one is.
+# The synthesised netlist, proved equal to the patched RTL. The routed
+# netlist is judged against this one and against the RTL by the
+# sign-off's equiv and rtl checks: a proof of it against the RTL alone
+# ended undecided, unable to pair the gate copies with the RTL's gates
+# (run lp-6).
 lp-equivalence: $(LP_SYNTH)
 	$(MAKE) --no-print-directory SYNTH_DIR=$(LP_SYNTH_DIR) RTL_FILES="$(FIX_RTL)" EQ_NETLIST=$(LP_SYNTH) \
 	  EQ_DIR=$(LP_SYNTH_DIR)/equivalence equivalence
-	$(MAKE) --no-print-directory SYNTH_DIR=$(LP_SYNTH_DIR) RTL_FILES="$(FIX_RTL)" EQ_NETLIST=$(LP_DIR)/final.v \
-	  EQ_DIR=$(LP_DIR)/equivalence equivalence
 
 # ---------------------------------------------------------------
 # Layout

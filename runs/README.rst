@@ -34,6 +34,14 @@ fix-1      metal      +0.731     0    +0.074     -         0    762,500     66,0
 rel-1.2    sign-off   +0.916     0    +0.066     0         0    762,470     66,005
 rel-1.2    ECO        +0.731     0    +0.074     0         0    762,500     66,013
 rel-1.2    fix        +0.731     0    +0.074     0         0    762,500     66,013
+power-1    study      +0.731     0    +0.074     -         -    762,500     66,013
+clock-4    study      -          -    -          -         -    -           -
+lp-1       study      -          -    -          -         -    -           -
+lp-2       study      -          -    -          -         -    -           -
+lp-3       study      -          -    -          -         -    -           -
+lp-4       study      -          -    -          -         -    -           -
+lp-5       study      -          -    -          -         -    -           -
+lp-6       sign-off   +0.504     0    +0.084     0         0    725,254     66,809
 =========  =========  =========  ===  =========  ========  ===  ==========  ======
 
 bench-1 records the first full bench and mutant runs, which changed the
@@ -82,3 +90,34 @@ designs.
 
 release-1.2 (rel-1.2 in the table, base, ECO and fix rows) records the
 release sign-off of the three databases from a clean checkout of 11b4bc9.
+
+power-1 splits the fix database's 112.6 mW of release 1.2 into groups by
+instance and estimates what each low-power measure can take. clock-4 tries
+the low-power tree on the fix database's placement before the full flow:
+104.29 mW from the tree alone, with its clock figures and the enable
+slack of every lifted gate.
+
+lp-1 records the first low-power database, whose hoisted pads brought the
+sign-off's workload power to 106.27 mW, and the trial without the
+placer's own buffering, which gained nothing. The low-power trials have
+no sign-off slack, and their rows give no figures.
+
+lp-2 traces the late branch around the western history SRAM at the
+placement estimate and keeps a load limit of 0.35 pF on the branch
+groups.
+
+lp-3 records the lifting of seldom-enabled gates and the cells at the
+clock pins that bring the port arrivals within their limits of the fix
+database's.
+
+lp-4 records the retried lifts and the cluster load that keeps the
+clock-pin slew within its room.
+
+lp-5 records the sizing of the lowest branches and the final settings,
+103.46 mW with insertion, skew and slew within their targets, which run
+lp-6 builds again as the database of record.
+
+lp-6 records the low-power database of record: the base's pins kept after
+the first attempt failed the frozen pins, the downsizing slew limit after
+the second failed the electrical check, and the recorded sign-off, SIGNOFF
+PASS at 103.9 mW with every own check passing.

@@ -42,6 +42,20 @@ pdsch_jd_fix,setup_slack_ns,0.730828
 pdsch_jd_fix,synth_cells,48846
 pdsch_jd_fix,timed_endpoints,51735
 pdsch_jd_fix,wire_length_um,3.04234e+06
+pdsch_jd_lp,bench_symbol_cycles,308
+pdsch_jd_lp,cell_area_um2,725254
+pdsch_jd_lp,core_area_um2,4.539e+06
+pdsch_jd_lp,die_area_um2,4.72491e+06
+pdsch_jd_lp,excepted_endpoints,6704
+pdsch_jd_lp,exceptions,14
+pdsch_jd_lp,hold_slack_ns,0.083768
+pdsch_jd_lp,max_delays_ns,12.8
+pdsch_jd_lp,period_ns,12.8
+pdsch_jd_lp,power_mw,103.913
+pdsch_jd_lp,setup_slack_ns,0.503622
+pdsch_jd_lp,synth_cells,48442
+pdsch_jd_lp,timed_endpoints,50954
+pdsch_jd_lp,wire_length_um,3.12285e+06
 pdsch_jd_metal,bench_symbol_cycles,308
 pdsch_jd_metal,cell_area_um2,762500
 pdsch_jd_metal,core_area_um2,4.539e+06

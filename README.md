@@ -19,6 +19,19 @@ ports on the south edge.
 
 ## Release
 
+Release 1.3, the low-power database beside the three of release 1.2, is
+not cut yet. The low-power database passes its own sign-off with the
+figures recorded (run lp-6, `make signoff-run-lp SIGNOFF_FLAGS=--record`
+in the working build) and its own checks, but the release run of the four
+databases from a clean checkout (`make signoff SIGNOFF_FLAGS=--release`,
+now with the four sign-off runs two at a time) has not been run. The
+commits after 891b46f add the low-power flow to the shared layout
+scripts as settings whose defaults keep the base's, the ECO's and the
+fix's stages as they were: the base's, the ECO's and the fix's final.def
+were built again from them, in scratch folders, with the same SHA-256 as
+release 1.2's (run lp-6), and the release run is to show the same for
+every final.def, final.gds and netlist of the three databases.
+
 Release 1.2 is commit 11b4bc9. `make signoff SIGNOFF_FLAGS=--release`
 ran from a clean checkout of that commit standing beside the locked limits
 and gave SIGNOFF PASS for pdsch_jd, pdsch_jd_eco and pdsch_jd_fix in one
@@ -57,51 +70,72 @@ metal-only stage's own check and view rules (metal-checks, views-metal,
 metal-spef-check). None of them changed a rule or input of the base's or
 the ECO's build.
 
-Three databases are delivered. The base layout is signed off on the
+Four databases are delivered. The base layout is signed off on the
 original kit. The ECO database absorbs the kit update (eight banned cells,
 met1 to met3 capacitance raised by 15%) by a scripted ECO on the signed-off
 routed base, and is signed off on the updated kit. The fix database is the
-ECO database with the counter fix, also on the updated kit. Each comes
-with GDS, netlist, abstract LEF, Liberty timing views and SPEF for each
-corner, a standalone SDC, the pin order and the spare list
-(views/README.rst); doc/integration.rst holds the notes for the chip top.
+ECO database with the counter fix, also on the updated kit. The low-power
+database, pdsch_jd_lp, implements the fix's function again from synthesis
+on the updated kit with a clock tree and a power recovery stage that bring
+its workload power under 104.0 mW, as a drop-in for the fix database
+(specification, section 13). Each comes with GDS, netlist, abstract LEF,
+Liberty timing views and SPEF for each corner, a standalone SDC, the pin
+order and the spare list (views/README.rst); doc/integration.rst holds
+the notes for the chip top.
+
+![Low-power database](runs/lp.png)
+
+The third picture shows the low-power database's routed cells, drawn as
+the first: its macros, floorplan, pins and spare groups are the base's,
+and its cells are placed and routed anew. The flow is the base's stages
+with the settings of flow/lp_settings.tcl read last (`make lp`, build/lp),
+from its own synthesis of the patched RTL with the updated kit's views,
+so that no banned cell is ever mapped. Against the fix database the
+padding of the clock tree falls from 2,532 clkbuf_4 to 1,195 pads, most
+of them clkbuf_1, and 144 seldom-enabled clock gates move above clock
+buffers that toggle only while they are enabled; a stage after routing
+downsizes cells while every path keeps 0.25 ns of setup slack
+(runs power-1, clock-4 and lp-1 to lp-6).
 
 ## Targets and results
 
-The table gives each target against the figures of the three databases.
+The table gives each target against the figures of the four databases.
 The base's and the ECO's are those of release 1.1 (release-1.1-record,
 equal to the release run's), which release 1.2 leaves unchanged; the fix's
-come from its recorded sign-off (fix-1), unless a row names another run
-(runs/README.rst lists the runs and their records). Release 1.0's figures
-are in runs/release-1.1.rst. The base is timed with the original kit, the
-ECO and the fix with the updated kit. SRAM timing and power rest on the
+come from its recorded sign-off (fix-1), and the low-power database's
+from its recorded sign-off and own checks (lp-6), unless a row names
+another run (runs/README.rst lists the runs and their records). Release
+1.0's figures are in runs/release-1.1.rst. The base is timed with the
+original kit, the ECO, the fix and the low-power database with the
+updated kit. SRAM timing and power rest on the
 macros' typical-only views and are estimates.
 
-| Target | Limit | Base | ECO | Fix |
-|---|---|---|---|---|
-| Sign-off command with the release bars (release-1.2) | SIGNOFF PASS | SIGNOFF PASS, 32 checks (frozen, levels not applicable) | SIGNOFF PASS, 32 checks (levels, faults not applicable) | SIGNOFF PASS, 33 checks (levels not applicable) |
-| Project's own checks | all pass | floorplan, spares, scan shift, four-state, clock, hold area, view SPEF pass | the same, and the ECO count and planted replacement pass | floorplan, spares, scan shift, clock, hold area, view SPEF, spares in use, masks, counter run outcomes and reference proof pass |
-| Throughput, clk_core cycles per symbol | at most 325 | 308 | 308 | 308 |
-| Mutants caught, all / control | 85% / 70% | 29 of 30 / 15 of 20 | the same | 29 of 30 / 15 of 20 on the patched RTL; 4 of 4 planted faults of the new logic |
-| Coverage, lines / branches | 90% | 100% / 99.3% | the same | 100% / 99.3% |
-| Setup slack at ss_100C_1v60, 5% OCV, 0.4 ns, func / shift | at least 0 | +0.916 / +3.627 ns | +0.731 / +3.317 ns | +0.731 / +3.316 ns |
-| Hold slack, every corner | at least 0 | +0.066 ns (ff_n40C_1v95) | +0.074 ns | +0.074 ns |
-| clk_core insertion at ss with OCV, latest sink (own check) | at most 3.5 ns | 3.221 ns | 3.317 ns | 3.317 ns |
-| clk_core skew at ss with OCV (own check; sign-off's figure) | at most 0.7 ns | 0.562 ns (0.278 ns) | 0.594 ns (0.299 ns) | 0.594 ns (0.299 ns) |
-| Clock-pin slew at typical (own check; sign-off's figure) | at most 150 ps, 140 ps for room | 122 ps (118 ps) | 131 ps (125 ps) | 131 ps (125 ps) |
-| Port skew | as specified | 0.116 ns | 0.136 ns | 0.136 ns |
-| Outline | 1.5:1 at 45%, 4,700,000 to 4,726,000 um2 | 2660.18 x 1776.16 um (4,724,905 um2), 45.01% | the same | the same |
-| Static IR drop per rail, 6 mW per SRAM, ideal met5 straps | at most 2% | 1.02 mV (0.064%) | 1.02 mV (0.064%) | 1.02 mV (0.064%) |
-| Static IR drop fed at the met5 strap ends (ir-endfed-2) | at most 2% | 6.19 mV (0.387%) | 6.33 mV (0.396%) | not run |
-| Spare groups: reach from every placed cell, share of cell area | 150 um, 1 to 3% | 144 um, 2.45% (2.80% at placement) | 144 um, 2.45%, no spare moved | 10 spares used, the other 1,486 free and tied, no spare moved |
-| Hand-off SPEF against the sign-off's extraction, each corner | within 1% | equal (views-spef-check) | equal | equal |
-| Hold buffers | under 8% of cell area | 182, 0.11% | 190, 0.12% | 190, 0.12%, none added |
-| Signals on met1 to met4 | met5 grid only | no signal wire on met5 | the same | the same; masks changed: mcon, met1 to met4 and via to via3 |
-| DRC, LVS, antennas | clean | 0 DRC, LVS pass, antennas pass | the same | the same |
-| Cells | about 36,000 planned, 72,000 ceiling | 48,675 synthesized, 66,005 placed and routed (1,632 of them spares and ties) | 66,013 | 66,013; reference 48,846 synthesized |
-| Banned cells | none left | none (section 11 of the specification) | none | none |
-| ECO changes | at most 8% of instances | | 8 of 66,005 (0.012%): 8 hold buffers; no spare moved; frozen ports, pins, pin order, outline, logic, clock tree and placement pass | no cell added, removed, resized or moved; 33 nets rerouted (ceiling 40); frozen base layers, placement, clock tree, ports, pins, pin order and outline pass |
-| Power on the workload at ss | (reported) | 111.1 mW | 112.6 mW | 112.6 mW |
+| Target | Limit | Base | ECO | Fix | Low-power |
+|---|---|---|---|---|---|
+| Sign-off command with the release bars (release-1.2) | SIGNOFF PASS | SIGNOFF PASS, 32 checks (frozen, levels not applicable) | SIGNOFF PASS, 32 checks (levels, faults not applicable) | SIGNOFF PASS, 33 checks (levels not applicable) | SIGNOFF PASS, 32 checks (levels not applicable), recorded run lp-6; release run not yet |
+| Project's own checks | all pass | floorplan, spares, scan shift, four-state, clock, hold area, view SPEF pass | the same, and the ECO count and planted replacement pass | floorplan, spares, scan shift, clock, hold area, view SPEF, spares in use, masks, counter run outcomes and reference proof pass | floorplan, spares, scan shift, four-state (patched ID), clock, hold area, view SPEF, reference proof, arrival goals pass |
+| Throughput, clk_core cycles per symbol | at most 325 | 308 | 308 | 308 | 308 |
+| Mutants caught, all / control | 85% / 70% | 29 of 30 / 15 of 20 | the same | 29 of 30 / 15 of 20 on the patched RTL; 4 of 4 planted faults of the new logic | 29 of 30 / 15 of 20 on the patched RTL; 4 of 4 planted faults |
+| Coverage, lines / branches | 90% | 100% / 99.3% | the same | 100% / 99.3% | 100% / 99.3% |
+| Setup slack at ss_100C_1v60, 5% OCV, 0.4 ns, func / shift | at least 0 | +0.916 / +3.627 ns | +0.731 / +3.317 ns | +0.731 / +3.316 ns | +0.504 / +0.998 ns |
+| Hold slack, every corner | at least 0 | +0.066 ns (ff_n40C_1v95) | +0.074 ns | +0.074 ns | +0.084 ns |
+| clk_core insertion at ss with OCV, latest sink (own check) | at most 3.5 ns | 3.221 ns | 3.317 ns | 3.317 ns | 3.341 ns |
+| clk_core skew at ss with OCV (own check; sign-off's figure) | at most 0.7 ns | 0.562 ns (0.278 ns) | 0.594 ns (0.299 ns) | 0.594 ns (0.299 ns) | 0.617 ns (0.289 ns) |
+| Clock-pin slew at typical (own check; sign-off's figure) | at most 150 ps, 140 ps for room | 122 ps (118 ps) | 131 ps (125 ps) | 131 ps (125 ps) | 137 ps (127 ps) |
+| Port skew | as specified | 0.116 ns | 0.136 ns | 0.136 ns | 0.125 ns |
+| Mean clock arrival at the port registers, ss / ff (ns): clk_core, clk_fe, clk_reg | low-power: within 0.09 / 0.035 ns of the fix's | 2.936 / 1.120, 2.077 / 0.801, 0.970 / 0.375 | 3.027 / 1.154, 2.117 / 0.816, 0.999 / 0.385 | the same as the ECO's | 3.054 / 1.153, 2.101 / 0.798, 0.975 / 0.368 |
+| Outline | 1.5:1 at 45%, 4,700,000 to 4,726,000 um2 | 2660.18 x 1776.16 um (4,724,905 um2), 45.01% | the same | the same | the same; pins, pin shapes and pin order equal the fix's (frozen) |
+| Static IR drop per rail, 6 mW per SRAM, ideal met5 straps | at most 2% | 1.02 mV (0.064%) | 1.02 mV (0.064%) | 1.02 mV (0.064%) | 1.02 mV (0.064%) |
+| Static IR drop fed at the met5 strap ends (ir-endfed-2) | at most 2% | 6.19 mV (0.387%) | 6.33 mV (0.396%) | not run | 5.95 / 6.03 mV (0.377%), ir-endfed-lp |
+| Spare groups: reach from every placed cell, share of cell area | 150 um, 1 to 3% | 144 um, 2.45% (2.80% at placement) | 144 um, 2.45%, no spare moved | 10 spares used, the other 1,486 free and tied, no spare moved | the base's groups, placed by the same stage; spare check and its failing test pass |
+| Hand-off SPEF against the sign-off's extraction, each corner | within 1% | equal (views-spef-check) | equal | equal | within 1% (views-spef-check-lp) |
+| Hold buffers | under 8% of cell area | 182, 0.11% | 190, 0.12% | 190, 0.12%, none added | 215, 0.14% |
+| Signals on met1 to met4 | met5 grid only | no signal wire on met5 | the same | the same; masks changed: mcon, met1 to met4 and via to via3 | no signal wire on met5; every layer new |
+| DRC, LVS, antennas | clean | 0 DRC, LVS pass, antennas pass | the same | the same | the same |
+| Cells | about 36,000 planned, 72,000 ceiling | 48,675 synthesized, 66,005 placed and routed (1,632 of them spares and ties) | 66,013 | 66,013; reference 48,846 synthesized | 48,442 synthesized, 66,809 placed and routed |
+| Banned cells | none left | none (section 11 of the specification) | none | none | none; synthesised without them |
+| ECO changes | at most 8% of instances | | 8 of 66,005 (0.012%): 8 hold buffers; no spare moved; frozen ports, pins, pin order, outline, logic, clock tree and placement pass | no cell added, removed, resized or moved; 33 nets rerouted (ceiling 40); frozen base layers, placement, clock tree, ports, pins, pin order and outline pass |  |
+| Power on the workload at ss, 6 mW per SRAM | at most 104.0 mW for the low-power database, else reported | 111.1 mW | 112.6 mW | 112.6 mW | 103.9 mW |
 
 The fix keeps every margin of the ECO database. Its worst setup and hold
 paths are the ECO's (the lane 0 scaling multiplier and des_data[38]), and
@@ -126,6 +160,26 @@ rose by 0.04 and 0.02 ns with the smaller cluster loads of the tree
 are tied and do not switch.
 
 ## Status
+
+Closed in release 1.3:
+
+- Power recovery: the low-power database pdsch_jd_lp, 103.9 mW on the
+  workload at ss_100C_1v60 against 112.6 mW for the fix database, with
+  every other target held (run lp-6). Its sign-off,
+  signoff/pdsch_jd_lp.toml, holds the power to at most 104.0 mW and the
+  mean clock arrivals at the port registers to the fix database's within
+  0.09 ns at ss and 0.035 ns at ff, and freezes ports, pins, pin order and
+  outline against the fix database's layout.
+- The power of the fix database by group (run power-1,
+  scripts/power_breakdown.py), the clock-tree trial on the fix's
+  placement with the enable slack of every lifted gate (run clock-4,
+  `make lp-trial`), the trials that decided the settings (runs lp-1 to
+  lp-5, failed ones too), the specification's section 13 and the
+  findings L1 to L4 in doc/design_review.rst.
+- Equivalence of the low-power synthesis with the patched RTL (`make
+  lp-equivalence`), its own checks (`make lp-checks`), its views in
+  views/lp and the end-fed IR drop study (`make ir-endfed-lp`, 5.95 mV
+  on VPWR and 6.03 mV on VGND).
 
 Closed in release 1.2:
 
@@ -181,6 +235,18 @@ the studies of release 1.0 (impact-1, ir-endfed-1, sram-derate-1).
 
 Open and known weaknesses:
 
+- The low-power database keeps 0.09 mW under its 104.0 mW target. Its
+  clk_core skew of 0.617 ns and clock-pin slew of 137 ps keep less room than the
+  fix database's, because lifted gates add a stage and the pads fill the
+  spread of a tree balanced on estimated wires (runs lp-4 and lp-5); a
+  pad stage after routing made the tree later and was taken out.
+- Its four-state run uses a copy of the four-state bench that expects the
+  patched ID 4A440101, since the bench expects the frozen RTL's 4A440100.
+- The low-power flow's trials (lp-1 to lp-5) ran on a placement whose pins
+  the placer had put by connectivity; the database of record keeps the
+  base's pins and was placed again, so its figures differ slightly from
+  the last trial's (run lp-6).
+
 - The cell count, 48,675 synthesized, is 35% above the plan's 36,000 (the
   eight scaling multipliers take about 11,500 cells), under the ceiling of
   72,000.
@@ -232,23 +298,28 @@ checks (unconstrained endpoints, unmatched constraints, illegal macros, open
 supplies, the banned-cell estimate), the floorplan and scan check,
 `signoff run --early` on the placed DEF, the test of the updated kit's
 copy against the installed kit, and the fix's patched model checks and
-patched bench on the patched RTL (`make fix-bench`). `.ci/run` installs the
-Python packages and calls it; it takes about 10 minutes.
+patched bench on the patched RTL (`make fix-bench`), and the low-power
+database's synthesis and flow through placement with the floorplan and
+spare checks and `signoff run --early` (`make lp-ci-flow`). `.ci/run`
+installs the Python packages and calls it; it takes about 12 minutes.
 
 `make signoff` rebuilds every result from a clean checkout: synthesis, every
 layout stage and the GDS of the base, the updated kit's copy, the ECO on the
 base's routed database, the fix's patched sources, reference synthesis and
-metal-only change on the ECO database, and the hand-off views of the three
+metal-only change on the ECO database, the low-power database's
+synthesis, layout and GDS, and the hand-off views of the four
 databases. It then runs the project's own checks on each (floorplan and
 scan check, scan shift simulation of the routed netlist, four-state run of
 the RTL, clk_core insertion, skew and clock-pin slew, hold-buffer area, the
 spare groups and the spare check's own failing test, for the ECO the change
 count and the replacement of planted banned cells, and for the fix the
 reference proof, the counter run on the four designs, the spares in use
-and the mask comparison) and the whole sign-off command for each
-configuration, signoff/pdsch_jd.toml, signoff/pdsch_jd_eco.toml and
-signoff/pdsch_jd_fix.toml, and then compares each database's view SPEF
-with the sign-off's extraction, in about two hours and up to 30 GB.
+and the mask comparison, and for the low-power database the reference
+proof and its four-state run) and the whole sign-off
+command for each configuration, signoff/pdsch_jd.toml,
+signoff/pdsch_jd_eco.toml, signoff/pdsch_jd_fix.toml and
+signoff/pdsch_jd_lp.toml, and then compares each database's view SPEF
+with the sign-off's extraction, in about three hours and up to 30 GB.
 `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, `SIGNOFF_FLAGS=--release`
 applies the release bars.
 
@@ -263,11 +334,16 @@ against that sign-off's extraction, METAL_CHANGE naming the change file),
 `make fix-src`, `make fix-synth`, `make fix-equivalence`, `make fix`,
 `make fix-outcomes`, `make fix-checks`, `make fix-masks`,
 `make fix-spares-used`, `make views-fix` and `make publish-views-fix`,
-`make fix-spef-check` (the counter fix), `make spare-reach`, `make spare-check`,
+`make fix-spef-check` (the counter fix), `make lp-synth`,
+`make lp-equivalence`, `make lp-placed`, `make lp`, `make lp-checks`,
+`make lp-xprop`, `make views-lp` and `make publish-views-lp`,
+`make views-spef-check-lp`, `make signoff-run-lp`, `make lp-trial`,
+`make ir-endfed-lp` and `make lp-picture` (the low-power database),
+`make spare-reach`, `make spare-check`,
 `make views-spef-check`, `make worst-paths`,
 `make picture`, `make equivalence`, `make bench`, `make model-check`. The
-layout stages save one database each under build/pnr/, build/eco/ and
-build/fix/, and a
+layout stages save one database each under build/pnr/, build/eco/,
+build/fix/ and build/lp/, and a
 stage runs again only when its inputs change. build/ may be a link to a
 folder elsewhere.
 
@@ -295,5 +371,5 @@ versions and steps.
 | flow/ | layout stages, spare stage, kit update, ECO and metal-only stages, hand-off views, studies |
 | scripts/ | floorplan, spare, clock, hold-area and ECO checks, spare list, studies, picture |
 | signoff/ | sign-off configurations, limits, faults, studies |
-| views/ | committed hand-off views of the three databases |
+| views/ | committed hand-off views of the four databases |
 | runs/ | run table and records |
