@@ -45,17 +45,17 @@ finds any slew or load over its limit. The trials on that layout are
 listed below (power and electrical checks of the sign-off, on copies of
 the routed layout).
 
-===========================  =========  ============  ==========================
-downsize_slew (ns)           Power      Electrical    Other
-===========================  =========  ============  ==========================
-0.75 (second attempt)        103.78 mW  143 pins over
-0.68                         -          9 over        found by the stage
-0.68, repaired after routing -          2 over        with a tenth of margin
-0.68, repaired with a fifth  -          -             setup fell to +0.228 ns
-0.60                         103.99 mW  pass
-0.62                         103.95 mW  pass
-0.64                         103.91 mW  pass          kept
-===========================  =========  ============  ==========================
+=============================  =========  ==============  ==========================
+downsize_slew (ns)             Power      Electrical      Other
+=============================  =========  ==============  ==========================
+0.75 (second attempt)          103.78 mW  143 pins over
+0.68                           -          9 over          found by the stage
+0.68, repaired after routing   -          2 over          with a tenth of margin
+0.68, repaired with a fifth    -          -               setup fell to +0.228 ns
+0.60                           103.99 mW  pass
+0.62                           103.95 mW  pass
+0.64                           103.91 mW  pass            kept
+=============================  =========  ==============  ==========================
 
 The repair after routing was taken out again: estimated on the global
 routes it added 1,638 cells and broke the downsizing stop.
