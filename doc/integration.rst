@@ -751,5 +751,5 @@ to a lane gate copy, and the worst functional path keeps more than the
 +0.25 ns that the power recovery leaves for an ECO. Hold is closed with buffers alone, 215
 of them (0.14% of the cell area). End-fed at the met5 strap ends, the
 static drop is 5.95 mV on VPWR and 6.03 mV on VGND (0.377%, make
-ir-endfed-lp). The low-power database has not yet been through a release
-run from a clean checkout.
+ir-endfed-lp). Release 1.3's run from a clean checkout built and signed off
+the same layout (run release-1.3).

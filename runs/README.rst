@@ -42,6 +42,10 @@ lp-3       study      -          -    -          -         -    -           -
 lp-4       study      -          -    -          -         -    -           -
 lp-5       study      -          -    -          -         -    -           -
 lp-6       sign-off   +0.504     0    +0.084     0         0    725,254     66,809
+rel-1.3    sign-off   +0.916     0    +0.066     0         0    762,470     66,005
+rel-1.3    ECO        +0.731     0    +0.074     0         0    762,500     66,013
+rel-1.3    fix        +0.731     0    +0.074     0         0    762,500     66,013
+rel-1.3    lp         +0.504     0    +0.084     0         0    725,254     66,809
 =========  =========  =========  ===  =========  ========  ===  ==========  ======
 
 bench-1 records the first full bench and mutant runs, which changed the
@@ -121,3 +125,8 @@ lp-6 records the low-power database of record: the base's pins kept after
 the first attempt failed the frozen pins, the downsizing slew limit after
 the second failed the electrical check, and the recorded sign-off, SIGNOFF
 PASS at 103.9 mW with every own check passing.
+
+
+release-1.3 (rel-1.3 in the table) records the release sign-off of the
+four databases from a clean checkout of 05d27d8, with the sign-off runs
+two at a time.

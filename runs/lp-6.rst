@@ -154,7 +154,8 @@ equal release 1.2's by SHA-256.
 4 Not run
 =========
 
-- The release run of the four databases from a clean checkout.
+- The release run of the four databases came after this record (run
+  release-1.3) and built the same layout.
 - The own checks' four-state run uses a copy of the four-state bench that
   expects ID 4A440101 (``make lp-xprop``); the locked bench expects the
   frozen RTL's 4A440100 and fails on the patched RTL, as the check did on

@@ -19,18 +19,20 @@ ports on the south edge.
 
 ## Release
 
-Release 1.3, the low-power database beside the three of release 1.2, is
-not cut yet. The low-power database passes its own sign-off with the
-figures recorded (run lp-6, `make signoff-run-lp SIGNOFF_FLAGS=--record`
-in the working build) and its own checks, but the release run of the four
-databases from a clean checkout (`make signoff SIGNOFF_FLAGS=--release`,
-now with the four sign-off runs two at a time) has not been run. The
-commits after 891b46f add the low-power flow to the shared layout
-scripts as settings whose defaults keep the base's, the ECO's and the
-fix's stages as they were: the base's, the ECO's and the fix's final.def
-were built again from them, in scratch folders, with the same SHA-256 as
-release 1.2's (run lp-6), and the release run is to show the same for
-every final.def, final.gds and netlist of the three databases.
+Release 1.3 is commit 05d27d8. `make signoff SIGNOFF_FLAGS=--release`
+ran from a clean checkout of that commit standing beside the locked limits
+and gave SIGNOFF PASS for pdsch_jd, pdsch_jd_eco, pdsch_jd_fix and
+pdsch_jd_lp in one run, with every own check of the four databases
+passing (120 minutes, the four sign-off runs two at a time; run
+release-1.3). The base's, the ECO's and the fix's final.def, final.gds and
+final.v and both synthesized netlists equal release 1.2's by SHA-256, and
+the low-power database's equal those of its recorded sign-off (lp-6).
+Later commits change only run records and documents. The low-power
+database's figures were recorded first by its own sign-off with
+`--record` (lp-6); the other three keep release 1.2's recorded figures.
+The commits after release 1.2's record (891b46f) add the low-power flow to
+the shared layout scripts as settings whose defaults keep the base's, the
+ECO's and the fix's stages as they were, which the equal layouts show.
 
 Release 1.2 is commit 11b4bc9. `make signoff SIGNOFF_FLAGS=--release`
 ran from a clean checkout of that commit standing beside the locked limits
@@ -112,7 +114,7 @@ macros' typical-only views and are estimates.
 
 | Target | Limit | Base | ECO | Fix | Low-power |
 |---|---|---|---|---|---|
-| Sign-off command with the release bars (release-1.2) | SIGNOFF PASS | SIGNOFF PASS, 32 checks (frozen, levels not applicable) | SIGNOFF PASS, 32 checks (levels, faults not applicable) | SIGNOFF PASS, 33 checks (levels not applicable) | SIGNOFF PASS, 32 checks (levels not applicable), recorded run lp-6; release run not yet |
+| Sign-off command with the release bars (release-1.3) | SIGNOFF PASS | SIGNOFF PASS, 32 checks (frozen, levels not applicable) | SIGNOFF PASS, 32 checks (levels, faults not applicable) | SIGNOFF PASS, 33 checks (levels not applicable) | SIGNOFF PASS, 33 checks (levels not applicable) |
 | Project's own checks | all pass | floorplan, spares, scan shift, four-state, clock, hold area, view SPEF pass | the same, and the ECO count and planted replacement pass | floorplan, spares, scan shift, clock, hold area, view SPEF, spares in use, masks, counter run outcomes and reference proof pass | floorplan, spares, scan shift, four-state (patched ID), clock, hold area, view SPEF, reference proof, arrival goals pass |
 | Throughput, clk_core cycles per symbol | at most 325 | 308 | 308 | 308 | 308 |
 | Mutants caught, all / control | 85% / 70% | 29 of 30 / 15 of 20 | the same | 29 of 30 / 15 of 20 on the patched RTL; 4 of 4 planted faults of the new logic | 29 of 30 / 15 of 20 on the patched RTL; 4 of 4 planted faults |
@@ -242,6 +244,8 @@ Open and known weaknesses:
   pad stage after routing made the tree later and was taken out.
 - Its four-state run uses a copy of the four-state bench that expects the
   patched ID 4A440101, since the bench expects the frozen RTL's 4A440100.
+- The release run timed the four sign-offs two at a time; the end-fed IR
+  study and the clock-tree trial run outside make signoff.
 - The low-power flow's trials (lp-1 to lp-5) ran on a placement whose pins
   the placer had put by connectivity; the database of record keeps the
   base's pins and was placed again, so its figures differ slightly from
