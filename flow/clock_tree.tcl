@@ -689,6 +689,47 @@ if {$clock_branch_sizing} {
   utl::info FLW 217 "$resized_branches steps down on the lowest branch inverters"
 }
 
+# With clock_slew_limit set, a tree inverter whose output slew at the
+# slow corner, with placement wires, passes the limit steps up the
+# ladder. The lifts and prunings move branch inverters after they were
+# sized, which can leave a small inverter on a long link.
+if {$clock_slew_limit > 0} {
+  estimate_parasitics -placement
+  set larger_inverter [dict create]
+  set last_inverter ""
+  foreach {cell limit} $inverters {
+    if {$last_inverter ne ""} {
+      dict set larger_inverter $last_inverter $cell
+    }
+    set last_inverter $cell
+  }
+  set slew_steps 0
+  foreach inst $tree_insts {
+    if {[$inst findITerm Y] eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    while {[dict exists $larger_inverter [[$inst getMaster] getName]]} {
+      set slew 0.0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set pin_slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+          set slew [expr {max($slew, $pin_slew)}]
+        }
+      }
+      if {$slew <= $clock_slew_limit} {
+        break
+      }
+      $inst swapMaster [[ord::get_db] findMaster [dict get $larger_inverter [[$inst getMaster] getName]]]
+      incr slew_steps
+    }
+  }
+  utl::info FLW 219 "$slew_steps steps up on tree inverters over the slew limit of $clock_slew_limit ns"
+}
+
 set target 0.0
 for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement

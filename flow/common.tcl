@@ -117,10 +117,20 @@ proc place_pins_from_def {path} {
   set block  [ord::get_db_block]
   set tech   [[ord::get_db] getTech]
   set factor [expr {[$block getDbUnitsPerMicron] / $units}]
+  set pins   [regexp -all -inline -- $pattern [string range $text $start $end]]
+
+  # A layout in another outline keeps each pin's edge and order: the
+  # places are moved onto the new edges (map_pin_places)
+  regexp {DIEAREA \( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) (-?[0-9]+) \)} $text -> die_x0 die_y0 die_x1 die_y1
+  set die [$block getDieArea]
+  if {$die_x1 * $factor != [$die xMax] || $die_y1 * $factor != [$die yMax]} {
+    set pins [map_pin_places $pins [expr {$die_x1 * $factor}] [expr {$die_y1 * $factor}] $factor]
+    set factor 1
+  }
 
   # The shapes are copied to the database unit, since the pin placer
   # would move a centre that falls off the manufacturing grid
-  foreach {match name layer x0 y0 x1 y1 status x y} [regexp -all -inline -- $pattern [string range $text $start $end]] {
+  foreach {match name layer x0 y0 x1 y1 status x y} $pins {
     set bterm [$block findBTerm [string map {\\ {}} $name]]
     if {$bterm eq "NULL"} {
       utl::error FLW 108 "$path has a pin $name that the design lacks"
@@ -144,6 +154,98 @@ proc place_pins_from_def {path} {
     utl::error FLW 106 "$path places $placed signal pins, the design has $signals"
   }
   utl::info FLW 107 "$placed pins placed as in $path"
+}
+
+# Pins of a layout in a larger outline, moved onto this one's edges.
+# Along the west edge they spread over pin_west_span, and along the east
+# edge the places scale with the die's height.
+# Along the south edge they scale on each side of clk_core, whose place
+# comes from clk_core_x, so that it stays below the gap between the lane
+# columns. Each centre is snapped to its layer's track; the edge, the
+# order along it and the shapes stay as they were.
+proc map_pin_places {pins old_width old_height factor} {
+  set block  [ord::get_db_block]
+  set tech   [[ord::get_db] getTech]
+  set die    [$block getDieArea]
+  set width  [$die xMax]
+  set height [$die yMax]
+  set core   [$block getCoreArea]
+  set dbu    [$block getDbUnitsPerMicron]
+
+  set clock_old ""
+  foreach {match name layer x0 y0 x1 y1 status x y} $pins {
+    if {$name eq "clk_core"} {
+      set clock_old [expr {$x * $factor}]
+    }
+  }
+  if {$clock_old eq ""} {
+    utl::error FLW 109 "the pin DEF has no clk_core"
+  }
+  set clock_new [expr {[$core xMin] + round($::clk_core_x * $dbu)}]
+
+  set west_old {}
+  foreach {match name layer x0 y0 x1 y1 status x y} $pins {
+    if {($x + $x0) * $factor <= 0} {
+      lappend west_old [expr {$y * $factor}]
+    }
+  }
+  if {$::pin_west_span ne ""} {
+    lassign $::pin_west_span west_low west_high
+    set west_low  [expr {round($west_low * $dbu)}]
+    set west_high [expr {round($west_high * $dbu)}]
+    set west_first [tcl::mathfunc::min {*}$west_old]
+    set west_last  [tcl::mathfunc::max {*}$west_old]
+  }
+
+  set mapped {}
+  set places {}
+  foreach {match name layer x0 y0 x1 y1 status x y} $pins {
+    set x  [expr {$x * $factor}]
+    set y  [expr {$y * $factor}]
+    set x0 [expr {$x0 * $factor}]
+    set y0 [expr {$y0 * $factor}]
+    set x1 [expr {$x1 * $factor}]
+    set y1 [expr {$y1 * $factor}]
+    set grid [$block findTrackGrid [$tech findLayer $layer]]
+    if {$x + $x0 <= 0} {
+      set edge W
+      if {$::pin_west_span ne ""} {
+        set y [expr {$west_low + round(double($y - $west_first) * ($west_high - $west_low) / ($west_last - $west_first))}]
+      } else {
+        set y [expr {round(double($y) * $height / $old_height)}]
+      }
+    } elseif {$x + $x1 >= $old_width} {
+      set edge E
+      set x [expr {$x - $old_width + $width}]
+      set y [expr {round(double($y) * $height / $old_height)}]
+    } elseif {$y + $y0 <= 0} {
+      set edge S
+      if {$x <= $clock_old} {
+        set x [expr {round(double($x) * $clock_new / $clock_old)}]
+      } else {
+        set x [expr {$clock_new + round(double($x - $clock_old) * ($width - $clock_new) / ($old_width - $clock_old))}]
+      }
+    } else {
+      utl::error FLW 110 "pin $name is on no west, east or south edge of the pin DEF"
+    }
+    if {$edge eq "S"} {
+      lassign [$grid getGridPatternX 0] origin count step
+      set x [expr {$origin + round(double($x - $origin) / $step) * $step}]
+      set along $x
+    } else {
+      lassign [$grid getGridPatternY 0] origin count step
+      set y [expr {$origin + round(double($y - $origin) / $step) * $step}]
+      set along $y
+    }
+    if {[dict exists $places $edge,$along]} {
+      utl::error FLW 111 "pins $name and [dict get $places $edge,$along] fall on one track"
+    }
+    dict set places $edge,$along $name
+    lappend mapped $match $name $layer $x0 $y0 $x1 $y1 $status $x $y
+  }
+  utl::info FLW 112 [format "%d pins moved from a %.2f x %.2f um die" [expr {[llength $pins] / 10}] \
+    [expr {double($old_width) / $dbu}] [expr {double($old_height) / $dbu}]]
+  return $mapped
 }
 
 # ---------------------------------------------------------------

@@ -32,6 +32,70 @@ report_corner_slack $report "routed, before downsizing"
 set start_worst [worst_slack -max -corner slow]
 
 # ---------------------------------------------------------------
+# Early clock sinks
+# ---------------------------------------------------------------
+# With clock_skew_goal set, the clk_core sinks whose early arrival lies
+# more than the goal ahead of the latest late arrival get a pad of their
+# own: a clock buffer before just those pins of their cluster, at the
+# pins' centre, the smallest of clock_sink_pad_ladder for their load,
+# routed with the downsized cells. Routing made the earliest
+# sinks up to 0.13 ns earlier than the tree stage had estimated. The
+# early arrival at the slow corner is the late one scaled by the SDC's
+# OCV derates, 0.95 over 1.05, since both corners are loaded here.
+if {$clock_skew_goal > 0} {
+  set sink_pins {}
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    if {"clk_core" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+      lappend sink_pins $pin
+    }
+  }
+  set ocv_ratio [expr {0.95 / 1.05}]
+  set late  [tcl::mathfunc::max {*}[lmap pin $sink_pins {get_property $pin arrival_max_rise}]]
+  set early [expr {$ocv_ratio * [tcl::mathfunc::min {*}[lmap pin $sink_pins {get_property $pin arrival_max_rise}]]}]
+  set early_groups [dict create]
+  foreach pin $sink_pins {
+    if {$ocv_ratio * [get_property $pin arrival_max_rise] < $late - $clock_skew_goal} {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend early_groups [[$iterm getNet] getName] $iterm
+    }
+  }
+  set sink_pads 0
+  dict for {net_name iterms} $early_groups {
+    incr sink_pads
+    set load 0.0
+    foreach iterm $iterms {
+      set lib_pin [lindex [get_lib_pins [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]] 0]
+      set load [expr {$load + [get_property $lib_pin capacitance]}]
+    }
+    foreach {cell limit} $clock_sink_pad_ladder {
+      if {$load <= $limit} {
+        break
+      }
+    }
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clk_core_sink_pad_$sink_pads]
+    set net [odb::dbNet_create $block clk_core_sink_pad_net_$sink_pads]
+    $net setSigType CLOCK
+    [$pad findITerm A] connect [$block findNet $net_name]
+    [$pad findITerm X] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      $iterm disconnect
+      $iterm connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $pad setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+    $pad setPlacementStatus PLACED
+    $pad setDoNotTouch 1
+  }
+  utl::info FLW 914 [format "clk_core sinks %.3f to %.3f ns, %.3f ns apart: %d pads before early sinks for a goal of %.2f ns" \
+    $early $late [expr {$late - $early}] $sink_pads $clock_skew_goal]
+  global_connect
+}
+
+# ---------------------------------------------------------------
 # Candidates
 # ---------------------------------------------------------------
 # Logic cells and flip-flops with a smaller drive of their own family.
@@ -91,6 +155,25 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 901 "[llength $candidates] cells have a smaller drive"
 
+# Cells on the paths from the ports of downsize_keep_from keep their
+# size. The reset pins' paths through the test-mode bypass cross the die
+# on long buffer chains, and downsizing took them from 3.1 ns of slack
+# to its own floor on the low-power database (run lp-7).
+if {[llength $downsize_keep_from] > 0} {
+  set kept [dict create]
+  foreach path_end [find_timing_paths -path_delay max -from [get_ports $downsize_keep_from] \
+                      -group_path_count 1000000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      if {![$pin is_top_level_port]} {
+        dict set kept [get_full_name [$pin instance]] 1
+      }
+    }
+  }
+  set candidates [lmap inst $candidates {expr {[dict exists $kept [$inst getName]] ? [continue] : $inst}}]
+  utl::info FLW 912 "[dict size $kept] cells on the paths from $downsize_keep_from keep their size,\
+    [llength $candidates] cells left to downsize"
+}
+
 # ---------------------------------------------------------------
 # Downsizing
 # ---------------------------------------------------------------
@@ -133,6 +216,7 @@ proc output_slew {inst} {
 set steps    0
 set reverted 0
 set changed_cells [dict create]
+set first_master  [dict create]
 foreach inst $candidates {
   while {1} {
     set master [$inst getMaster]
@@ -147,6 +231,9 @@ foreach inst $candidates {
       break
     }
     incr steps
+    if {![dict exists $changed_cells [$inst getName]]} {
+      dict set first_master [$inst getName] [$master getName]
+    }
     dict set changed_cells [$inst getName] 1
   }
 }
@@ -253,6 +340,50 @@ set electrical [regexp -all -line {\(VIOLATED\)$} $limits]
 set output [open $report a]
 puts $output "slew and capacitance violations: $electrical\n$limits"
 close $output
+
+# A downsized cell whose routed net breaks the slew limit goes back to
+# its first size, and the touched nets are routed again. The routing of
+# a few nets can take a detour that the estimate before routing missed.
+set slew_rounds 2
+set slew_round  0
+while {$electrical > 0 && $slew_round < $slew_rounds} {
+  incr slew_round
+  regexp -line {\s([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $limits -> routed_limit
+  set restored 0
+  foreach name [dict keys $changed_cells] {
+    set inst [$block findInst $name]
+    if {[output_slew $inst] > $routed_limit - 0.01} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $first_master $name]]
+      dict unset changed_cells $name
+      incr restored
+    }
+  }
+  utl::info FLW 911 "slew round $slew_round: $electrical violations, $restored cells taken back to their first size"
+  if {$restored == 0} {
+    break
+  }
+  legalize_only [changed_instances]
+  eco_global_route
+  eco_detailed_route $pnr_dir/10_downsize_drc.rpt
+  set antenna_count [check_antennas -report_file $pnr_dir/10_downsize_antenna.rpt]
+  close_stage 10_downsize
+  set violations 0
+  if {[file exists $pnr_dir/10_downsize_drc.rpt]} {
+    set drc [open $pnr_dir/10_downsize_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $drc]]
+    close $drc
+  }
+  extract_corners $pnr_dir/10_downsize
+  report_corner_slack $report "after slew round $slew_round, extracted parasitics"
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set limits [utl::teeStringEnd]
+  set electrical [regexp -all -line {\(VIOLATED\)$} $limits]
+  set output [open $report a]
+  puts $output "slew round $slew_round: $restored cells taken back, router violations $violations,\
+    antenna violations $antenna_count, slew and capacitance violations $electrical\n$limits"
+  close $output
+}
 
 # The stop holds after routing too: a layout whose slow-corner setup
 # slack fell under the margin fails here rather than at sign-off.

@@ -57,6 +57,17 @@ puts [format "Cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 puts [format "Outline %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
 puts [format "Core margins %.2f um (x) and %.2f um (y)" $margin_x $margin_y]
 
+# Outline against its requirement: aspect ratio and die area
+set die_area [expr {$die_width * $die_height}]
+set aspect   [expr {$die_width / $die_height}]
+puts [format "Die area %.0f um2 (at most %.0f), aspect ratio %.4f (%.4f)" $die_area $die_area_max $aspect $aspect_ratio]
+if {abs($aspect / $aspect_ratio - 1.0) > $aspect_tolerance} {
+  utl::error FLW 204 [format "outline %.2f x %.2f um is %.4f:1, off %.1f:1" $die_width $die_height $aspect $aspect_ratio]
+}
+if {$die_area > $die_area_max} {
+  utl::error FLW 205 [format "die area %.0f um2 is over %.0f um2" $die_area $die_area_max]
+}
+
 # Check of the frozen outline: the 1.5:1 die whose core, inset by the
 # margin, holds the cells and macros at the target utilization
 set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
@@ -160,6 +171,31 @@ foreach inst $macros {
     set y_high [expr {min([$box yMax], [$rect yMax])}]
     if {$gap > 0 && $gap <= $blockage_channel_max * $dbu && $y_high > $y_low} {
       set blockage [odb::dbBlockage_create $block [$box xMax] $y_low [$rect xMin] $y_high]
+      $blockage setSoft
+      incr blockages
+    }
+  }
+}
+
+# A variant may keep the narrow bands between some macros and the core's
+# edge for wiring as well: the write wiring and the pins behind them
+# pass there, and logic placed there sends its wires along them.
+set core_box [$block getCoreArea]
+foreach inst $macros {
+  if {[[$inst getMaster] getName] ni $edge_blockage_masters} {
+    continue
+  }
+  set box [$inst getBBox]
+  set bands [list \
+    [list [$core_box xMin] [$box yMin] [$box xMin] [$box yMax]] \
+    [list [$box xMax] [$box yMin] [$core_box xMax] [$box yMax]] \
+    [list [$box xMin] [$core_box yMin] [$box xMax] [$box yMin]] \
+    [list [$box xMin] [$box yMax] [$box xMax] [$core_box yMax]]]
+  foreach band $bands {
+    lassign $band x_low y_low x_high y_high
+    set across [expr {min($x_high - $x_low, $y_high - $y_low)}]
+    if {$across > 0 && $across <= $edge_blockage_max * $dbu} {
+      set blockage [odb::dbBlockage_create $block $x_low $y_low $x_high $y_high]
       $blockage setSoft
       incr blockages
     }

@@ -87,6 +87,11 @@ set margin_sites       44
 set margin_rows        8
 set utilization_tolerance 0.005
 
+# The die's width over its height may leave the aspect ratio by this
+# share, a row's worth, and its area may not pass the outline's limit
+set aspect_tolerance   0.002
+set die_area_max       4726000.0
+
 # Macro columns and channels, in core coordinates (um)
 set hist_x             80.0
 set hist_gap           260.0
@@ -114,12 +119,20 @@ set clk_core_x         1373.0
 set pin_min_distance   10.0
 set pin_corner_avoid   100.0
 
-# A layout that keeps another layout's pins names its DEF in PIN_DEF
+# A layout that keeps another layout's pins names its DEF in PIN_DEF. In
+# another outline, the west pins spread over pin_west_span (die y, um)
+# in their order, or scale with the die's height where it is empty.
+set pin_west_span      {}
 set pin_def            [expr {[info exists ::env(PIN_DEF)] ? $::env(PIN_DEF) : ""}]
 
 # Channels between macro columns up to this width get a soft blockage, so
 # the placer leaves their mouths to the router
 set blockage_channel_max 200.0
+
+# Bands up to this width between a listed macro and the core's edge get a
+# soft blockage too
+set edge_blockage_masters {}
+set edge_blockage_max  0.0
 
 # ---------------------------------------------------------------
 # Power grid
@@ -148,6 +161,15 @@ set place_density      0.5
 set place_seed         1
 set conb_padding       1
 set placed_utilization_max 0.60
+
+# Ports whose high-fanout nets get a planned buffer tree: the least
+# loads of such a net, the most loads of a tree buffer, their widest
+# spread (um) and the buffer's cell
+set planned_nets_from  {}
+set planned_net_min_loads 16
+set planned_net_fanout 16
+set planned_net_span   250.0
+set planned_net_buffer sky130_fd_sc_hd__buf_8
 
 # Share of the timing-driven placer's own buffering and sizing that it
 # keeps (its -keep_resize_below_overflow); empty keeps the tool's default
@@ -199,6 +221,10 @@ set clock_moved_span   100.0
 set clock_branch_sizing 0
 set clock_sizing_guard 0.1
 
+# Output slew (ns) over which a tree inverter steps up; 0 leaves them
+set clock_slew_limit   0
+
+
 # Arrival at the port registers, for the top: the clocks whose tree's
 # root drives one lone buffer that is taken out, and cells added at a
 # clock's port, clock by clock
@@ -230,6 +256,16 @@ set downsize_guard     0.15
 # after routing (run lp-6)
 set downsize_slew      0.64
 
+# Ports whose paths keep their cells' sizes
+set downsize_keep_from {}
+
+# Spread (ns) from the earliest early arrival of a clk_core sink to the
+# latest late one on the routed layout, OCV included, past which early
+# sinks get their own pad, with the cells and pin loads (pF) of its
+# ladder; 0 adds none
+set clock_skew_goal    0
+set clock_sink_pad_ladder {}
+
 # ---------------------------------------------------------------
 # Spare cells
 # ---------------------------------------------------------------
@@ -255,6 +291,9 @@ set spare_reach        150.0
 set spare_group_width  28.0
 set spare_group_rows   2
 set spare_sweep_step   10.0
+# A group moves from its lattice point, or towards logic left out, in
+# steps of the pitch over this count, up to half the pitch each way
+set spare_offset_parts 8
 set spare_logic_spread 120.0
 set spare_area_share   {0.01 0.03}
 
@@ -270,8 +309,10 @@ set sync_first_stage   {first_stage}
 # ---------------------------------------------------------------
 # Variant
 # ---------------------------------------------------------------
-# A variant of the layout, such as the low-power database, names a file
-# of its own settings in FLOW_SETTINGS, read last
-if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
-  source $::env(FLOW_SETTINGS)
+# A variant of the layout, such as the low-power database, names files
+# of its own settings in FLOW_SETTINGS, read last and in order
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  foreach settings_file $::env(FLOW_SETTINGS) {
+    source $settings_file
+  }
 }

@@ -136,8 +136,9 @@ proc beyond {center_x center_y targets} {
 }
 
 set offsets {}
-foreach eighth {-4 -3 -2 -1 0 1 2 3 4} {
-  lappend offsets [expr {$eighth * $pitch / 8}]
+set half_parts [expr {$spare_offset_parts / 2}]
+for {set part -$half_parts} {$part <= $half_parts} {incr part} {
+  lappend offsets [expr {$part * $pitch / $spare_offset_parts}]
 }
 set shifts {}
 foreach dx $offsets {

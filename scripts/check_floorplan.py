@@ -239,6 +239,21 @@ def check_utilization(design, macros, netlist, value, checker):
         checker.fail(f"placed utilization {100 * placed / core_area:.1f}% is over {100 * limit:.0f}%")
 
 
+def check_outline(design, value, checker):
+    print("Outline")
+    width = design.um(design.die[2] - design.die[0])
+    height = design.um(design.die[3] - design.die[1])
+    ratio = float(value("aspect_ratio"))
+    tolerance = float(value("aspect_tolerance"))
+    limit = float(value("die_area_max"))
+    checker.note(f"die {width:.2f} x {height:.2f} um, {width * height:.0f} um2 (at most {limit:.0f}), "
+                 f"aspect ratio {width / height:.4f}")
+    if abs(width / height / ratio - 1.0) > tolerance:
+        checker.fail(f"outline {width:.2f} x {height:.2f} um is {width / height:.4f}:1, off {ratio:.1f}:1")
+    if width * height > limit:
+        checker.fail(f"die area {width * height:.0f} um2 is over {limit:.0f} um2")
+
+
 def pin_edges(macro, orient):
     # Edges of the placed macro that carry signal pins
     edges = set()
@@ -594,6 +609,7 @@ def main():
         checker.fail(f"components of masters without LEF: {sorted(unknown)[:5]}")
         return report(checker)
 
+    check_outline(design, value, checker)
     check_utilization(design, macros, args.netlist, value, checker)
     boxes = check_macros(design, macros, value, checker)
     check_channels(design, macros, boxes, value, checker)
