@@ -130,8 +130,9 @@ clean:
 # equivalence to the RTL, the flow through placement with the floorplan
 # check and the early sign-off check, the updated kit's copy against the
 # installed kit, the counter fix's patched model and bench on the patched
-# RTL, and the low-power database's synthesis and flow through placement
-# with the same checks.
+# RTL, the low-power database's synthesis and flow through placement
+# with the same checks, and the derivative's flow through placement with
+# those checks and the outline test.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci model-check bench
@@ -141,8 +142,8 @@ model-check:
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only $(CI_CHECKS) --out build/signoff/bench
 
-ci: model-check bench synth equivalence ci-flow kit-update-check fix-bench lp-ci-flow
-	@echo "ci: 9 passed, 0 failed"
+ci: model-check bench synth equivalence ci-flow kit-update-check fix-bench lp-ci-flow compact-ci-flow
+	@echo "ci: 10 passed, 0 failed"
 
 # ---------------------------------------------------------------
 # Clock tree to GDS and the sign-off run
@@ -151,4 +152,5 @@ include flow/backend.mk
 include flow/metal_eco.mk
 include flow/fix.mk
 include flow/lp.mk
+include flow/compact.mk
 include flow/spare_reach.mk
