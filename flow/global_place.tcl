@@ -64,9 +64,9 @@ proc plan_net {net} {
         lappend upper [lindex $group 0]
         continue
       }
-      set name "planned_[$net getId]_${level}_$group_index"
-      set buffer [odb::dbInst_create $block $master $name]
-      set branch [odb::dbNet_create $block $name]
+      set name "[$net getId]_${level}_$group_index"
+      set buffer [odb::dbInst_create $block $master planned_$name]
+      set branch [odb::dbNet_create $block planned_net_$name]
       set sum_x 0
       set sum_y 0
       foreach load $group {
