@@ -46,9 +46,9 @@ set pin_west_span      {500.0 1030.0}
 set place_density      0.5
 
 # Cells, taps and macros over the core after placement: 67.2% in the
-# trial (run compact-2), which routed without overflow. Its final 68.6%
-# stands below the 74% at which such a block on met1 to met4 was seen to
-# overflow.
+# trial (run compact-1), which routed with no router violation at a
+# final 68.6%, below the 74% at which such a block on met1 to met4 was
+# seen to fail routing.
 set placed_utilization_max 0.70
 
 # The resets' nets behind the test-mode bypass are planned trees. Repair
@@ -59,7 +59,7 @@ set planned_nets_from  {rst_core_n rst_fe_n rst_reg_n}
 # ---------------------------------------------------------------
 # Spare cells
 # ---------------------------------------------------------------
-# The 60 um channels between macro columns leave a group 12 um of play
+# The 60 um gap between the lane columns leaves a group 12 um of play
 # across, less than an eighth of the pitch
 set spare_offset_parts 16
 
@@ -75,7 +75,7 @@ set clock_port_delay   {}
 
 # A link of 1,130 um from the trunk to the east strip kept a clkinv_4
 # after the lifts moved its load, and reached 0.89 ns after routing (run
-# compact-3)
+# compact-2)
 set clock_slew_limit   0.4
 
 
@@ -87,7 +87,7 @@ set clock_slew_limit   0.4
 set downsize_slew      0.60
 
 # Routing the downsized cells' nets again took 0.17 ns of setup slack in
-# the denser rows, over the released guard of 0.15 ns (run compact-3)
+# the denser rows, over the released guard of 0.15 ns (run compact-2)
 set downsize_guard     0.25
 
 # The reset pins' paths through the test-mode bypass keep their size
@@ -95,7 +95,7 @@ set downsize_keep_from {rst_core_n rst_fe_n rst_reg_n}
 
 # The tree came out with a skew of 0.715 ns by the own check, OCV
 # included, from a spread of 0.582 ns in the tree stage's estimate: the
-# earliest sinks came 0.134 ns earlier once routed (run compact-3). On
+# earliest sinks came 0.134 ns earlier once routed (run compact-2). On
 # the routed layout, early sinks get their own pads down to 0.66 ns.
 set clock_skew_goal    0.66
 
