@@ -341,18 +341,29 @@ set output [open $report a]
 puts $output "slew and capacitance violations: $electrical\n$limits"
 close $output
 
-# A downsized cell whose routed net breaks the slew limit goes back to
-# its first size, and the touched nets are routed again. The routing of
-# a few nets can take a detour that the estimate before routing missed.
+# A downsized cell whose routed net breaks the slew limit, or passes
+# downsize_routed_slew where that is set, goes back to its first size,
+# and the touched nets are routed again. The routing of a few nets can
+# take a detour that the estimate before routing missed.
 set slew_rounds 2
 set slew_round  0
-while {$electrical > 0 && $slew_round < $slew_rounds} {
+while {$slew_round < $slew_rounds} {
+  if {$electrical > 0} {
+    regexp -line {\s([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $limits -> routed_limit
+    set routed_limit [expr {$routed_limit - 0.01}]
+    if {$downsize_routed_slew > 0} {
+      set routed_limit [expr {min($routed_limit, $downsize_routed_slew)}]
+    }
+  } elseif {$downsize_routed_slew > 0} {
+    set routed_limit $downsize_routed_slew
+  } else {
+    break
+  }
   incr slew_round
-  regexp -line {\s([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $limits -> routed_limit
   set restored 0
   foreach name [dict keys $changed_cells] {
     set inst [$block findInst $name]
-    if {[output_slew $inst] > $routed_limit - 0.01} {
+    if {[output_slew $inst] > $routed_limit} {
       $inst swapMaster [[ord::get_db] findMaster [dict get $first_master $name]]
       dict unset changed_cells $name
       incr restored

@@ -256,6 +256,10 @@ set downsize_guard     0.15
 # after routing (run lp-6)
 set downsize_slew      0.64
 
+# Routed output slew (ns) over which a downsized cell is taken back; 0
+# takes back only those over the SDC's limit
+set downsize_routed_slew 0
+
 # Ports whose paths keep their cells' sizes
 set downsize_keep_from {}
 
