@@ -165,3 +165,50 @@ L4    A new tree moves the clock arrivals that    medium    Goals on the mean ar
       0.074 ns at ff, and the block's own                   and a lone buffer taken out below
       sign-off would not see it.                            clk_reg's root.
 ====  ==========================================  ========  ==========================================  ==============================
+
+5 Compact Derivative
+====================
+
+The plan of the derivative in the smaller outline, PDSCH_JD
+Specification, section 14, was reviewed against the requirements before
+its floorplan was written, by working its area budget region by region
+and its channels against the macros' pins. The findings are C1 to C4.
+
+====  ==========================================  ========  ==========================================  ==============================
+ID    Failing case                                Severity  Fix                                         Covered by
+====  ==========================================  ========  ==========================================  ==============================
+C1    The first plan dropped the 45% starting     high      The outline is the derivative's own         floorplan stage (FLW-0203 to
+      utilization and put nothing in its                    requirement (section 14.1): 1.5:1, die      0205); make check-floorplan
+      place, so no check could fail on the                  area at most 3,500,000 um2, starting        on the derivative; make
+      derivative's outline.                                 utilization 61%, placed ceiling 70%. The    compact-outline-test (three
+                                                            floorplan stage and the floorplan check     outlines and a larger die,
+                                                            read them and fail on aspect ratio, die     each failing); goal
+                                                            area and utilization. Its locked limits     die_area_um2 of
+                                                            are the block's without the released        pdsch_jd_compact
+                                                            outline; the die area is a goal.
+C2    The vertical budget took out write          high      Budget by area, region by region (section   run compact-1, tries 1 and 2;
+      channels of 118 and 121 um that were not              14.2). Edge bands only as wide as the       make check-floorplan
+      there; the central channel is 660 um, not             write wiring and the far-side pins need
+      606.                                                  (at least 60 um), no region planned above
+                                                            the density that routed. Try 1 filled the
+                                                            strips beside the history SRAMs and
+                                                            overflowed the narrow channels; try 2
+                                                            moved those SRAMs to the core's edge and
+                                                            kept their bands for wiring.
+C3    A 40 um west channel breaks the 60 um in    high      Every channel that pins face is at least    make check-floorplan (channels
+      front of the history SRAMs' west pins,                60 um, by the floorplan check; the west     facing pins, at least 60 um);
+      and the east strip holds 173,000 um2, not             channel and the history-lane gap are 80 um  run compact-1, region table
+      only jd_out.                                          after try 1 overflowed them at 60 um. The
+                                                            east strip is budgeted by area: 182 um,
+                                                            73,000 um2 at 44.9%. jd_est was not fenced
+                                                            to the channel's centre; the placer keeps
+                                                            it at the channel's east end (its
+                                                            registers' centre at x 2074 um), and its
+                                                            broadcast meets setup (section 14.2).
+C4    The first example outline was off the row   medium    The legal outline is stated: 4,888 sites    goal die_area_um2; make
+      grid, and enlarging it by a row (about                by 545 rows inside the released margins,    compact-outline-test (the next
+      12,400 um2) misses the target.                        a die of 2288.96 x 1525.92 um (3,492,770    1.5:1 outline, 3,505,324 um2,
+                                                            um2). Room is found inside it; an outline   fails)
+                                                            over the target fails the floorplan stage
+                                                            and the check.
+====  ==========================================  ========  ==========================================  ==============================

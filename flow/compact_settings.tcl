@@ -86,6 +86,11 @@ set clock_slew_limit   0.4
 # reached 0.76 to 0.77 ns after routing (run compact-2)
 set downsize_slew      0.60
 
+# The sign-off's extraction read 0.759 ns on a net of a downsized
+# buf_1 (rebuffer80) where the flow's read under 0.75 ns (run
+# compact-3), so downsized cells are taken back above 0.72 ns
+set downsize_routed_slew 0.72
+
 # Routing the downsized cells' nets again took 0.17 ns of setup slack in
 # the denser rows, over the released guard of 0.15 ns (run compact-2)
 set downsize_guard     0.25
