@@ -896,7 +896,143 @@ and clk_reg at ss_100C_1v60 and ff_n40C_1v95 must therefore stay within
 the low-power sign-off. Inverter pairs at the clk_core and clk_fe pins and
 a lone buffer taken out below clk_reg's root set them.
 
-14 Risks
+14 Compact Derivative
+=====================
+
+The compact derivative (pdsch_jd_compact) carries release 1.3's
+low-power function, the patched RTL with ID 4A440101, into a smaller
+outline for a module design with less room. It is laid out from the
+low-power database's synthesis on the updated kit, with that database's
+clock-tree and power settings, by the same stages with the settings of
+flow/compact_settings.tcl. Its ports and the edge and order of its pins
+are the low-power database's. The pin places and shapes, the macro
+places, the grid's extent, the spare groups, the scan chains and the
+clock tree are its own. Every other target of this specification holds
+as for the low-power database.
+
+14.1 Outline
+------------
+
+The derivative's outline is a 1.5:1 rectangle of at most 3,500,000 um2
+of die area, 26% below the released 4,724,905 um2. With the released
+margins of 44 sites and 8 rows, the largest legal outline under it has
+4,888 sites by 545 rows of core (2248.48 x 1482.40 um), a die of
+2288.96 x 1525.92 um (3,492,770 um2). The next 1.5:1 outline on the row
+grid, one row taller, has 3,505,324 um2.
+
+The synthesized cells (522,073 um2) and the macros (1,519,579 um2) fill
+61.25% of that core at the start, so the starting utilization is 61%,
+and the floorplan stage stops beyond half a point from it. The floorplan
+trial (run compact-1) placed cells, taps and macros at 66.9% of the
+core and routed them at 68.6% without a router violation. The placed
+utilization may not pass 70%. The floorplan stage and the floorplan
+check fail on an outline off 1.5:1 by more than 0.2%, on a die over
+3,500,000 um2, and on a start or placement over these figures.
+
+14.2 Floorplan
+--------------
+
+The finished cells and taps need about 45% of the core outside the
+macros, which is the density at which the released central channel
+routed on met1 to met4, so every region outside the narrow channels
+must take cells. The history SRAMs move to the core's south and north
+edges, so that the gap between them lines up with the central channel
+and the whole west of the core opens into it. The bands beside the
+history SRAMs carry their write wiring and the pins' wires and keep no
+logic (soft blockages). Across the core the budget runs as follows, from
+west to east.
+
+===================================  ==========  ==================================
+Item                                 Width (um)  Reason
+===================================  ==========  ==================================
+west channel                         80.0        history SRAMs' west pins; 60 um
+                                                 overflowed met2 (compact-1)
+history SRAMs                        479.78      macro
+history-lane gap                     80.08       both columns' pins face it; 60 um
+                                                 overflowed
+lane column 0                        683.1       macro
+lane gap                             60.26       clock trunk, least channel
+lane column 1                        683.1       macro
+east strip                           182.16      the rest, for jd_out and lane 1
+total                                2248.48     core width
+===================================  ==========  ==================================
+
+Up the core, the lane columns and the history column add up as follows.
+Each macro's top edge sits 0.8 um above a line of the 6.9 um grid.
+
+=====================  ==========  =====================  ==========
+Lane columns           Height      History column         Height
+=====================  ==========  =====================  ==========
+south edge channel     66.20       band south of H0       64.54
+lane row L2, L3        416.54      H0                     397.50
+central channel        521.86      history gap            561.60
+lane row L0, L1        416.54      H1                     397.50
+north edge channel     61.26       band north of H1       61.26
+total                  1482.40     total                  1482.40
+=====================  ==========  =====================  ==========
+
+The regions compare with the released floorplan as below, with the
+logic area of the final layout and the local density of logic, taps and
+decaps
+(scripts/region_density.py on each final.def; released base and run
+compact-2).
+
+====================  ============  ============  =================  ======================================
+Region                Released      Compact       Compact logic      Reason
+====================  ============  ============  =================  ======================================
+central channel       1980 x 660    1609 x 522    411,958 um2, 51%   lanes, builder, jd_est, jd_out
+history gap           560 x 258     560 x 562     153,066 um2, 51%   front end, correlator, builder
+east strip            514 x 1733    182 x 1482    80,083 um2, 49%    jd_out, lane 1 and jd_est's east end
+edge channels         1466 x 120    1427 x 64     50,900 um2, 30%    write wiring of the lane SRAMs
+history-lane gap      80 x 1733     80 x 1482     27,260 um2, 26%    pins of both columns
+lane gap              100 x 1493    60 x 1355     1,376 um2, 8%      clock trunk (soft blockage)
+west channel          80 x 1053     80 x 1357     921 um2, 6%        wiring only (soft blockage)
+bands of H0 and H1    480 x 340     480 x 63      1,512 um2, 4%      wiring only (soft blockage)
+====================  ============  ============  =================  ======================================
+
+The released central channel finished at 47.4% and the history gap at
+53.3%, which bound the plan. jd_est is not fenced: the placer keeps it
+at the central channel's east end, and its broadcast to the four lanes
+meets setup.
+
+14.3 Pins, clocks and resets
+----------------------------
+
+Each pin keeps its edge and its order along it. The west pins spread in
+their order over die y 500 to 1030 um, in front of the history gap. The
+south pins scale on each side of clk_core, which sits below the lane gap
+(core x 1353 um), and the east pins scale with the die's height. Each
+pin sits on its layer's track; the shapes are the low-power database's.
+
+The clock tree takes the low-power settings, except for the inverter
+pairs at the clock pins and the lone clk_reg buffer taken out, which
+only set the low-power database's arrivals to the fix database's; the
+derivative's top balances to its own arrivals. A tree inverter whose
+estimated output slew passes 0.4 ns steps up. On the routed layout, the
+clk_core sinks whose early arrival lies more than 0.66 ns ahead of the
+latest late one get a clock buffer before just their pins, because
+routing makes the earliest sinks about 0.13 ns earlier than the tree
+stage estimates (run compact-2).
+
+The reset nets behind the test-mode bypass are planned trees: groups of
+at most 16 loads within 250 um, the span doubling per level, a buffer
+at each group's centre, and the two lowest levels kept from later
+repair. Downsizing keeps the cells on the reset pins' paths, keeps a
+guard of 0.25 ns, and takes back a downsized cell whose routed output
+slew passes 0.72 ns. The downsizing stop of +0.25 ns holds in both
+modes (run lp-7).
+
+14.4 What the top sees
+----------------------
+
+The function, the ID, the ports, the edge and order of every pin and the
+port budgets are the low-power database's. The outline, the pin places,
+the macro places, the grid, the clock arrivals at the port registers,
+the timing views and the power are the derivative's own, and its views
+under views/compact replace the low-power database's
+(PDSCH_JD Integration, section 13).
+
+15 Risks
 ========
 
 The SRAMs have a typical view only, and their late delays and setup checks

@@ -13,6 +13,20 @@ pdsch_jd,setup_slack_ns,0.91623
 pdsch_jd,synth_cells,48675
 pdsch_jd,timed_endpoints,51735
 pdsch_jd,wire_length_um,3.04047e+06
+pdsch_jd_compact,bench_symbol_cycles,308
+pdsch_jd_compact,cell_area_um2,727978
+pdsch_jd_compact,core_area_um2,3.33315e+06
+pdsch_jd_compact,die_area_um2,3.49277e+06
+pdsch_jd_compact,excepted_endpoints,5926
+pdsch_jd_compact,exceptions,14
+pdsch_jd_compact,hold_slack_ns,0.072109
+pdsch_jd_compact,max_delays_ns,12.8
+pdsch_jd_compact,period_ns,12.8
+pdsch_jd_compact,power_mw,103.824
+pdsch_jd_compact,setup_slack_ns,0.538662
+pdsch_jd_compact,synth_cells,48442
+pdsch_jd_compact,timed_endpoints,50176
+pdsch_jd_compact,wire_length_um,3.21719e+06
 pdsch_jd_eco,bench_symbol_cycles,308
 pdsch_jd_eco,cell_area_um2,762500
 pdsch_jd_eco,core_area_um2,4.539e+06
