@@ -753,3 +753,70 @@ of them (0.14% of the cell area). End-fed at the met5 strap ends, the
 static drop is 5.95 mV on VPWR and 6.03 mV on VGND (0.377%, make
 ir-endfed-lp). Release 1.3's run from a clean checkout built and signed off
 the same layout (run release-1.3).
+
+13 Compact Derivative
+=====================
+
+A fifth database, pdsch_jd_compact, carries the low-power database's
+function (ID 4A440101) into a 1.5:1 outline of 2288.96 x 1525.92 um
+(3,492,770 um2) for a module design with less room (PDSCH_JD
+Specification, section 14). It is not a drop-in for the other
+databases: the top must give it its own place and take its own views
+from views/compact, with the GDS, netlist and SPEF of
+build/compact/views.
+
+The following stay as for the low-power database:
+
+* the ports, their directions and widths, and the function and ID;
+* the edge of every pin and the order of the pins along each edge,
+  which the derivative's sign-off freezes against the low-power
+  database's layout, so that the top's bus routing keeps its order;
+* the pin layers (met3 on the west and east edges, met2 on the south)
+  and shapes;
+* the port budgets of section 3, and the constraints by mode.
+
+The following differ:
+
+* the outline, and with it the abstract LEF and its obstructions;
+* the pin places: the west pins spread over die y 500 to 1030 um, the
+  south pins scale on each side of clk_core, which stands at die x
+  1373.3 um, and the east pins scale with the die's height
+  (views/compact/pdsch_jd.pins.txt);
+* the macro places: the history SRAMs stand at the core's south and
+  north edges, and the lane columns at core x 639.86 and 1383.22 um;
+* the power grid's extent, which follows the core, with the same straps
+  and pitches;
+* the clock arrivals that the top balances to, below;
+* the timing views and SPEF, and the workload power.
+
+The mean clock arrivals at the port registers (sign-off figures, without
+the on-chip variation derate) are given in the table below, beside the
+low-power database's.
+
+=========  =============  =============  =============  =============
+Clock      lp, ss         compact, ss    lp, ff         compact, ff
+=========  =============  =============  =============  =============
+clk_core   3.054 ns       3.201 ns       1.153 ns       1.228 ns
+clk_fe     2.101 ns       2.032 ns       0.798 ns       0.777 ns
+clk_reg    0.975 ns       0.956 ns       0.368 ns       0.368 ns
+=========  =============  =============  =============  =============
+
+The derivative's figures, from its recorded sign-off and own checks
+(run compact-3), are as follows.
+
+==================================  ================
+Figure                              compact
+==================================  ================
+setup slack, func / shift (ns)      +0.539 / +1.974
+hold slack (ns)                     +0.072
+clk_core insertion / skew (ns)      3.488 / 0.658
+clock-pin slew at tt (ps)           135
+port skew (ns)                      0.112
+static IR drop, ideal straps (mV)   1.03
+static IR drop, end-fed (mV)        5.59 / 5.58
+workload power (mW)                 103.8
+cells                               68,467
+==================================  ================
+
+The top's own IR drop adds to the block's, and the block's end-fed
+figure assumes that the top's ring meets every met5 strap at both ends.

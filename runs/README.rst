@@ -46,6 +46,10 @@ rel-1.3    sign-off   +0.916     0    +0.066     0         0    762,470     66,0
 rel-1.3    ECO        +0.731     0    +0.074     0         0    762,500     66,013
 rel-1.3    fix        +0.731     0    +0.074     0         0    762,500     66,013
 rel-1.3    lp         +0.504     0    +0.084     0         0    725,254     66,809
+compact-1  routed     +0.694     0    +0.075     48        0    -           -
+compact-2  routed     +0.415     0    +0.082     48        0    727,978     68,467
+lp-7       study      +0.998     -    -          -         -    725,254     66,809
+compact-3  sign-off   +0.539     0    +0.072     0         0    727,978     68,467
 =========  =========  =========  ===  =========  ========  ===  ==========  ======
 
 bench-1 records the first full bench and mutant runs, which changed the
@@ -130,3 +134,13 @@ PASS at 103.9 mW with every own check passing.
 release-1.3 (rel-1.3 in the table) records the release sign-off of the
 four databases from a clean checkout of 05d27d8, with the sign-off runs
 two at a time.
+
+compact-1 records the derivative's floorplan trial: the released plan at
+its least channels failed global route in the narrow channels beside the
+history SRAMs, and the history SRAMs at the core's edge with their bands
+kept for wiring routed. compact-2 records the flow's closure (downsized
+nets over the slew limit, routed setup under the stop, a long clock link,
+and the skew), compact-3 the recorded sign-off, whose first attempt
+failed electrical on one downsized net. lp-7 traces the low-power
+database's worst shift path to the downsizing stage and records the
+derivative's reset measures.

@@ -21,8 +21,9 @@ channel, to lane 3's addr1 pins, and the reroute found a longer way than
 the estimate before routing. The stage now takes a downsized cell whose
 routed net breaks the limit back to its first size and routes again,
 twice at most. In the final configuration the first round found five
-pins over the limit on one downsized net and took its driver back, and
-the second round found one pin and took back one more driver.
+pins over the limit and took back two drivers, the second found one pin
+and took back one more. Since compact-3, a downsized cell whose routed
+output slew passes 0.72 ns is taken back as well.
 
 Routed setup under the stop
 ---------------------------
@@ -31,7 +32,7 @@ With the planned reset trees of lp-7, downsizing left +0.366 ns before
 routing and the reroute took the slow-corner slack to +0.199 ns, under
 the 0.25 ns stop (FLW-0908). The released guard of 0.15 ns is below the
 0.17 ns that routing took in the denser rows, so the derivative's guard
-is 0.25 ns. The final layout keeps +0.408 ns in func and +1.811 ns in
+is 0.25 ns. The final layout keeps +0.415 ns in func and +1.829 ns in
 shift (make mode-stop-check).
 
 A long clock link
@@ -64,7 +65,8 @@ pads before early sinks after routing, goal     3.608      0.771  342 ps
 0.66 ns, clkbuf_1 at the cell's origin
 same, cell by the pins' load                    3.495      0.657  281 ps
 same, at the pins' centre                       3.488      0.651  156 ps
-same, smallest pad clkbuf_2 (final)             3.491      0.651  135 ps
+same, smallest pad clkbuf_2                     3.491      0.651  135 ps
+same, with the routed slew take-back (final)    3.488      0.658  135 ps
 ==============================================  =========  =====  ===========
 
 The final measure works on the routed layout, in the downsizing stage
@@ -74,7 +76,7 @@ at ss (the late one scaled by the SDC's 0.95 over 1.05) lies more than
 before just those pins of its cluster, at their centre, sized by their
 load. Nine pads were added. The pads are routed, hold-repaired and
 extracted with the downsized cells, so the own check reads the result.
-The insertion keeps only 9 ps under 3.5 ns; the latest cluster is a
+The insertion keeps only 12 ps under 3.5 ns; the latest cluster is a
 lifted gate's below a pad (u_build.g_recip).
 
 Final figures
@@ -83,9 +85,9 @@ Final figures
 =======================================  ==================
 Figure                                   Value
 =======================================  ==================
-setup at ss, func / shift (mode stop)    +0.408 / +1.811 ns
+setup at ss, func / shift (mode stop)    +0.415 / +1.829 ns
 hold at ff (flow's extraction)           +0.082 ns
-clk_core insertion / skew at ss          3.491 / 0.651 ns
+clk_core insertion / skew at ss          3.488 / 0.658 ns
 clock-pin slew at tt                     135 ps
 hold buffers added by downsizing         68
 cells kept by the reset rule             3,292

@@ -80,7 +80,7 @@ downsizing keeps the reset paths            2.07 ns
 first planned tree, chained again by        1.63 ns
 repair after placement
 planned tree, lowest levels kept            2.66 ns
-final configuration (compact-2)             1.81 ns
+final configuration (compact-2)             1.83 ns (sign-off 1.97 ns)
 ==========================================  ==================
 
 The worst shift path of the final configuration runs from rst_core_n to
@@ -89,7 +89,7 @@ the centre of its loads, 3.4 ns of repair buffers from the mux to the
 planned tree's top, 1.5 ns through the tree and 1.7 ns to the gate
 through the enable logic. The tree itself no longer binds; the route
 from the south-west pins to the tree's centre does. The stop in shift
-mode, +0.25 ns, holds with 1.56 ns to spare.
+mode, +0.25 ns, holds with 1.58 ns to spare.
 
 Not checked
 -----------
