@@ -905,7 +905,7 @@ outline for a module design with less room. It is laid out from the
 low-power database's synthesis on the updated kit, with that database's
 clock-tree and power settings, by the same stages with the settings of
 flow/compact_settings.tcl. Its ports and the edge and order of its pins
-are the low-power database's. The pin places and shapes, the macro
+are the low-power database's. The pin places, the macro
 places, the grid's extent, the spare groups, the scan chains and the
 clock tree are its own. Every other target of this specification holds
 as for the low-power database.
@@ -926,8 +926,9 @@ and the floorplan stage stops beyond half a point from it. The floorplan
 trial (run compact-1) placed cells, taps and macros at 66.9% of the
 core and routed them at 68.6% without a router violation. The placed
 utilization may not pass 70%. The floorplan stage and the floorplan
-check fail on an outline off 1.5:1 by more than 0.2%, on a die over
-3,500,000 um2, and on a start or placement over these figures.
+check fail on an outline off 1.5:1 by more than 0.2% and on a die over
+3,500,000 um2; the stage also fails on a start more than half a point
+from 61%, and the check on a placement over 70%.
 
 14.2 Floorplan
 --------------
