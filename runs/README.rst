@@ -50,6 +50,11 @@ compact-1  routed     +0.694     0    +0.075     48        0    -           -
 compact-2  routed     +0.415     0    +0.082     48        0    727,978     68,467
 lp-7       study      +0.998     -    -          -         -    725,254     66,809
 compact-3  sign-off   +0.539     0    +0.072     0         0    727,978     68,467
+rel-1.4    sign-off   +0.916     0    +0.066     0         0    762,470     66,005
+rel-1.4    ECO        +0.731     0    +0.074     0         0    762,500     66,013
+rel-1.4    fix        +0.731     0    +0.074     0         0    762,500     66,013
+rel-1.4    lp         +0.504     0    +0.084     0         0    725,254     66,809
+rel-1.4    compact    +0.539     0    +0.072     0         0    727,978     68,467
 =========  =========  =========  ===  =========  ========  ===  ==========  ======
 
 bench-1 records the first full bench and mutant runs, which changed the
@@ -144,3 +149,6 @@ and the skew), compact-3 the recorded sign-off, whose first attempt
 failed electrical on one downsized net. lp-7 traces the low-power
 database's worst shift path to the downsizing stage and records the
 derivative's reset measures.
+
+release-1.4 (rel-1.4 in the table) records the release sign-off of the
+five databases from a clean checkout of 91daaa7.

@@ -19,6 +19,38 @@ ports on the south edge.
 
 ## Release
 
+Release 1.4 is commit 91daaa7. `make signoff SIGNOFF_FLAGS=--release`
+ran from a clean checkout of that commit standing beside the locked
+limits and gave SIGNOFF PASS for pdsch_jd, pdsch_jd_eco, pdsch_jd_fix,
+pdsch_jd_lp and pdsch_jd_compact in one run, with every own check of the
+five databases passing (127 minutes, the sign-off runs two
+at a time; run release-1.4). The base's, the ECO's, the fix's and the
+low-power database's final.def, final.gds and final.v and the
+synthesized netlists equal release 1.3's by SHA-256, and the compact
+derivative's equal those of its recorded sign-off (compact-3). Later
+commits (05ffff0 and after) change only run records and documents. The derivative's figures
+were recorded first by its own sign-off with `--record` (compact-3); the
+other four keep their recorded figures. The commits after release 1.3
+add the derivative's flow to the shared layout scripts as settings whose
+defaults keep the other databases' stages as they were, which the equal
+layouts show.
+
+Release 1.4 adds a fifth database, pdsch_jd_compact: release 1.3's
+low-power function in a 1.5:1 outline of 2288.96 x 1525.92 um
+(3,492,770 um2), 26% smaller than the released one, for a module design
+with less room (specification, section 14; integration notes, section
+13). Its ports and the edge and order of its pins are the low-power
+database's; its outline, pin places, macro places, grid, spare groups,
+scan chains and clock tree are its own.
+
+![Compact derivative](runs/compact.png)
+
+The fourth picture shows the derivative's routed cells, drawn as the
+first: the history SRAMs stand at the south and north edges of the core
+so that the gap between them opens into the central channel, and the
+hatched bands beside them and between the lane columns carry wiring
+only (`make compact-picture`).
+
 Release 1.3 is commit 05d27d8. `make signoff SIGNOFF_FLAGS=--release`
 ran from a clean checkout of that commit standing beside the locked limits
 and gave SIGNOFF PASS for pdsch_jd, pdsch_jd_eco, pdsch_jd_fix and
@@ -27,7 +59,8 @@ passing (120 minutes, the four sign-off runs two at a time; run
 release-1.3). The base's, the ECO's and the fix's final.def, final.gds and
 final.v and both synthesized netlists equal release 1.2's by SHA-256, and
 the low-power database's equal those of its recorded sign-off (lp-6).
-Later commits change only run records and documents. The low-power
+Its later commits, 4f7f5a2 and e5b985d, change only run records and
+documents. The low-power
 database's figures were recorded first by its own sign-off with
 `--record` (lp-6); the other three keep release 1.2's recorded figures.
 The commits after release 1.2's record (891b46f) add the low-power flow to
@@ -72,7 +105,7 @@ metal-only stage's own check and view rules (metal-checks, views-metal,
 metal-spef-check). None of them changed a rule or input of the base's or
 the ECO's build.
 
-Four databases are delivered. The base layout is signed off on the
+Five databases are delivered. The base layout is signed off on the
 original kit. The ECO database absorbs the kit update (eight banned cells,
 met1 to met3 capacitance raised by 15%) by a scripted ECO on the signed-off
 routed base, and is signed off on the updated kit. The fix database is the
@@ -80,7 +113,9 @@ ECO database with the counter fix, also on the updated kit. The low-power
 database, pdsch_jd_lp, implements the fix's function again from synthesis
 on the updated kit with a clock tree and a power recovery stage that bring
 its workload power under 104.0 mW, as a drop-in for the fix database
-(specification, section 13). Each comes with GDS, netlist, abstract LEF,
+(specification, section 13). The compact derivative, pdsch_jd_compact,
+lays the low-power netlist out again in a smaller outline
+(specification, section 14). Each comes with GDS, netlist, abstract LEF,
 Liberty timing views and SPEF for each corner, a standalone SDC, the pin
 order and the spare list (views/README.rst); doc/integration.rst holds
 the notes for the chip top.
@@ -101,43 +136,46 @@ downsizes cells while every path keeps 0.25 ns of setup slack
 
 ## Targets and results
 
-The table gives each target against the figures of the four databases.
+The table gives each target against the figures of the five databases.
 The base's and the ECO's are those of release 1.1 (release-1.1-record,
 equal to the release run's), which release 1.2 leaves unchanged; the fix's
 come from its recorded sign-off (fix-1), and the low-power database's
-from its recorded sign-off and own checks (lp-6), unless a row names
+from its recorded sign-off and own checks (lp-6), and the compact
+derivative's from its recorded sign-off and own checks (compact-3),
+unless a row names
 another run (runs/README.rst lists the runs and their records). Release
 1.0's figures are in runs/release-1.1.rst. The base is timed with the
-original kit, the ECO, the fix and the low-power database with the
-updated kit. SRAM timing and power rest on the
+original kit, the ECO, the fix, the low-power database and the
+derivative with the updated kit. SRAM timing and power rest on the
 macros' typical-only views and are estimates.
 
-| Target | Limit | Base | ECO | Fix | Low-power |
-|---|---|---|---|---|---|
-| Sign-off command with the release bars (release-1.3) | SIGNOFF PASS | SIGNOFF PASS, 32 checks (frozen, levels not applicable) | SIGNOFF PASS, 32 checks (levels, faults not applicable) | SIGNOFF PASS, 33 checks (levels not applicable) | SIGNOFF PASS, 33 checks (levels not applicable) |
-| Project's own checks | all pass | floorplan, spares, scan shift, four-state, clock, hold area, view SPEF pass | the same, and the ECO count and planted replacement pass | floorplan, spares, scan shift, clock, hold area, view SPEF, spares in use, masks, counter run outcomes and reference proof pass | floorplan, spares, scan shift, four-state (patched ID), clock, hold area, view SPEF, reference proof, arrival goals pass |
-| Throughput, clk_core cycles per symbol | at most 325 | 308 | 308 | 308 | 308 |
-| Mutants caught, all / control | 85% / 70% | 29 of 30 / 15 of 20 | the same | 29 of 30 / 15 of 20 on the patched RTL; 4 of 4 planted faults of the new logic | 29 of 30 / 15 of 20 on the patched RTL; 4 of 4 planted faults |
-| Coverage, lines / branches | 90% | 100% / 99.3% | the same | 100% / 99.3% | 100% / 99.3% |
-| Setup slack at ss_100C_1v60, 5% OCV, 0.4 ns, func / shift | at least 0 | +0.916 / +3.627 ns | +0.731 / +3.317 ns | +0.731 / +3.316 ns | +0.504 / +0.998 ns |
-| Hold slack, every corner | at least 0 | +0.066 ns (ff_n40C_1v95) | +0.074 ns | +0.074 ns | +0.084 ns |
-| clk_core insertion at ss with OCV, latest sink (own check) | at most 3.5 ns | 3.221 ns | 3.317 ns | 3.317 ns | 3.341 ns |
-| clk_core skew at ss with OCV (own check; sign-off's figure) | at most 0.7 ns | 0.562 ns (0.278 ns) | 0.594 ns (0.299 ns) | 0.594 ns (0.299 ns) | 0.617 ns (0.289 ns) |
-| Clock-pin slew at typical (own check; sign-off's figure) | at most 150 ps, 140 ps for room | 122 ps (118 ps) | 131 ps (125 ps) | 131 ps (125 ps) | 137 ps (127 ps) |
-| Port skew | as specified | 0.116 ns | 0.136 ns | 0.136 ns | 0.125 ns |
-| Mean clock arrival at the port registers, ss / ff (ns): clk_core, clk_fe, clk_reg | low-power: within 0.09 / 0.035 ns of the fix's | 2.936 / 1.120, 2.077 / 0.801, 0.970 / 0.375 | 3.027 / 1.154, 2.117 / 0.816, 0.999 / 0.385 | the same as the ECO's | 3.054 / 1.153, 2.101 / 0.798, 0.975 / 0.368 |
-| Outline | 1.5:1 at 45%, 4,700,000 to 4,726,000 um2 | 2660.18 x 1776.16 um (4,724,905 um2), 45.01% | the same | the same | the same; pins, pin shapes and pin order equal the fix's (frozen) |
-| Static IR drop per rail, 6 mW per SRAM, ideal met5 straps | at most 2% | 1.02 mV (0.064%) | 1.02 mV (0.064%) | 1.02 mV (0.064%) | 1.02 mV (0.064%) |
-| Static IR drop fed at the met5 strap ends (ir-endfed-2) | at most 2% | 6.19 mV (0.387%) | 6.33 mV (0.396%) | not run | 5.95 / 6.03 mV (0.377%), ir-endfed-lp |
-| Spare groups: reach from every placed cell, share of cell area | 150 um, 1 to 3% | 144 um, 2.45% (2.80% at placement) | 144 um, 2.45%, no spare moved | 10 spares used, the other 1,486 free and tied, no spare moved | the base's groups, placed by the same stage; spare check and its failing test pass |
-| Hand-off SPEF against the sign-off's extraction, each corner | within 1% | equal (views-spef-check) | equal | equal | within 1% (views-spef-check-lp) |
-| Hold buffers | under 8% of cell area | 182, 0.11% | 190, 0.12% | 190, 0.12%, none added | 215, 0.14% |
-| Signals on met1 to met4 | met5 grid only | no signal wire on met5 | the same | the same; masks changed: mcon, met1 to met4 and via to via3 | no signal wire on met5; every layer new |
-| DRC, LVS, antennas | clean | 0 DRC, LVS pass, antennas pass | the same | the same | the same |
-| Cells | about 36,000 planned, 72,000 ceiling | 48,675 synthesized, 66,005 placed and routed (1,632 of them spares and ties) | 66,013 | 66,013; reference 48,846 synthesized | 48,442 synthesized, 66,809 placed and routed |
-| Banned cells | none left | none (section 11 of the specification) | none | none | none; synthesised without them |
-| ECO changes | at most 8% of instances | | 8 of 66,005 (0.012%): 8 hold buffers; no spare moved; frozen ports, pins, pin order, outline, logic, clock tree and placement pass | no cell added, removed, resized or moved; 33 nets rerouted (ceiling 40); frozen base layers, placement, clock tree, ports, pins, pin order and outline pass |  |
-| Power on the workload at ss, 6 mW per SRAM | at most 104.0 mW for the low-power database, else reported | 111.1 mW | 112.6 mW | 112.6 mW | 103.9 mW |
+| Target | Limit | Base | ECO | Fix | Low-power | Compact |
+|---|---|---|---|---|---|---|
+| Sign-off command with the release bars (release-1.4) | SIGNOFF PASS | SIGNOFF PASS, 32 checks (frozen, levels not applicable) | SIGNOFF PASS, 32 checks (levels, faults not applicable) | SIGNOFF PASS, 33 checks (levels not applicable) | SIGNOFF PASS, 33 checks (levels not applicable) | SIGNOFF PASS, 33 checks (levels not applicable) |
+| Project's own checks | all pass | floorplan, spares, scan shift, four-state, clock, hold area, view SPEF pass | the same, and the ECO count and planted replacement pass | floorplan, spares, scan shift, clock, hold area, view SPEF, spares in use, masks, counter run outcomes and reference proof pass | floorplan, spares, scan shift, four-state (patched ID), clock, hold area, view SPEF, reference proof, arrival goals pass | floorplan with the outline, spares, scan shift, four-state (patched ID), clock, hold area, the stop in both modes, outline test, view SPEF pass |
+| Throughput, clk_core cycles per symbol | at most 325 | 308 | 308 | 308 | 308 | 308 |
+| Mutants caught, all / control | 85% / 70% | 29 of 30 / 15 of 20 | the same | 29 of 30 / 15 of 20 on the patched RTL; 4 of 4 planted faults of the new logic | 29 of 30 / 15 of 20 on the patched RTL; 4 of 4 planted faults | 29 of 30 / 15 of 20 on the patched RTL; 4 of 4 planted faults |
+| Coverage, lines / branches | 90% | 100% / 99.3% | the same | 100% / 99.3% | 100% / 99.3% | 100% / 99.3% |
+| Setup slack at ss_100C_1v60, 5% OCV, 0.4 ns, func / shift | at least 0 | +0.916 / +3.627 ns | +0.731 / +3.317 ns | +0.731 / +3.316 ns | +0.504 / +0.998 ns | +0.539 / +1.974 ns |
+| Hold slack, every corner | at least 0 | +0.066 ns (ff_n40C_1v95) | +0.074 ns | +0.074 ns | +0.084 ns | +0.072 ns |
+| clk_core insertion at ss with OCV, latest sink (own check) | at most 3.5 ns | 3.221 ns | 3.317 ns | 3.317 ns | 3.341 ns | 3.488 ns |
+| clk_core skew at ss with OCV (own check; sign-off's figure) | at most 0.7 ns | 0.562 ns (0.278 ns) | 0.594 ns (0.299 ns) | 0.594 ns (0.299 ns) | 0.617 ns (0.289 ns) | 0.658 ns (0.373 ns) |
+| Clock-pin slew at typical (own check; sign-off's figure) | at most 150 ps, 140 ps for room | 122 ps (118 ps) | 131 ps (125 ps) | 131 ps (125 ps) | 137 ps (127 ps) | 135 ps (129 ps) |
+| Port skew | as specified | 0.116 ns | 0.136 ns | 0.136 ns | 0.125 ns | 0.112 ns |
+| Mean clock arrival at the port registers, ss / ff (ns): clk_core, clk_fe, clk_reg | low-power: within 0.09 / 0.035 ns of the fix's | 2.936 / 1.120, 2.077 / 0.801, 0.970 / 0.375 | 3.027 / 1.154, 2.117 / 0.816, 0.999 / 0.385 | the same as the ECO's | 3.054 / 1.153, 2.101 / 0.798, 0.975 / 0.368 | 3.201 / 1.228, 2.032 / 0.777, 0.956 / 0.368, the derivative's own for its top |
+| Outline | 1.5:1 at 45%, 4,700,000 to 4,726,000 um2 | 2660.18 x 1776.16 um (4,724,905 um2), 45.01% | the same | the same | the same; pins, pin shapes and pin order equal the fix's (frozen) | its own: 1.5:1, at most 3,500,000 um2, 61% start, placed at most 70%: 2288.96 x 1525.92 um, 61.25% start, 66.9% placed; ports and pin order equal the low-power database's (frozen) |
+| Die area | released: 4,700,000 to 4,726,000 um2; compact: at most 3,500,000 um2 | 4,724,905 um2 | 4,724,905 um2 | 4,724,905 um2 | 4,724,905 um2 | 3,492,770 um2 (goal die_area_um2) |
+| Static IR drop per rail, 6 mW per SRAM, ideal met5 straps | at most 2% | 1.02 mV (0.064%) | 1.02 mV (0.064%) | 1.02 mV (0.064%) | 1.02 mV (0.064%) | 1.03 mV (0.065%) |
+| Static IR drop fed at the met5 strap ends (ir-endfed-2) | at most 2% | 6.19 mV (0.387%) | 6.33 mV (0.396%) | not run | 5.95 / 6.03 mV (0.377%), ir-endfed-lp | 5.59 / 5.58 mV (0.349%), ir-endfed-compact |
+| Spare groups: reach from every placed cell, share of cell area | 150 um, 1 to 3% | 144 um, 2.45% (2.80% at placement) | 144 um, 2.45%, no spare moved | 10 spares used, the other 1,486 free and tied, no spare moved | the base's groups, placed by the same stage; spare check and its failing test pass | 103 groups of its own, 146 um, 1.93% (2.09% at placement); failing test passes |
+| Hand-off SPEF against the sign-off's extraction, each corner | within 1% | equal (views-spef-check) | equal | equal | within 1% (views-spef-check-lp) | within 1% (views-spef-check-compact) |
+| Hold buffers | under 8% of cell area | 182, 0.11% | 190, 0.12% | 190, 0.12%, none added | 215, 0.14% | 373, 0.23% |
+| Signals on met1 to met4 | met5 grid only | no signal wire on met5 | the same | the same; masks changed: mcon, met1 to met4 and via to via3 | no signal wire on met5; every layer new | no signal wire on met5; every layer new |
+| DRC, LVS, antennas | clean | 0 DRC, LVS pass, antennas pass | the same | the same | the same | the same |
+| Cells | about 36,000 planned, 72,000 ceiling | 48,675 synthesized, 66,005 placed and routed (1,632 of them spares and ties) | 66,013 | 66,013; reference 48,846 synthesized | 48,442 synthesized, 66,809 placed and routed | 48,442 synthesized (the low-power synthesis), 68,467 placed and routed |
+| Banned cells | none left | none (section 11 of the specification) | none | none | none; synthesised without them | none; synthesised without them |
+| ECO changes | at most 8% of instances | | 8 of 66,005 (0.012%): 8 hold buffers; no spare moved; frozen ports, pins, pin order, outline, logic, clock tree and placement pass | no cell added, removed, resized or moved; 33 nets rerouted (ceiling 40); frozen base layers, placement, clock tree, ports, pins, pin order and outline pass |  |  |
+| Power on the workload at ss, 6 mW per SRAM | at most 104.0 mW for the low-power database and the compact derivative, else reported | 111.1 mW | 112.6 mW | 112.6 mW | 103.9 mW | 103.8 mW |
 
 The fix keeps every margin of the ECO database. Its worst setup and hold
 paths are the ECO's (the lane 0 scaling multiplier and des_data[38]), and
@@ -162,6 +200,30 @@ rose by 0.04 and 0.02 ns with the smaller cluster loads of the tree
 are tied and do not switch.
 
 ## Status
+
+Closed in release 1.4:
+
+- Area recovery: the compact derivative pdsch_jd_compact, SIGNOFF PASS
+  in a 1.5:1 die of 3,492,770 um2 at 103.8 mW, with every other target
+  held (runs compact-1 to compact-3). Its sign-off,
+  signoff/pdsch_jd_compact.toml, includes the locked limits without the
+  released outline, holds the die area to at most 3,500,000 um2 and the
+  power to at most 104.0 mW, and freezes the ports and the pin order
+  against the low-power database's layout.
+- The floorplan trial (run compact-1, two tries, the first of which
+  failed global route with 7,929 edges over in the narrow channels beside
+  the history SRAMs), the flow's closure (run compact-2), the outline as
+  the derivative's own requirement in the floorplan stage and check with
+  a failing test (`make compact-outline-test`), the specification's
+  section 14 and the findings C1 to C4 in doc/design_review.rst.
+- The low-power database's worst shift path (run lp-7): downsizing took
+  the reset bypass chain from +3.12 to +0.78 ns in the flow's extraction.
+  The derivative's flow keeps the reset paths' cells from downsizing,
+  plans the reset nets as buffer trees and holds the stop in both modes
+  (`make mode-stop-check`): +1.97 ns in shift.
+- The derivative's own checks (`make compact-checks`), its views in
+  views/compact, the end-fed IR drop study (`make ir-endfed-compact`,
+  5.59 mV) and its flow through placement with the outline test in CI.
 
 Closed in release 1.3:
 
@@ -237,6 +299,24 @@ the studies of release 1.0 (impact-1, ir-endfed-1, sram-derate-1).
 
 Open and known weaknesses:
 
+- The compact derivative keeps 0.18 mW under its 104.0 mW goal and 12 ps
+  under the 3.5 ns insertion limit. Its skew of 0.658 ns rests on nine
+  pads that the downsizing stage puts before early sinks on the routed
+  layout, because the tree stage's estimate misses the earliest sinks by
+  about 0.13 ns (run compact-2); the two tree settings tried before that
+  moved the skew the wrong way.
+- jd_est is not fenced to the centre of the derivative's central
+  channel, as the review's finding C3 asked; the placer keeps it at the
+  channel's east end, and its broadcast meets setup.
+- The derivative's placed timing reads -0.711 ns at placement on lane 1's
+  scaling multiplier, which the repair behind the tree closes; the
+  released placement read +0.758 ns.
+- The derivative's shift paths from rst_core_n still run about 6 ns from
+  the south-west reset pins to the planned trees' tops through repair
+  buffers; the trees themselves no longer bind (run lp-7).
+- The reset and downsizing measures of the derivative were not applied to
+  the released low-power database, which stays as release 1.3 built it.
+
 - The low-power database keeps 0.09 mW under its 104.0 mW target. Its
   clk_core skew of 0.617 ns and clock-pin slew of 137 ps keep less room than the
   fix database's, because lifted gates add a stage and the pads fill the
@@ -304,26 +384,30 @@ supplies, the banned-cell estimate), the floorplan and scan check,
 copy against the installed kit, and the fix's patched model checks and
 patched bench on the patched RTL (`make fix-bench`), and the low-power
 database's synthesis and flow through placement with the floorplan and
-spare checks and `signoff run --early` (`make lp-ci-flow`). `.ci/run`
-installs the Python packages and calls it; it takes about 12 minutes.
+spare checks and `signoff run --early` (`make lp-ci-flow`), and the
+compact derivative's flow through placement with the same checks and
+the outline test (`make compact-ci-flow`). `.ci/run` installs the Python
+packages and calls it; it takes about 12 minutes.
 
 `make signoff` rebuilds every result from a clean checkout: synthesis, every
 layout stage and the GDS of the base, the updated kit's copy, the ECO on the
 base's routed database, the fix's patched sources, reference synthesis and
 metal-only change on the ECO database, the low-power database's
-synthesis, layout and GDS, and the hand-off views of the four
-databases. It then runs the project's own checks on each (floorplan and
+synthesis, layout and GDS, the compact derivative's layout and GDS, and
+the hand-off views of the five databases. It then runs the project's own checks on each (floorplan and
 scan check, scan shift simulation of the routed netlist, four-state run of
 the RTL, clk_core insertion, skew and clock-pin slew, hold-buffer area, the
 spare groups and the spare check's own failing test, for the ECO the change
 count and the replacement of planted banned cells, and for the fix the
 reference proof, the counter run on the four designs, the spares in use
-and the mask comparison, and for the low-power database the reference
-proof and its four-state run) and the whole sign-off
-command for each configuration, signoff/pdsch_jd.toml,
-signoff/pdsch_jd_eco.toml, signoff/pdsch_jd_fix.toml and
-signoff/pdsch_jd_lp.toml, and then compares each database's view SPEF
-with the sign-off's extraction, in about three hours and up to 30 GB.
+and the mask comparison, for the low-power database the reference
+proof and its four-state run, and for the derivative the outline test
+and the stop in both modes) and the whole sign-off command for each
+configuration, signoff/pdsch_jd.toml, signoff/pdsch_jd_eco.toml,
+signoff/pdsch_jd_fix.toml, signoff/pdsch_jd_lp.toml and
+signoff/pdsch_jd_compact.toml, and then compares each database's view
+SPEF with the sign-off's extraction, in about three hours and up to
+30 GB.
 `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, `SIGNOFF_FLAGS=--release`
 applies the release bars.
 
@@ -343,11 +427,16 @@ against that sign-off's extraction, METAL_CHANGE naming the change file),
 `make lp-xprop`, `make views-lp` and `make publish-views-lp`,
 `make views-spef-check-lp`, `make signoff-run-lp`, `make lp-trial`,
 `make ir-endfed-lp` and `make lp-picture` (the low-power database),
+`make compact-placed`, `make compact`, `make compact-checks`,
+`make compact-outline-test`, `make mode-stop-check`, `make views-compact`
+and `make publish-views-compact`, `make views-spef-check-compact`,
+`make signoff-run-compact`, `make ir-endfed-compact` and
+`make compact-picture` (the compact derivative),
 `make spare-reach`, `make spare-check`,
 `make views-spef-check`, `make worst-paths`,
 `make picture`, `make equivalence`, `make bench`, `make model-check`. The
 layout stages save one database each under build/pnr/, build/eco/,
-build/fix/ and build/lp/, and a
+build/fix/, build/lp/ and build/compact/, and a
 stage runs again only when its inputs change. build/ may be a link to a
 folder elsewhere.
 
@@ -365,7 +454,7 @@ versions and steps.
 | doc/ | specification, interface, design review, integration notes |
 | rtl/ | SystemVerilog RTL, one module per file |
 | model/ | bit-accurate reference model and the case generator |
-| tests/cases/ | generated stimulus and expected outputs, the metal-only trial's change file |
+| tests/cases/ | generated stimulus and expected outputs, the metal-only trial's change file, the outlines that the floorplan stage must refuse |
 | tests/faults/ | planted faults of the review's findings and of the counter fix |
 | eco/ | the counter fix: patches of the RTL, model, bench and design description, and the metal-only change file |
 | tests/kit_update/ | test of the updated kit's copy |
@@ -373,7 +462,7 @@ versions and steps.
 | constraints/ | SDC by mode |
 | tools/ | tool commands, synthesis script, equivalence job |
 | flow/ | layout stages, spare stage, kit update, ECO and metal-only stages, hand-off views, studies |
-| scripts/ | floorplan, spare, clock, hold-area and ECO checks, spare list, studies, picture |
+| scripts/ | floorplan, spare, clock, hold-area and ECO checks, spare list, studies, region densities, picture |
 | signoff/ | sign-off configurations, limits, faults, studies |
-| views/ | committed hand-off views of the four databases |
+| views/ | committed hand-off views of the five databases |
 | runs/ | run table and records |
