@@ -109,12 +109,14 @@ set_output_delay {*}$outside -min 0.0          [get_ports {scan_out[7]}]
 # two-flop synchronisers take the hold risk, so hold is not timed there.
 
 # clk_fe to clk_core: the Gray write pointer's bits stay within one
-# sample of each other
+# sample of each other, and the drop toggle
 set_max_delay 12.8 -ignore_clock_latency -from [get_clocks clk_fe] -to [get_clocks clk_core]
 # clk_fe to clk_core: synchronised, no hold check
 set_false_path -hold -from [get_clocks clk_fe] -to [get_clocks clk_core]
 
-# clk_core to clk_fe: Gray read pointer and core reset level, as above
+# clk_core to clk_fe: Gray read pointer and core reset level, as above,
+# and the MODULATION value and code epoch, whose bits the bound keeps
+# within one clk_fe sample of each other
 set_max_delay 12.8 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fe]
 # clk_core to clk_fe: synchronised, no hold check
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fe]

@@ -10,10 +10,13 @@ module jd_corr (
   input  logic [14:0]                 scrambling_code,
   input  logic                        code_write,
   output logic                        code_busy,
+  output logic                        code_epoch,
 
   input  logic                        period_start,
   input  logic                        diag_valid,
-  input  logic                        diag_frame_start,
+  input  logic [11:0]                 diag_number,
+  input  logic                        diag_first,
+  input  logic                        diag_epoch,
   output logic                        chips_ready,
 
   input  logic [1:0]                  term_block,
@@ -44,6 +47,23 @@ module jd_corr (
     return {y[10] ^ y[7] ^ y[5] ^ y[0], y[17:1]};
   endfunction
 
+  // Sixteen steps at once, the chips of one symbol
+  function automatic logic [17:0] jump_x(input logic [17:0] x);
+    logic [17:0] result;
+    result = x;
+    for (int step = 0; step < 16; step++)
+      result = step_x(result);
+    return result;
+  endfunction
+
+  function automatic logic [17:0] jump_y(input logic [17:0] y);
+    logic [17:0] result;
+    result = y;
+    for (int step = 0; step < 16; step++)
+      result = step_y(result);
+    return result;
+  endfunction
+
   // Element i of the result is element i + amount, modulo 16
   function automatic logic [15:0][1:0] rotate(input logic [15:0][1:0] vector, input logic [3:0] amount);
     logic [15:0][1:0] result;
@@ -67,25 +87,29 @@ module jd_corr (
   // ---------------------------------------------------------------
   // Start state of the code
   // ---------------------------------------------------------------
-  logic [17:0] form_state;
-  logic [14:0] form_count;
-  logic        forming;
-  logic [17:0] start_state;
+  // Two start states: the front end marks each frame with the epoch in
+  // force at its first word, and a new code is formed into the other one.
+  logic [17:0]      form_state;
+  logic [14:0]      form_count;
+  logic             forming;
+  logic [1:0][17:0] start_state;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       form_state  <= 18'h00001;
       form_count  <= '0;
       forming     <= 1'b0;
-      start_state <= 18'h00001;
+      start_state <= {2{18'h00001}};
+      code_epoch  <= 1'b0;
     end else if (code_write) begin
       form_state <= 18'h00001;
       form_count <= scrambling_code;
       forming    <= 1'b1;
     end else if (forming) begin
       if (form_count == '0) begin
-        start_state <= form_state;
-        forming     <= 1'b0;
+        start_state[!code_epoch] <= form_state;
+        code_epoch               <= !code_epoch;
+        forming                  <= 1'b0;
       end else begin
         form_state <= step_x(form_state);
         form_count <= form_count - 15'd1;
@@ -103,6 +127,8 @@ module jd_corr (
   logic [17:0]      sequence_x;
   logic [17:0]      sequence_y;
   logic [4:0]       chips_left;
+  logic [11:0]      chips_number;
+  logic             skipping;
   logic             newest_valid;
   logic [15:0][1:0] chips_newest;
   logic [15:0][1:0] chips_middle;
@@ -116,9 +142,15 @@ module jd_corr (
                 ^ sequence_y[10] ^ sequence_y[11] ^ sequence_y[12] ^ sequence_y[13]
                 ^ sequence_y[14] ^ sequence_y[15];
 
+  // The generator restarts at the first stored symbol of a frame and then
+  // jumps one symbol a cycle up to the stored symbol's number, so that the
+  // chips of abandoned symbols are skipped.
+  assign skipping = (chips_left == 5'd16) && (chips_number != diag_number);
+
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       chips_left   <= '0;
+      chips_number <= '0;
       newest_valid <= 1'b0;
     end else if (abort) begin
       chips_left   <= '0;
@@ -126,17 +158,25 @@ module jd_corr (
     end else if (period_start) begin
       chips_left   <= diag_valid ? 5'd16 : 5'd0;
       newest_valid <= diag_valid;
+      if (diag_valid && diag_first)
+        chips_number <= '0;
     end else if (chips_left != '0) begin
-      chips_left <= chips_left - 5'd1;
+      if (!skipping)
+        chips_left <= chips_left - 5'd1;
+      if (chips_left == 5'd16)
+        chips_number <= chips_number + 12'd1;
     end
   end
 
   always_ff @(posedge datapath_clk) begin
     if (period_start && !abort) begin
-      if (diag_valid && diag_frame_start) begin
-        sequence_x <= start_state;
+      if (diag_valid && diag_first) begin
+        sequence_x <= start_state[diag_epoch];
         sequence_y <= '1;
       end
+    end else if (skipping) begin
+      sequence_x <= jump_x(sequence_x);
+      sequence_y <= jump_y(sequence_y);
     end else if (chips_left != '0) begin
       sequence_x <= step_x(sequence_x);
       sequence_y <= step_y(sequence_y);
@@ -156,7 +196,7 @@ module jd_corr (
         chips_oldest <= chips_middle;
         chips_middle <= chips_newest;
       end
-    end else if (chips_left != '0) begin
+    end else if ((chips_left != '0) && !skipping) begin
       chips_newest <= {{chip_q, chip_i ^ chip_q}, chips_newest[15:1]};
     end
   end

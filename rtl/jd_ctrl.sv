@@ -10,7 +10,6 @@ module jd_ctrl (
   input  logic       ch_valid,
   input  logic       ch_last,
   input  logic [1:0] ch_tag,
-  input  logic [1:0] modulation,
   output logic       running,
 
   // history
@@ -20,18 +19,23 @@ module jd_ctrl (
   output logic [3:0] read_slot,
   output logic [3:0] read_word,
   output logic [2:0] read_target,
-  input  logic       marker_valid,
-  input  logic       marker_slot_start,
-  input  logic       marker_frame_start,
-  input  logic       marker_follows,
-  input  logic [1:0] marker_tag,
+  input  logic        marker_valid,
+  input  logic [11:0] marker_number,
+  input  logic        marker_frame_start,
+  input  logic        marker_follows,
+  input  logic [1:0]  marker_tag,
+  input  logic        marker_first,
+  input  logic [1:0]  marker_modulation,
+  input  logic        marker_epoch,
 
   // diagonal and matrix stages
-  output logic       period_start,
-  output logic       diag_valid,
-  output logic       diag_frame_start,
-  output logic [1:0] diag_tag,
-  output logic [1:0] diag_modulation,
+  output logic        period_start,
+  output logic        diag_valid,
+  output logic [11:0] diag_number,
+  output logic        diag_first,
+  output logic        diag_epoch,
+  output logic [1:0]  diag_tag,
+  output logic [1:0]  diag_modulation,
   output logic       build_valid,
   output logic       build_bank,
   input  logic       diag_done,
@@ -108,11 +112,9 @@ module jd_ctrl (
   logic [4:0] next_count;
   logic       marker_have;
   logic       marker_wait;
-  logic       next_slot_start;
   logic       next_frame_start;
   logic       next_follows;
   logic [1:0] next_tag;
-  logic [1:0] last_modulation;
   logic       parity;
 
   // symbol in the lanes
@@ -131,6 +133,7 @@ module jd_ctrl (
   // symbol in the diagonal stage
   logic [3:0] diag_slot;
   logic       diag_follows;
+  logic       diag_frame_start;
 
   // lane schedule
   logic [1:0] issue_iteration;
@@ -215,7 +218,6 @@ module jd_ctrl (
   // Marker of the next stored symbol
   always_ff @(posedge clk) begin
     if (marker_valid) begin
-      next_slot_start  <= marker_slot_start;
       next_frame_start <= marker_frame_start;
       next_follows     <= marker_follows;
       next_tag         <= marker_tag;
@@ -225,21 +227,14 @@ module jd_ctrl (
   // ---------------------------------------------------------------
   // Symbol records
   // ---------------------------------------------------------------
-  logic [1:0] entering_modulation;
-
-  // The MODULATION register is sampled at slot starts; a frame start is one
-  assign entering_modulation = (next_slot_start || next_frame_start) ? modulation : last_modulation;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       parity          <= 1'b0;
-      last_modulation <= 2'd0;
       mf_lanes        <= 2'd0;
       mf_next         <= 2'd1;
       mf_diag         <= 2'd2;
     end else if (start) begin
       parity          <= !parity;
-      last_modulation <= entering_modulation;
       mf_lanes        <= mf_next;
       mf_next         <= mf_diag;
       mf_diag         <= mf_lanes;
@@ -263,7 +258,16 @@ module jd_ctrl (
       diag_follows       <= next_follows;
       diag_frame_start   <= next_frame_start;
       diag_tag           <= next_tag;
-      diag_modulation    <= entering_modulation;
+    end
+  end
+
+  // The history holds the marker until the next fetch, which waits for start
+  always_ff @(posedge clk) begin
+    if (start) begin
+      diag_number     <= marker_number;
+      diag_first      <= marker_first;
+      diag_epoch      <= marker_epoch;
+      diag_modulation <= marker_modulation;
     end
   end
 

@@ -32,10 +32,13 @@ module jd_hist (
 
   // marker of word 0
   output logic        marker_valid,
-  output logic        marker_slot_start,
+  output logic [11:0] marker_number,
   output logic        marker_frame_start,
   output logic        marker_follows,
-  output logic [1:0]  marker_tag
+  output logic [1:0]  marker_tag,
+  output logic        marker_first,
+  output logic [1:0]  marker_modulation,
+  output logic        marker_epoch
 );
 
   localparam logic [2:0] TARGET_BUILD  = 3'd0;
@@ -175,10 +178,13 @@ module jd_hist (
 
   always_ff @(posedge clk) begin
     if (data_valid && (data_target == TARGET_MARKER)) begin
-      marker_slot_start  <= antenna0[12];
+      marker_number      <= antenna0[11:0];
       marker_frame_start <= antenna0[13];
       marker_follows     <= antenna0[14];
       marker_tag         <= antenna0[16:15];
+      marker_first       <= antenna0[17];
+      marker_modulation  <= antenna0[19:18];
+      marker_epoch       <= antenna0[20];
     end
   end
 

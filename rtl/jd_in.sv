@@ -12,6 +12,8 @@ module jd_in (
   output logic [1:0][31:0] hist_data,
   output logic [4:0]       write_pointer,
   input  logic [4:0]       read_pointer,
+  input  logic [1:0]       modulation,
+  input  logic             code_epoch,
   output logic             drop_toggle
 );
 
@@ -69,6 +71,33 @@ module jd_in (
   end
 
   assign full = (write_count[4] != read_count[4]) && (write_count[3:0] == read_count[3:0]);
+
+  // ---------------------------------------------------------------
+  // Register values from the core
+  // ---------------------------------------------------------------
+  // Both MODULATION bits change at one clk_core edge, so a sample can mix
+  // old and new bits for one cycle only. A value is taken when two
+  // successive samples agree. These flops have no reset, so that a
+  // front-end reset alone does not lose the core's values.
+  logic [2:0] register_sample;
+  logic [2:0] register_last;
+  logic [1:0] front_modulation;
+  logic       front_epoch;
+
+  sync_bits #(.WIDTH(3)) u_register_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     ({code_epoch, modulation}),
+    .q     (register_sample)
+  );
+
+  always_ff @(posedge clk) begin
+    register_last <= register_sample;
+    if (register_sample == register_last) begin
+      front_epoch      <= register_sample[2];
+      front_modulation <= register_sample[1:0];
+    end
+  end
 
   // ---------------------------------------------------------------
   // Word decisions
@@ -133,20 +162,26 @@ module jd_in (
     end
   end
 
-  // One pulse per symbol counted in DROP_COUNT. A pulse, not a level change,
-  // so that a front-end reset clearing this flop cannot count as a drop.
+  // One change per symbol counted in DROP_COUNT. The core ignores the
+  // change that a front-end reset makes, and a core reset clears the level
+  // here while the core's synchroniser is held.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       drop_toggle <= 1'b0;
-    else
-      drop_toggle <= drop || counted_discard;
+    else if (core_reset)
+      drop_toggle <= 1'b0;
+    else if (drop || counted_discard)
+      drop_toggle <= !drop_toggle;
   end
 
   // ---------------------------------------------------------------
   // Symbol and slot numbering
   // ---------------------------------------------------------------
+  // Every symbol start counts, abandoned symbols included
   logic [11:0] symbol_number;
   logic [1:0]  slot_tag;
+  logic [1:0]  slot_modulation;
+  logic        frame_epoch;
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -161,10 +196,19 @@ module jd_in (
     end
   end
 
+  // Slot modulation and frame code, taken at the first word of the slot
+  always_ff @(posedge clk) begin
+    if (start && (word_slot_start || word_frame_start))
+      slot_modulation <= front_modulation;
+    if (start && word_frame_start)
+      frame_epoch <= front_epoch;
+  end
+
   // ---------------------------------------------------------------
   // Symbol fill
   // ---------------------------------------------------------------
   logic follows_state;
+  logic frame_open;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -172,11 +216,13 @@ module jd_in (
       marker_pending <= 2'b00;
       write_count    <= 5'd0;
       follows_state  <= 1'b0;
+      frame_open     <= 1'b0;
     end else if (core_reset) begin
       filling        <= 1'b0;
       marker_pending <= 2'b00;
       write_count    <= 5'd0;
       follows_state  <= 1'b0;
+      frame_open     <= 1'b0;
     end else begin
       if (accept)
         filling <= 1'b1;
@@ -195,6 +241,12 @@ module jd_in (
         follows_state <= 1'b0;
       else if (stored)
         follows_state <= 1'b1;
+
+      // A frame whose first symbol was abandoned is still open
+      if (stored)
+        frame_open <= 1'b0;
+      else if (start && word_frame_start)
+        frame_open <= 1'b1;
     end
   end
 
@@ -205,23 +257,25 @@ module jd_in (
       word_count <= word_count + 5'd1;
   end
 
-  // Marker of the symbol being stored
+  // Marker of the symbol being stored. A symbol that starts while another
+  // is filling abandons it, so it does not follow its stored predecessor.
   logic [3:0]  marker_slot;
-  logic        marker_slot_start;
   logic        marker_frame_start;
+  logic        marker_first;
   logic        marker_follows;
   logic [31:0] marker_word;
 
   always_ff @(posedge clk) begin
     if (accept) begin
       marker_slot        <= write_count[3:0];
-      marker_slot_start  <= word_slot_start || word_frame_start;
       marker_frame_start <= word_frame_start;
-      marker_follows     <= follows_state;
+      marker_first       <= word_frame_start || frame_open;
+      marker_follows     <= follows_state && !filling;
     end
   end
 
-  assign marker_word = {15'd0, slot_tag, marker_follows, marker_frame_start, marker_slot_start, symbol_number};
+  assign marker_word = {11'd0, frame_epoch, slot_modulation, marker_first, slot_tag,
+                        marker_follows, marker_frame_start, 1'b0, symbol_number};
 
   // ---------------------------------------------------------------
   // History SRAM ports

@@ -14,6 +14,7 @@ module jd_regs (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        reg_reset_core,
+  input  logic        fe_reset_core,
   output logic [14:0] scrambling_code,
   output logic        code_write,
   output logic [1:0]  modulation,
@@ -154,9 +155,12 @@ module jd_regs (
   assign write_lag_count    = write_access && (hold_index == LAG_COUNT);
   assign write_symbol_count = write_access && (hold_index == SYMBOL_COUNT);
 
-  // Drop events, rising edges of the synchronised pulse
+  // Drop events, changes of the synchronised toggle. A front-end reset
+  // clears the toggle; the change is judged one cycle late, by when
+  // fe_reset_core is up and masks it.
   logic drop_seen;
   logic drop_seen_last;
+  logic drop_seen_older;
   logic drop_event;
 
   sync_bits u_drop_sync (
@@ -167,13 +171,16 @@ module jd_regs (
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      drop_seen_last <= 1'b0;
-    else
-      drop_seen_last <= drop_seen;
+    if (!rst_n) begin
+      drop_seen_last  <= 1'b0;
+      drop_seen_older <= 1'b0;
+    end else begin
+      drop_seen_last  <= drop_seen;
+      drop_seen_older <= drop_seen_last;
+    end
   end
 
-  assign drop_event = drop_seen && !drop_seen_last;
+  assign drop_event = (drop_seen_last != drop_seen_older) && !fe_reset_core;
 
   // ---------------------------------------------------------------
   // Register bank

@@ -112,6 +112,8 @@ module pdsch_jd #(
   logic [4:0]       write_pointer;
   logic [4:0]       read_pointer;
   logic             drop_toggle;
+  logic [1:0]       modulation;
+  logic             code_epoch;
   logic             hist_read;
   logic [7:0]       hist_read_addr;
   logic [31:0]      hist_read_data0;
@@ -128,6 +130,8 @@ module pdsch_jd #(
     .hist_data     (hist_write_data),
     .write_pointer (write_pointer),
     .read_pointer  (read_pointer),
+    .modulation    (modulation),
+    .code_epoch    (code_epoch),
     .drop_toggle   (drop_toggle)
   );
 
@@ -164,10 +168,13 @@ module pdsch_jd #(
   logic [3:0]  y_index;
   logic [3:0]  y_lane;
   logic        marker_valid;
-  logic        marker_slot_start;
+  logic [11:0] marker_number;
   logic        marker_frame_start;
   logic        marker_follows;
   logic [1:0]  marker_tag;
+  logic        marker_first;
+  logic [1:0]  marker_modulation;
+  logic        marker_epoch;
 
   jd_hist u_hist (
     .clk                (clk_core),
@@ -190,21 +197,25 @@ module pdsch_jd #(
     .y_index            (y_index),
     .y_lane             (y_lane),
     .marker_valid       (marker_valid),
-    .marker_slot_start  (marker_slot_start),
+    .marker_number      (marker_number),
     .marker_frame_start (marker_frame_start),
     .marker_follows     (marker_follows),
-    .marker_tag         (marker_tag)
+    .marker_tag         (marker_tag),
+    .marker_first       (marker_first),
+    .marker_modulation  (marker_modulation),
+    .marker_epoch       (marker_epoch)
   );
 
   // ---------------------------------------------------------------
   // Sequencer
   // ---------------------------------------------------------------
-  logic [1:0] modulation;
-  logic       running;
-  logic       period_start;
-  logic       diag_valid;
-  logic       diag_frame_start;
-  logic [1:0] diag_tag;
+  logic        running;
+  logic        period_start;
+  logic        diag_valid;
+  logic [11:0] diag_number;
+  logic        diag_first;
+  logic        diag_epoch;
+  logic [1:0]  diag_tag;
   logic [1:0] diag_modulation;
   logic       build_valid;
   logic       build_bank;
@@ -238,7 +249,6 @@ module pdsch_jd #(
     .ch_valid           (ch_valid),
     .ch_last            (ch_data[46]),
     .ch_tag             (ch_data[45:44]),
-    .modulation         (modulation),
     .running            (running),
     .write_count        (write_count),
     .release_symbol     (release_symbol),
@@ -247,13 +257,18 @@ module pdsch_jd #(
     .read_word          (read_word),
     .read_target        (read_target),
     .marker_valid       (marker_valid),
-    .marker_slot_start  (marker_slot_start),
+    .marker_number      (marker_number),
     .marker_frame_start (marker_frame_start),
     .marker_follows     (marker_follows),
     .marker_tag         (marker_tag),
+    .marker_first       (marker_first),
+    .marker_modulation  (marker_modulation),
+    .marker_epoch       (marker_epoch),
     .period_start       (period_start),
     .diag_valid         (diag_valid),
-    .diag_frame_start   (diag_frame_start),
+    .diag_number        (diag_number),
+    .diag_first         (diag_first),
+    .diag_epoch         (diag_epoch),
     .diag_tag           (diag_tag),
     .diag_modulation    (diag_modulation),
     .build_valid        (build_valid),
@@ -307,9 +322,12 @@ module pdsch_jd #(
     .scrambling_code  (scrambling_code),
     .code_write       (code_write),
     .code_busy        (code_busy),
+    .code_epoch       (code_epoch),
     .period_start     (period_start),
     .diag_valid       (diag_valid),
-    .diag_frame_start (diag_frame_start),
+    .diag_number      (diag_number),
+    .diag_first       (diag_first),
+    .diag_epoch       (diag_epoch),
     .diag_tag         (diag_tag),
     .diag_modulation  (diag_modulation),
     .build_valid      (build_valid),
@@ -438,6 +456,7 @@ module pdsch_jd #(
     .clk             (clk_core),
     .rst_n           (rst_core_sync_n),
     .reg_reset_core  (reg_reset_core),
+    .fe_reset_core   (fe_reset_core),
     .scrambling_code (scrambling_code),
     .code_write      (code_write),
     .modulation      (modulation),

@@ -128,7 +128,12 @@ reason = "Gray symbol pointers of the history, each through sync_bits in the rea
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_in.drop_toggle"]
-reason = "drop event of the front end, through sync_bits into the core, where its edge counts a drop"
+reason = "drop toggle of the front end, through sync_bits into the core, where each change counts a drop"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.modulation", "u_build.u_corr.code_epoch"]
+reason = "MODULATION value and code epoch, through sync_bits into the front end, which takes a value only when two successive samples agree, since both MODULATION bits change at one clk_core edge"
 
 [[crossing]]
 scheme = "synchroniser"
