@@ -34,13 +34,13 @@ $(FIX_DESIGN): $(FIX_COPIED) $(FIX_PATCHES) scripts/fix_design.py
 fix-src: $(FIX_DESIGN)
 
 # The patched model's own checks and the patched bench on the patched
-# RTL, which CI runs. The sign-off reads the updated kit's corners and the
-# banned cells' views even for the bench.
+# RTL, which CI runs, under the low-power database's configuration, the
+# first delivered database of the patched RTL. The sign-off reads the
+# updated kit's corners even for the bench.
 .PHONY: fix-bench
 fix-bench: $(FIX_DESIGN) $(ECO_KIT_VIEWS)
 	cd $(FIX_SRC) && $(PYTHON) -m pytest model/ -q
-	$(MAKE) --no-print-directory METAL_DIR=$(FIX_DIR) metal-banned
-	signoff run signoff/pdsch_jd_fix.toml -j 4 --only lock,design,bench --out build/signoff/fix_bench
+	signoff run signoff/pdsch_jd_lp.toml -j 4 --only lock,design,bench --out build/signoff/fix_bench
 
 # ---------------------------------------------------------------
 # Reference

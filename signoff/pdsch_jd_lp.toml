@@ -128,7 +128,12 @@ reason = "Gray symbol pointers of the history, each through sync_bits in the rea
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_in.drop_toggle"]
-reason = "drop event of the front end, through sync_bits into the core, where its edge counts a drop"
+reason = "drop toggle of the front end, through sync_bits into the core, where each change counts a drop"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.modulation", "u_build.u_corr.code_epoch"]
+reason = "MODULATION value and code epoch, through sync_bits into the front end, which takes a value only when two successive samples agree, since both MODULATION bits change at one clk_core edge"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -161,9 +166,10 @@ modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronisers, and the resets stay released while the chains shift"
 
 # ---------------------------------------------------------------
-# Drop-in for the fix database
+# Drop-in for the ECO database
 # ---------------------------------------------------------------
-# The fix database's layout, with the reason for each kept item:
+# The ECO database's layout, whose pins and outline the counter fix kept,
+# with the reason for each kept item:
 #   ports      the block's ports are those of the top's netlist
 #   pins       the pin shapes are those of the abstract the top uses
 #   pin_order  the top's routing to the block stays
@@ -172,7 +178,7 @@ reason = "test_mode bypasses the reset synchronisers, and the resets stay releas
 # Every layer, the cells, the clock tree and the logic's mapping are
 # implemented again, so nothing else is kept.
 [frozen]
-start = "build/fix/final.def"
+start = "build/eco/final.def"
 keep  = ["ports", "pins", "pin_order", "outline"]
 
 # ---------------------------------------------------------------
