@@ -15,7 +15,7 @@
  
  GAIN_SHIFT      = 24
  MAX_CROSS_LAG   = 15
-@@ -282,6 +288,40 @@
+@@ -284,6 +290,40 @@
      data:    int
  
  
@@ -58,7 +58,7 @@
      index:       int
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -291,6 +291,34 @@
+@@ -384,6 +384,34 @@
  
  
  # ---------------------------------------------------------------
@@ -95,12 +95,13 @@
  if __name__ == "__main__":
 --- a/model/README.rst
 +++ b/model/README.rst
-@@ -47,5 +47,8 @@
-   despread word, and the MODULATION value written last before the first word
-   of its slot's first symbol. The test cases send both early enough for this
-   to hold.
+@@ -61,6 +61,9 @@
+   before the first word of its frame's first symbol, whether that first
+   symbol is stored or abandoned. The test cases send updates and writes early
+   enough for this to hold.
 +- DROP_COUNT, LAG_COUNT and SYMBOL_COUNT clear on a read as on a write, and
 +  an event in the cycle of the clearing access counts 1 in the next period
 +  (``Counter``). ID reads 4A440101.
- - The chips of a neighbour symbol are those of its own number in its frame,
-   so the symbol after the last of a frame uses chips 0 to 15 again.
+ 
+ Case files
+ ----------

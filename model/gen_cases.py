@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------
 import argparse
 import sys
-from dataclasses import dataclass
+from dataclasses import dataclass, field
 from pathlib import Path as FilePath
 
 import numpy as np
@@ -12,7 +12,7 @@ import jd_channel
 import jd_model
 from jd_codes import CODES
 from jd_model import (ADDRESS_MODULATION, ADDRESS_SCRAMBLING_CODE, MODULATION_NAMES, QAM16,
-                      QAM64, QPSK, Path, RegisterWrite, StoredSymbol, Update)
+                      QAM64, QPSK, InputSymbol, Path, RegisterWrite, Update)
 
 FRAME_LENGTH    = 24
 SLOT_LENGTH     = 8
@@ -40,18 +40,28 @@ class Scenario:
     description:       str
     amplitude:         np.ndarray = None
     gap:               int = None
+    frame_length:      int = FRAME_LENGTH
+    slot_length:       int = SLOT_LENGTH
+    count:             int = None          # input symbols, whole frames if None
+    abandons:          list = field(default_factory=list)    # (input index, words sent)
+    code_writes:       list = field(default_factory=list)    # (input index, code) after the first
+    early_writes:      list = field(default_factory=list)    # (run, write index, moved to, slot)
 
     @property
     def symbols(self):
-        return self.frames * FRAME_LENGTH
+        return self.count if self.count is not None else self.frames * self.frame_length
+
+    @property
+    def slots_per_frame(self):
+        return self.frame_length // self.slot_length
 
 
-def slot_start(slot):
-    return slot * SLOT_LENGTH
+def slot_start(slot, slot_length=SLOT_LENGTH):
+    return slot * slot_length
 
 
-def slot_tag(slot):
-    return (slot % SLOTS_PER_FRAME) & 3
+def slot_tag(slot, slots_per_frame=SLOTS_PER_FRAME):
+    return (slot % slots_per_frame) & 3
 
 
 def random_path(rng, magnitude_range, delay):
@@ -80,12 +90,13 @@ def random_entry(rng, strong=(15.5, 16.5), weak=(14.5, 15.5), delays=(None, None
     return tuple(antennas)
 
 
-def modulation_schedule(modulations):
+def modulation_schedule(modulations, slot_length=SLOT_LENGTH):
     """Slot 0 before traffic, every change in the middle of the slot before."""
     writes = [(0, modulations[0])]
     for slot in range(1, len(modulations)):
         if modulations[slot] != modulations[slot - 1]:
-            writes.append((slot_start(slot - 1) + SLOT_LENGTH // 2, modulations[slot]))
+            writes.append((slot_start(slot - 1, slot_length) + slot_length // 2,
+                           modulations[slot]))
     return writes
 
 
@@ -251,12 +262,96 @@ def case_zero(rng, seed):
                              "comes two symbols before frame 1, where the output starts"))
 
 
+def case_abandon(rng, seed):
+    frame_length = 24
+    slot_length = 6
+    count = 2 * frame_length + 4
+    slots = -(-count // slot_length)
+    slots_per_frame = frame_length // slot_length
+
+    # antenna 0 paths 6 chips apart, antenna 1 paths 7 apart
+    tag_entries = [random_entry(rng, delays=(random_delays(rng, 6), random_delays(rng, 7)))
+                   for _ in range(4)]
+    entries = [tag_entries[slot_tag(slot, slots_per_frame)] for slot in range(slots)]
+    modulations = [QAM16] * slots
+    modulations[2] = QAM64
+
+    # The second code is written 22 symbol periods after the first, over 20
+    # periods after the first forming ended, and its forming of 305 clk_core
+    # cycles ends within the two periods left before frame 1.
+    return Scenario(
+        name              = "abandon",
+        seed              = seed,
+        frames            = 2,
+        code_number       = 77,
+        modulations       = modulations,
+        entries           = entries,
+        updates           = [(0, slot) for slot in range(4)],
+        modulation_writes = modulation_schedule(modulations, slot_length),
+        snr_db            = 40.0,
+        frame_length      = frame_length,
+        slot_length       = slot_length,
+        count             = count,
+        abandons          = [(7, 6), (12, 17), (24, 11)],
+        code_writes       = [(22, 301)],
+        description       = ("16QAM in two frames of four slots and the start of a third, "
+                             "with 64QAM in slot 2 written in the middle of slot 1; all four "
+                             "channel entries sent before symbol 0, antenna 0 paths 6 chips "
+                             "apart and antenna 1 paths 7 apart, and almost no noise. Three "
+                             "symbols are abandoned: symbol 7 after 6 words, the first symbol "
+                             "of slot 2 (symbol 12) after 17 words and the first symbol of "
+                             "frame 1 (symbol 24) after 11 words, whose frame uses scrambling "
+                             "code 301 written before symbol 22"))
+
+
+# The bench sends this case twice. In the first run sym_ready is low for ten
+# symbol periods from four periods before symbol 40, and the write of slot 3's
+# value waits until three periods after symbol 40 is stored; in the second
+# there is no stall, and the write of slot 2's value is issued 1 ns after the
+# first word of symbol 20. The write indices below hold for both runs.
+def case_slots(rng, seed):
+    frame_length = 100
+    slot_length = 20
+    count = 4 * slot_length + 2
+    slots = -(-count // slot_length)
+    slots_per_frame = frame_length // slot_length
+    modulations = [QPSK, QAM16, QAM64, QPSK, QAM16]
+    write_index = {1: 10, 2: slot_length + 1, 3: 2 * slot_length + 4, 4: 3 * slot_length + 10}
+
+    tag_entries = [random_entry(rng) for _ in range(4)]
+    entries = [tag_entries[slot_tag(slot, slots_per_frame)] for slot in range(slots)]
+    return Scenario(
+        name              = "slots",
+        seed              = seed,
+        frames            = 1,
+        code_number       = 700,
+        modulations       = modulations,
+        entries           = entries,
+        updates           = [(0, slot) for slot in range(4)],
+        modulation_writes = [(0, modulations[0])] + [(write_index[slot], modulations[slot])
+                                                     for slot in range(1, slots)],
+        snr_db            = 26.0,
+        frame_length      = frame_length,
+        slot_length       = slot_length,
+        count             = count,
+        early_writes      = [("stall", write_index[3], 2 * slot_length, 2),
+                             ("early write", write_index[2], slot_length, 1)],
+        description       = ("one frame of slots of 20 symbols, four slots and the first two "
+                             "symbols of slot 4, with QPSK, 16QAM, 64QAM, QPSK and 16QAM; all "
+                             "four channel entries sent before symbol 0. The MODULATION value "
+                             "of slot S is written before symbol 10 of slot S-1, except slot "
+                             "2's, written before symbol 21, and slot 3's, written before "
+                             "symbol 44"))
+
+
 CASES = {
     "workload": (1101, case_workload),
     "mixed":    (2202, case_mixed),
     "gap":      (3303, case_gap),
     "large":    (4404, case_large),
     "zero":     (5505, case_zero),
+    "abandon":  (6606, case_abandon),
+    "slots":    (7707, case_slots),
 }
 
 
@@ -286,6 +381,10 @@ def register_word(index, address, data):
     return (index << 48) | (address << 32) | data
 
 
+def abandon_word(index, words):
+    return (index << 16) | words
+
+
 def write_hex(path, words, digits):
     lines = [HEADER] + [f"{word:0{digits}x}" for word in words]
     path.write_text("\n".join(lines) + "\n")
@@ -294,28 +393,31 @@ def write_hex(path, words, digits):
 # ---------------------------------------------------------------
 # Building a case
 # ---------------------------------------------------------------
-def stored_stream(despread_re, despread_im, frame_flags, slot_flags, gap=None):
+def input_stream(despread_re, despread_im, frame_flags, slot_flags, gap=None, abandoned=()):
     stream = []
     for index in range(len(despread_re)):
-        stream.append(StoredSymbol(
+        stream.append(InputSymbol(
             index       = index,
             despread_re = despread_re[index],
             despread_im = despread_im[index],
             frame_start = bool(frame_flags[index]),
             slot_start  = bool(slot_flags[index]),
-            follows     = index != 0 and index != gap))
+            follows     = index != 0 and index != gap,
+            abandoned   = index in abandoned))
     return stream
 
 
-def model_outputs(despread_re, despread_im, frame_flags, slot_flags, updates, writes, gap):
+def model_outputs(despread_re, despread_im, frame_flags, slot_flags, updates, writes, gap,
+                  abandoned=()):
     """Undisturbed run, the run resumed at the gap and each last symbol before it."""
-    full = jd_model.run(stored_stream(despread_re, despread_im, frame_flags, slot_flags),
+    full = jd_model.run(input_stream(despread_re, despread_im, frame_flags, slot_flags,
+                                     abandoned=abandoned),
                         updates, writes)
     after = []
     last = []
     last_first = NO_INDEX
     if gap is not None:
-        broken = stored_stream(despread_re, despread_im, frame_flags, slot_flags, gap)
+        broken = input_stream(despread_re, despread_im, frame_flags, slot_flags, gap, abandoned)
         resumed = jd_model.run(broken, updates, writes)
         after = [result for result in resumed.outputs if result.index >= gap]
         last_first = max(index for index in range(gap) if frame_flags[index])
@@ -328,8 +430,22 @@ def model_outputs(despread_re, despread_im, frame_flags, slot_flags, updates, wr
 def build(scenario, rng):
     count = scenario.symbols
     total = count + TAIL_SYMBOLS
-    numbers = [index % FRAME_LENGTH for index in range(total)]
-    slot_of = [min(index // SLOT_LENGTH, len(scenario.modulations) - 1) for index in range(total)]
+    frame_length = scenario.frame_length
+    slot_length = scenario.slot_length
+    numbers = [index % frame_length for index in range(total)]
+    slot_of = [min(index // slot_length, len(scenario.modulations) - 1) for index in range(total)]
+    abandoned = [index for index, _ in scenario.abandons]
+
+    # register writes
+    writes = [RegisterWrite(0, ADDRESS_SCRAMBLING_CODE, scenario.code_number)]
+    writes += [RegisterWrite(index, ADDRESS_SCRAMBLING_CODE, value)
+               for index, value in scenario.code_writes]
+    writes += [RegisterWrite(index, ADDRESS_MODULATION, value)
+               for index, value in scenario.modulation_writes]
+    register_words = [register_word(write.index, write.address, write.data) for write in writes]
+    code_numbers = [jd_model.latest_register(writes, ADDRESS_SCRAMBLING_CODE,
+                                             index - index % frame_length, 0, 0x7FFF)
+                    for index in range(total)]
 
     # transmitted symbols
     transmitted = np.zeros((total, CODES), dtype=complex)
@@ -340,17 +456,17 @@ def build(scenario, rng):
         transmitted[:count] *= scenario.amplitude
 
     # channel and rake
-    chips = jd_channel.transmit(transmitted, numbers, scenario.code_number)
+    chips = jd_channel.transmit(transmitted, numbers, code_numbers)
     noise = [jd_channel.awgn(rng, 1.0, len(chips) + jd_channel.MAX_DELAY) for _ in range(2)]
     entries = [scenario.entries[slot_of[index]] for index in range(count)]
     deviations = [np.sqrt(16.0 * jd_channel.path_power(entry) / 10.0 ** (scenario.snr_db / 10.0))
                   for entry in entries]
-    (despread_re, despread_im), _ = jd_channel.rake(chips, numbers, scenario.code_number,
+    (despread_re, despread_im), _ = jd_channel.rake(chips, numbers, code_numbers,
                                                     entries, noise, deviations)
 
     # despread words in random code and antenna order
-    frame_flags = [index % FRAME_LENGTH == 0 for index in range(count)]
-    slot_flags  = [index % SLOT_LENGTH == 0 for index in range(count)]
+    frame_flags = [index % frame_length == 0 for index in range(count)]
+    slot_flags  = [index % slot_length == 0 for index in range(count)]
     despread_words = []
     for index in range(count):
         for position, item in enumerate(rng.permutation(2 * CODES)):
@@ -364,7 +480,7 @@ def build(scenario, rng):
     update_words = []
     for index, slot in scenario.updates:
         entry = scenario.entries[slot]
-        tag = slot_tag(slot)
+        tag = slot_tag(slot, scenario.slots_per_frame)
         updates.append(Update(index, tag, entry))
         update_words.append(index)
         for position, item in enumerate(rng.permutation(4)):
@@ -372,15 +488,10 @@ def build(scenario, rng):
             last = position == 3
             update_words.append(channel_word(entry[antenna][path], path, antenna, tag, last))
 
-    # register writes
-    writes = [RegisterWrite(0, ADDRESS_SCRAMBLING_CODE, scenario.code_number)]
-    writes += [RegisterWrite(index, ADDRESS_MODULATION, value)
-               for index, value in scenario.modulation_writes]
-    register_words = [register_word(write.index, write.address, write.data) for write in writes]
-
     # model runs
     full, after, last, last_first = model_outputs(despread_re, despread_im, frame_flags,
-                                                  slot_flags, updates, writes, scenario.gap)
+                                                  slot_flags, updates, writes, scenario.gap,
+                                                  abandoned)
     for result in full.outputs:
         expected = scenario.modulations[slot_of[result.index]]
         if result.modulation != expected:
@@ -391,13 +502,17 @@ def build(scenario, rng):
     meta = [count, len(scenario.updates), len(writes), len(full.outputs),
             NO_INDEX if scenario.gap is None else scenario.gap, len(after),
             NO_INDEX if full.first is None else full.first,
-            FRAME_LENGTH, SLOT_LENGTH, len(last), last_first]
+            frame_length, slot_length, len(last), last_first, len(scenario.abandons)]
 
     return dict(
         meta           = meta,
         despread       = despread_words,
         update_words   = update_words,
         register_words = register_words,
+        abandon_words  = [abandon_word(index, words) for index, words in scenario.abandons],
+        stream         = (despread_re, despread_im, frame_flags, slot_flags),
+        updates        = updates,
+        writes         = writes,
         full           = full,
         after          = after,
         last           = last,
@@ -422,6 +537,64 @@ def decision_rate(results, transmitted, soft_of):
     return correct / total if total else float("nan")
 
 
+def stored_only(stream):
+    """The stream without its abandoned symbols.
+
+    The model then numbers the stored symbols alone and takes the stored
+    symbols on either side of an abandoned one as neighbours.
+    """
+    return [symbol for symbol in stream if not symbol.abandoned]
+
+
+def moved_write(writes, index, moved):
+    return [RegisterWrite(moved, write.address, write.data)
+            if write.address == ADDRESS_MODULATION and write.index == index else write
+            for write in writes]
+
+
+def differing(outputs, reference, low, high):
+    """Symbols from low to high - 1 whose words differ, and all output ones there."""
+    expected = {result.index: result.words for result in reference}
+    chosen = [result for result in outputs if low <= result.index < high]
+    changed = sum(int(result.words != expected.get(result.index)) for result in chosen)
+    return changed, len(chosen)
+
+
+def abandon_notes(scenario, data, transmitted):
+    outputs = data["full"].outputs
+    indices = [index for index, _ in scenario.abandons]
+    stream = input_stream(*data["stream"], abandoned=indices)
+    previous = jd_model.run(stored_only(stream), data["updates"], data["writes"]).outputs
+    ends = indices[1:] + [scenario.symbols]
+    counts = []
+    for index, end in zip(indices, ends):
+        changed, total = differing(previous, outputs, index + 1, end)
+        counts.append(f"{changed}/{total} after {index}")
+    first = indices[0]
+
+    def rate(results):
+        return 100 * decision_rate(results, transmitted, lambda result: result.softs[-1])
+
+    before = [result for result in outputs if result.index < first]
+    after = [result for result in outputs if result.index > first]
+    after_previous = [result for result in previous if result.index > first]
+    return (f"hard decisions right: {rate(before):.1f}% before the abandoned symbol, "
+            f"{rate(after):.1f}% after ({rate(after_previous):.1f}% with the numbering of "
+            f"stored symbols)  words changed by that numbering: {', '.join(counts)}")
+
+
+def early_write_notes(scenario, data):
+    outputs = data["full"].outputs
+    notes = []
+    for label, index, moved, slot in scenario.early_writes:
+        shifted = jd_model.run(input_stream(*data["stream"]), data["updates"],
+                               moved_write(data["writes"], index, moved)).outputs
+        low = slot_start(slot, scenario.slot_length)
+        changed, total = differing(shifted, outputs, low, low + scenario.slot_length)
+        notes.append(f"{label}: write {index} at {moved} changes {changed}/{total} of slot {slot}")
+    return "  ".join(notes)
+
+
 def summarise(scenario, data):
     full = data["full"]
     outputs = full.outputs
@@ -434,6 +607,11 @@ def summarise(scenario, data):
                     + np.sum(np.abs(data["despread_im"]) >= 32767))
     soft_parts = np.array([result.softs[-1] for result in outputs])
     transmitted = data["transmitted"]
+    notes = []
+    if scenario.abandons:
+        notes.append(abandon_notes(scenario, data, transmitted))
+    if scenario.early_writes:
+        notes.append(early_write_notes(scenario, data))
     return dict(
         symbols         = scenario.symbols,
         outputs         = len(outputs),
@@ -448,7 +626,8 @@ def summarise(scenario, data):
         lag_symbols     = full.lag_symbols,
         zero_diagonal   = full.zero_diagonal,
         after           = len(data["after"]),
-        last            = len(data["last"]))
+        last            = len(data["last"]),
+        notes           = "  ".join(notes))
 
 
 def summary_line(name, stats):
@@ -458,14 +637,15 @@ def summary_line(name, stats):
             f"(matched filter {100 * stats['matched_correct']:.2f}%)  "
             f"despread peak {stats['peak']} ({stats['saturated']} saturated)  "
             f"soft values at 12-bit limit {stats['soft_saturated']}  "
-            f"lag symbols {stats['lag_symbols']}  after {stats['after']}  last {stats['last']}")
+            f"lag symbols {stats['lag_symbols']}  after {stats['after']}  last {stats['last']}"
+            + (f"  {stats['notes']}" if stats["notes"] else ""))
 
 
 def readme_text(scenario, stats):
     lines = [
         f"Case {scenario.name}: {scenario.description}.",
-        f"It holds {scenario.symbols} input symbols (frames of {FRAME_LENGTH} symbols, slots of "
-        f"{SLOT_LENGTH}), scrambling code {scenario.code_number}, an SNR of "
+        f"It holds {scenario.symbols} input symbols (frames of {scenario.frame_length} symbols, "
+        f"slots of {scenario.slot_length}), scrambling code {scenario.code_number}, an SNR of "
         f"{scenario.snr_db:.0f} dB per code after despreading and combining, and "
         f"{stats['outputs']} output symbols from input symbol {stats['first']} on",
     ]
@@ -489,11 +669,15 @@ def words_of(results):
     return [word for result in results for word in result.words]
 
 
-def generate(name, output, seed=None):
+def make_scenario(name, seed=None):
     default_seed, maker = CASES[name]
     seed = default_seed if seed is None else seed
     rng = np.random.default_rng(seed)
-    scenario = maker(rng, seed)
+    return maker(rng, seed), rng
+
+
+def generate(name, output, seed=None):
+    scenario, rng = make_scenario(name, seed)
     data = build(scenario, rng)
     stats = summarise(scenario, data)
 
@@ -506,6 +690,10 @@ def generate(name, output, seed=None):
     write_hex(folder / "exp.hex",       words_of(data["full"].outputs), 8)
     write_hex(folder / "exp_after.hex", words_of(data["after"]),        8)
     write_hex(folder / "exp_last.hex",  words_of(data["last"]),         8)
+    if data["abandon_words"]:
+        write_hex(folder / "abandon.hex", data["abandon_words"], 8)
+    else:
+        (folder / "abandon.hex").unlink(missing_ok=True)
     (folder / "README").write_text(readme_text(scenario, stats))
     return stats
 

@@ -48,14 +48,14 @@ def scrambling(code_number, number):
     return (chips_re + 1j * chips_im) / np.sqrt(2.0)
 
 
-def transmit(symbols, numbers, code_number):
+def transmit(symbols, numbers, code_numbers):
     """Chip stream of consecutive symbols; numbers restart at each frame."""
     codes = ovsf_matrix()
     chips = np.zeros(len(symbols) * SPREADING, dtype=complex)
     for position, values in enumerate(symbols):
         spread = (values[:, None] * codes).sum(axis=0)
         chips[position * SPREADING:(position + 1) * SPREADING] = \
-            spread * scrambling(code_number, numbers[position])
+            spread * scrambling(code_numbers[position], numbers[position])
     return chips
 
 
@@ -73,13 +73,14 @@ def quantise(values):
     return real.astype(np.int64), imag.astype(np.int64)
 
 
-def rake(chips, numbers, code_number, entries, noise, deviations):
+def rake(chips, numbers, code_numbers, entries, noise, deviations):
     """Despread values (symbol, antenna, code - 1) as 16-bit integer parts.
 
     Each symbol is received through the channel entry it is detected with,
     so the model's matrices describe the interference exactly.  entries[n]
     holds ((path0, path1), (path0, path1)) of symbol n; noise[a] holds unit
-    noise of antenna a on the chip grid, scaled by deviations[n].
+    noise of antenna a on the chip grid, scaled by deviations[n], and
+    code_numbers[n] is the scrambling code of symbol n's frame.
     """
     codes = ovsf_matrix()
     count = len(entries)
@@ -91,7 +92,7 @@ def rake(chips, numbers, code_number, entries, noise, deviations):
 
     chip_offsets = np.arange(SPREADING)
     for position in range(count):
-        descrambler = np.conj(scrambling(code_number, numbers[position]))
+        descrambler = np.conj(scrambling(code_numbers[position], numbers[position]))
         for antenna, paths in enumerate(entries[position]):
             combined = np.zeros(CODES, dtype=complex)
             for path in paths:

@@ -78,18 +78,19 @@ def gain_products(path0, path1):
 # Correlation
 # ---------------------------------------------------------------
 @lru_cache(maxsize=65536)
-def correlation(code_number, previous, current, following, delta):
+def correlation(previous, current, following, delta):
     """rho of blocks -1, 0, +1 as integer arrays of shape (3, 15, 15).
 
-    previous and following are symbol numbers, or None for an absent
-    neighbour, whose chips then count as zero.
+    Each symbol is a (code number, symbol number) pair; previous and
+    following are None for an absent neighbour, whose chips then count as
+    zero.
     """
     codes = ovsf_matrix()
     window_re = np.zeros(3 * SPREADING, dtype=np.int64)
     window_im = np.zeros(3 * SPREADING, dtype=np.int64)
-    for position, number in enumerate((previous, current, following)):
-        if number is not None:
-            chips_re, chips_im = symbol_chips(code_number, number)
+    for position, symbol in enumerate((previous, current, following)):
+        if symbol is not None:
+            chips_re, chips_im = symbol_chips(*symbol)
             window_re[position * SPREADING:(position + 1) * SPREADING] = chips_re
             window_im[position * SPREADING:(position + 1) * SPREADING] = chips_im
 
@@ -143,7 +144,7 @@ def reciprocal(diagonal):
 
 
 @lru_cache(maxsize=4096)
-def symbol_terms(code_number, previous, current, following, entry):
+def symbol_terms(previous, current, following, entry):
     total_re = np.zeros((3, CODES, CODES), dtype=np.int64)
     total_im = np.zeros((3, CODES, CODES), dtype=np.int64)
     power_sum = 0
@@ -157,7 +158,7 @@ def symbol_terms(code_number, previous, current, following, entry):
             lag_exceeded = True
             continue
         for gain, lag in ((g01, delta), (g10, -delta)):
-            rho_re, rho_im = correlation(code_number, previous, current, following, lag)
+            rho_re, rho_im = correlation(previous, current, following, lag)
             total_re += gain[0] * rho_re - gain[1] * rho_im
             total_im += gain[0] * rho_im + gain[1] * rho_re
 
@@ -256,16 +257,17 @@ def soft_words(soft, modulation, frame_start):
 
 
 # ---------------------------------------------------------------
-# Stream of stored symbols
+# Stream of input symbols
 # ---------------------------------------------------------------
 @dataclass
-class StoredSymbol:
+class InputSymbol:
     index:       int               # input index, the time base of updates and writes
     despread_re: np.ndarray        # (2, 15): antenna, code - 1
     despread_im: np.ndarray
     frame_start: bool
     slot_start:  bool
-    follows:     bool
+    follows:     bool              # taken right after the symbol before it in the stream
+    abandoned:   bool = False
 
 
 @dataclass
@@ -302,23 +304,34 @@ class RunResult:
     zero_diagonal: bool = False
 
 
-def number_symbols(stored):
-    numbers = []
-    tags = []
+@dataclass
+class Numbering:
+    number:      int
+    tag:         int
+    slot_first:  int               # input index of the first symbol of its slot
+    frame_first: int               # input index of the first symbol of its frame
+
+
+def number_symbols(stream):
+    numbering = []
     number = None
     slot = None
-    for symbol in stored:
+    slot_first = None
+    frame_first = None
+    for symbol in stream:
         if symbol.frame_start:
             number = 0
             slot = 0
+            slot_first = frame_first = symbol.index
         elif number is None:
-            raise ValueError("the stored stream must begin at a frame start")
+            raise ValueError("the input stream must begin at a frame start")
         else:
             number += 1
-            slot += int(symbol.slot_start)
-        numbers.append(number & 0xFFF)
-        tags.append(slot & 3)
-    return numbers, tags
+            if symbol.slot_start:
+                slot += 1
+                slot_first = symbol.index
+        numbering.append(Numbering(number & 0xFFF, slot & 3, slot_first, frame_first))
+    return numbering
 
 
 def latest_entry(updates, tag, index):
@@ -340,44 +353,53 @@ def latest_register(writes, address, index, reset_value, width_mask, ignored=Non
     return value
 
 
-def run(stored, updates, writes):
-    """Soft-symbol output of the engine for a stream of stored symbols."""
+def run(stream, updates, writes):
+    """Soft-symbol output of the engine for a stream of input symbols."""
     result = RunResult()
-    if not stored:
+    if not stream:
         return result
     updates = sorted(updates, key=lambda update: update.index)
     writes  = sorted(writes, key=lambda write: write.index)
-    numbers, tags = number_symbols(stored)
+    numbering = number_symbols(stream)
+    stored = [position for position, symbol in enumerate(stream) if not symbol.abandoned]
 
-    # start-up: first frame start whose entry has been written
+    # start-up: first stored frame start whose entry has been written
     start = None
-    for position, symbol in enumerate(stored):
-        if symbol.frame_start and latest_entry(updates, tags[position], symbol.index) is not None:
-            start = position
+    for order, position in enumerate(stored):
+        symbol = stream[position]
+        if symbol.frame_start and latest_entry(updates, numbering[position].tag,
+                                               symbol.index) is not None:
+            start = order
             break
     if start is None:
         return result
-    result.first = stored[start].index
+    active = stored[start:]
+    result.first = stream[active[0]].index
+
+    # An abandoned symbol between two stored ones leaves both without that neighbour.
+    def linked(position):
+        return (position > active[0] and position < len(stream)
+                and stream[position].follows
+                and not stream[position].abandoned
+                and not stream[position - 1].abandoned)
+
+    def chips_of(position):
+        code_number = latest_register(writes, ADDRESS_SCRAMBLING_CODE,
+                                      numbering[position].frame_first, 0, 0x7FFF)
+        return code_number, numbering[position].number
 
     # diagonal stage: terms and matched-filter estimates
-    count = len(stored)
-    code_number = 0
-    modulation  = QPSK
     prepared = {}
-    for position in range(start, count):
-        symbol = stored[position]
-        if symbol.frame_start:
-            code_number = latest_register(writes, ADDRESS_SCRAMBLING_CODE, symbol.index, 0, 0x7FFF)
-        if symbol.frame_start or symbol.slot_start:
-            modulation = latest_register(writes, ADDRESS_MODULATION, symbol.index, QPSK, 0x3,
-                                         ignored=3)
-
-        entry = latest_entry(updates, tags[position], symbol.index) or ZERO_ENTRY
-        has_previous  = position > start and symbol.follows
-        has_following = position + 1 < count and stored[position + 1].follows
-        previous  = numbers[position - 1] if has_previous else None
-        following = numbers[position + 1] if has_following else None
-        terms = symbol_terms(code_number, previous, numbers[position], following, entry)
+    for position in active:
+        symbol = stream[position]
+        modulation = latest_register(writes, ADDRESS_MODULATION, numbering[position].slot_first,
+                                     QPSK, 0x3, ignored=3)
+        entry = latest_entry(updates, numbering[position].tag, symbol.index) or ZERO_ENTRY
+        has_previous  = linked(position)
+        has_following = linked(position + 1)
+        previous  = chips_of(position - 1) if has_previous else None
+        following = chips_of(position + 1) if has_following else None
+        terms = symbol_terms(previous, chips_of(position), following, entry)
 
         sum_re = symbol.despread_re[0] + symbol.despread_re[1]
         sum_im = symbol.despread_im[0] + symbol.despread_im[1]
@@ -389,16 +411,16 @@ def run(stored, updates, writes):
 
     # lanes: the last two stored symbols stay held
     previous_final = None
-    for position in range(start, count - 2):
+    for position in active[:-2]:
         terms, modulation, sum_re, sum_im, matched_soft, matched, has_previous, has_following = \
             prepared[position]
         next_matched = prepared[position + 1][5] if has_following else None
         softs, final = detect(sum_re, sum_im, terms, modulation, matched,
                               previous_final if has_previous else None, next_matched)
-        symbol = stored[position]
+        symbol = stream[position]
         result.outputs.append(SymbolResult(
             index       = symbol.index,
-            number      = numbers[position],
+            number      = numbering[position].number,
             frame_start = symbol.frame_start,
             modulation  = modulation,
             matched     = matched_soft,

@@ -13,31 +13,36 @@ import gen_cases
 import jd_channel
 import jd_codes
 import jd_model
-from jd_model import QAM16, QAM64, QPSK, Path, RegisterWrite, Update
+from jd_model import QAM16, QAM64, QPSK, InputSymbol, Path, RegisterWrite, Update
 
-CASE_NAMES = ("workload", "mixed", "gap", "large", "zero")
+CASE_NAMES = ("workload", "mixed", "gap", "large", "zero", "abandon", "slots")
 
 
 # ---------------------------------------------------------------
 # Helpers
 # ---------------------------------------------------------------
-def simulate(entry, modulation, count, seed, code_number=7):
-    """Noiseless stream of count symbols through one channel entry."""
+def simulate(entry, modulation, count, seed, code_number=7, abandoned=()):
+    """Noiseless stream of count symbols through one channel entry.
+
+    Nothing is transmitted in the periods of abandoned symbols.
+    """
     rng = np.random.default_rng(seed)
     total = count + gen_cases.TAIL_SYMBOLS
     numbers = [index % gen_cases.FRAME_LENGTH for index in range(total)]
     transmitted = jd_channel.random_symbols(rng, modulation, total)
-    chips = jd_channel.transmit(transmitted, numbers, code_number)
+    transmitted[list(abandoned)] = 0
+    chips = jd_channel.transmit(transmitted, numbers, [code_number] * total)
     noise = [np.zeros(len(chips) + jd_channel.MAX_DELAY, dtype=complex)] * 2
-    (despread_re, despread_im), _ = jd_channel.rake(chips, numbers, code_number,
+    (despread_re, despread_im), _ = jd_channel.rake(chips, numbers, [code_number] * total,
                                                     [entry] * count, noise, [0.0] * count)
     frame_flags = [index % gen_cases.FRAME_LENGTH == 0 for index in range(count)]
     slot_flags  = [index % gen_cases.SLOT_LENGTH == 0 for index in range(count)]
-    stream = gen_cases.stored_stream(despread_re, despread_im, frame_flags, slot_flags)
+    stream = gen_cases.input_stream(despread_re, despread_im, frame_flags, slot_flags,
+                                    abandoned=abandoned)
     updates = [Update(0, tag, entry) for tag in range(gen_cases.SLOTS_PER_FRAME)]
     writes = [RegisterWrite(0, jd_model.ADDRESS_SCRAMBLING_CODE, code_number),
               RegisterWrite(0, jd_model.ADDRESS_MODULATION, modulation)]
-    return transmitted, jd_model.run(stream, updates, writes)
+    return transmitted, stream, updates, writes
 
 
 def soft_error(results, transmitted, soft_of):
@@ -91,9 +96,12 @@ def test_scrambling_quadrature_taps():
 def test_correlation_against_direct_sum():
     codes = jd_codes.ovsf_matrix()
     code_number = 45
-    chips = {number: jd_channel.scrambling(code_number, number) for number in (9, 10, 11)}
+
+    # the following symbol starts a frame of another code
+    symbols = [(code_number, 9), (code_number, 10), (code_number + 1000, 11)]
+    chips = {number: jd_channel.scrambling(code, number) for code, number in symbols}
     for delta in (-15, -7, -1, 0, 1, 8, 15):
-        rho_re, rho_im = jd_model.correlation(code_number, 9, 10, 11, delta)
+        rho_re, rho_im = jd_model.correlation(*symbols, delta)
         for block in (-1, 0, 1):
             direct = np.zeros((15, 15), dtype=complex)
             for row in range(15):
@@ -106,7 +114,7 @@ def test_correlation_against_direct_sum():
                                                     * chips[10 + block][other])
             model = rho_re[block + 1] + 1j * rho_im[block + 1]
             assert np.allclose(model, direct), f"delta {delta}, block {block}"
-    rho_re, rho_im = jd_model.correlation(code_number, 9, 10, 11, 0)
+    rho_re, rho_im = jd_model.correlation(*symbols, 0)
     assert np.array_equal(rho_re[1], 16 * np.eye(15, dtype=np.int64))
     assert not rho_im.any() and not rho_re[0].any() and not rho_re[2].any()
 
@@ -163,7 +171,8 @@ def test_single_path_noiseless():
     entry = ((Path(5 << 12, 3 << 12, 17), Path(0, 0, 30)),
              (Path(-2 << 12, 6 << 12, 4), Path(0, 0, 0)))
     for modulation in (QPSK, QAM16, QAM64):
-        transmitted, result = simulate(entry, modulation, 48, seed=5 + modulation)
+        transmitted, stream, updates, writes = simulate(entry, modulation, 48, seed=5 + modulation)
+        result = jd_model.run(stream, updates, writes)
         assert len(result.outputs) == 46
         error = soft_error(result.outputs, transmitted, lambda output: output.softs[-1])
         worst = max(np.abs(error.real).max(), np.abs(error.imag).max())
@@ -173,7 +182,8 @@ def test_single_path_noiseless():
 def iteration_errors(modulation=QAM16):
     entry = ((Path(40000, -25000, 12), Path(-15000, 21000, 3)),
              (Path(-30000, -38000, 50), Path(26000, 9000, 61)))
-    transmitted, result = simulate(entry, modulation, 72, seed=11)
+    transmitted, stream, updates, writes = simulate(entry, modulation, 72, seed=11)
+    result = jd_model.run(stream, updates, writes)
     errors = [soft_error(result.outputs, transmitted, lambda output: output.matched)]
     for iteration in range(jd_model.ITERATIONS):
         errors.append(soft_error(result.outputs, transmitted,
@@ -187,6 +197,75 @@ def test_iterations_reduce_error():
           + ", ".join(f"{value:.1f}" for value in rms))
     assert rms[1] < rms[0] and rms[2] < rms[1] and rms[3] <= rms[2]
     assert rms[3] < 0.25 * rms[0]
+
+
+# ---------------------------------------------------------------
+# Abandoned symbols
+# ---------------------------------------------------------------
+def test_abandoned_symbols_numbered():
+    flags = [(True, True), (False, False), (False, True), (False, False),
+             (True, True), (False, False), (False, True)]
+    abandoned = (1, 2, 4)
+    stream = [InputSymbol(index, None, None, frame, slot, index != 0, index in abandoned)
+              for index, (frame, slot) in enumerate(flags)]
+    numbering = jd_model.number_symbols(stream)
+    assert [item.number for item in numbering] == [0, 1, 2, 3, 0, 1, 2]
+    assert [item.tag for item in numbering] == [0, 0, 1, 1, 0, 0, 1]
+    assert [item.slot_first for item in numbering] == [0, 0, 2, 2, 4, 4, 6]
+    assert [item.frame_first for item in numbering] == [0, 0, 0, 0, 4, 4, 4]
+
+
+def test_abandoned_symbols_leave_no_neighbour():
+    entry = ((Path(60000, -25000, 12), Path(-9000, 11000, 6)),
+             (Path(-30000, -48000, 50), Path(12000, 5000, 43)))
+    abandoned = (9, 24)
+    transmitted, stream, updates, writes = simulate(entry, QAM16, 48, seed=3,
+                                                    abandoned=abandoned)
+    result = jd_model.run(stream, updates, writes)
+    kept = [index for index in range(46) if index not in abandoned]
+    assert [output.index for output in result.outputs] == kept
+    assert [output.number for output in result.outputs] == [index % 24 for index in kept]
+    error = soft_error(result.outputs, transmitted, lambda output: output.softs[-1])
+    worst = max(np.abs(error.real).max(), np.abs(error.imag).max())
+    assert worst < 32, f"soft error {worst:.1f}"
+
+    # numbered from the stored symbols alone, with neighbours across the gaps
+    previous = jd_model.run(gen_cases.stored_only(stream), updates, writes)
+    error = soft_error([output for output in previous.outputs if output.index > abandoned[0]],
+                       transmitted, lambda output: output.softs[-1])
+    assert max(np.abs(error.real).max(), np.abs(error.imag).max()) > 100
+
+
+def test_cases_catch_numbering_and_write_point():
+    """Stored-only numbering, or writes taken a slot early, change the words."""
+    root = gen_cases.DEFAULT_OUTPUT
+
+    # numbering and neighbours across abandoned symbols
+    case = decode_case(root / "abandon")
+    abandoned = [index for index, _ in case["abandons"]]
+    stream = gen_cases.input_stream(case["despread_re"], case["despread_im"],
+                                    case["frame_flags"], case["slot_flags"], abandoned=abandoned)
+    expected = jd_model.run(stream, case["updates"], case["writes"]).outputs
+    previous = jd_model.run(gen_cases.stored_only(stream), case["updates"],
+                            case["writes"]).outputs
+    assert len(abandoned) >= 3
+    for index, end in zip(abandoned, abandoned[1:] + [case["meta"][0]]):
+        changed, total = gen_cases.differing(previous, expected, index + 1, end)
+        assert total and changed == total, f"after symbol {index}: {changed} of {total} change"
+
+    # MODULATION writes applied one slot early
+    scenario, _ = gen_cases.make_scenario("slots")
+    case = decode_case(root / "slots")
+    stream = gen_cases.input_stream(case["despread_re"], case["despread_im"],
+                                    case["frame_flags"], case["slot_flags"])
+    expected = jd_model.run(stream, case["updates"], case["writes"]).outputs
+    assert scenario.early_writes
+    for _, index, moved, slot in scenario.early_writes:
+        early = jd_model.run(stream, case["updates"],
+                             gen_cases.moved_write(case["writes"], index, moved)).outputs
+        low = slot * scenario.slot_length
+        changed, total = gen_cases.differing(early, expected, low, low + scenario.slot_length)
+        assert total and changed == total, f"write {index} at {moved}: {changed} of {total}"
 
 
 # ---------------------------------------------------------------
@@ -210,9 +289,21 @@ def test_generator_deterministic():
 
 def decode_case(folder):
     meta = read_hex(folder / "meta.hex", 8)
-    assert len(meta) == 11, "meta.hex has not 11 words"
+    assert len(meta) == 12, "meta.hex has not 12 words"
     count, update_count, write_count, output_count, gap, after_count, first, \
-        frame_length, slot_length, last_count, last_first = meta
+        frame_length, slot_length, last_count, last_first, abandon_count = meta
+
+    # abandoned symbols
+    abandons = []
+    if abandon_count:
+        abandons = [(word >> 16, word & 0xFFFF) for word in read_hex(folder / "abandon.hex", 8)]
+        assert len(abandons) == abandon_count
+        assert all(0 < words < 30 for _, words in abandons)
+        assert all(index < count for index, _ in abandons)
+        indices = [index for index, _ in abandons]
+        assert indices == sorted(set(indices)), "abandoned symbols out of order"
+    else:
+        assert not (folder / "abandon.hex").exists(), "abandon.hex with no abandoned symbol"
 
     # despread words
     despread = read_hex(folder / "des.hex", 10)
@@ -263,7 +354,7 @@ def decode_case(folder):
     gap_index = None if gap == gen_cases.NO_INDEX else gap
     return dict(meta=meta, despread_re=despread_re, despread_im=despread_im,
                 frame_flags=frame_flags, slot_flags=slot_flags, updates=updates,
-                writes=writes, gap=gap_index)
+                writes=writes, gap=gap_index, abandons=abandons)
 
 
 def test_case_files_reproduce():
@@ -272,14 +363,16 @@ def test_case_files_reproduce():
         folder = root / name
         assert (folder / "README").is_file(), f"{name}: README missing"
         case = decode_case(folder)
-        count, _, _, output_count, gap, after_count, first, _, _, last_count, last_first = \
+        count, _, _, output_count, gap, after_count, first, _, _, last_count, last_first, _ = \
             case["meta"]
+        abandoned = [index for index, _ in case["abandons"]]
         full, after, last, expected_last_first = gen_cases.model_outputs(
             case["despread_re"], case["despread_im"], case["frame_flags"], case["slot_flags"],
-            case["updates"], case["writes"], case["gap"])
+            case["updates"], case["writes"], case["gap"], abandoned)
 
+        stored = count - first - sum(int(index >= first) for index in abandoned)
         assert first == full.first, f"{name}: first_out"
-        assert output_count == count - first - 2 == len(full.outputs), f"{name}: n_out"
+        assert output_count == stored - 2 == len(full.outputs), f"{name}: n_out"
         assert read_hex(folder / "exp.hex", 8) == gen_cases.words_of(full.outputs), \
             f"{name}: exp.hex"
         assert after_count == len(after) and last_count == len(last), f"{name}: counts"
