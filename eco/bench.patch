@@ -9,7 +9,7 @@
  
    localparam int BIT_ZERO_DIAGONAL = 0;
    localparam int BIT_DROPPED       = 1;
-@@ -463,6 +463,7 @@
+@@ -501,6 +501,7 @@
    localparam int READY_HIGH   = 0;
    localparam int READY_LOW    = 1;
    localparam int READY_RANDOM = 2;
@@ -17,7 +17,7 @@
  
    int ready_mode;
    int ready_left;
-@@ -472,6 +473,8 @@
+@@ -510,6 +511,8 @@
      case (ready_mode)
        READY_HIGH: sym_ready <= 1'b1;
        READY_LOW:  sym_ready <= 1'b0;
@@ -26,7 +26,7 @@
        default: begin
          if (ready_left <= 0) begin
            ready_level = !ready_level;
-@@ -538,6 +541,56 @@
+@@ -576,6 +579,56 @@
      last_rdata = reg_rdata;
    end
  
@@ -83,7 +83,7 @@
    bit          reg_lock;
    bit          reg_abort;
    bit          req_raised;
-@@ -635,6 +688,7 @@
+@@ -684,6 +737,7 @@
      wait (!host_busy);
      value    = host_value;
      done     = host_done;
@@ -91,7 +91,7 @@
      reg_lock = 1'b0;
    endtask
  
-@@ -1081,17 +1135,18 @@
+@@ -1134,17 +1188,18 @@
      shadow_modulation = 2'd0;
    endtask
  
@@ -116,7 +116,7 @@
      reg_read(ADDR_STATUS, status);
      if (status[BIT_ZERO_DIAGONAL] != zero || status[BIT_DROPPED] != (drops != 0)
          || status[BIT_CODE_BUSY]
-@@ -1117,19 +1172,20 @@
+@@ -1170,19 +1225,20 @@
        "channel":
          if (symbol == 4 || symbol == first_out - 2)
            reg_expect(ADDR_STATUS, 32'h0, 32'h0000_0200);
@@ -150,7 +150,7 @@
        "registers":
          register_checks(symbol);
        "large":
-@@ -1298,6 +1354,7 @@
+@@ -1476,6 +1532,7 @@
      logic [31:0] again;
      int          lags;
      int          received;
@@ -158,7 +158,7 @@
      if (symbol == 0) begin
        reg_expect(ADDR_ID, ID_VALUE);
        reg_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FEFF);
-@@ -1337,23 +1394,26 @@
+@@ -1515,23 +1572,26 @@
        reg_write(ADDR_DROP_COUNT, 32'hFFFF_FFFF);
        reg_expect(ADDR_DROP_COUNT, 32'h0);
        reg_read(ADDR_LAG_COUNT, value);
@@ -192,7 +192,20 @@
        reg_expect(ADDR_STATUS, 32'h0000_0204, 32'h0000_0306);
        reg_write(ADDR_STATUS, 32'h0000_0304);
        reg_expect(ADDR_STATUS, 32'h0000_0200, 32'h0000_0306);
-@@ -1388,40 +1448,163 @@
+@@ -1615,9 +1675,9 @@
+     reg_read(ADDR_STATUS, status);
+     note($sformatf("DROP_COUNT reads %0d before the burst of %0d words and %0d after it",
+                    first_read, BURST_WORDS, second_read));
+-    if (second_read - first_read != 32'(BURST_WORDS))
+-      fail($sformatf("DROP_COUNT rose from %0d to %0d over a burst of %0d drops", first_read,
+-                     second_read, BURST_WORDS));
++    if (second_read != 32'(BURST_WORDS))
++      fail($sformatf("DROP_COUNT reads %0d after a burst of %0d drops, %0d before it", second_read,
++                     BURST_WORDS, first_read));
+     if (!status[BIT_DROPPED])
+       fail($sformatf("STATUS reads %08h after a burst of drops", status));
+ 
+@@ -1630,40 +1690,163 @@
    endtask
  
    // -------------------------------------------------------------
@@ -369,7 +382,7 @@
      load_case("gap");
      if (gap_sym < 0 || last_first < 0 || first_out != 0)
        fail("case gap has no gap or does not start at symbol 0");
-@@ -1431,20 +1614,75 @@
+@@ -1673,21 +1856,77 @@
      short_stall = gap_sym + frame_len + 2;
      if (stall_start <= last_first || short_stall + 12 >= n_sym)
        fail("case gap is too short for the two stalls");
@@ -401,6 +414,7 @@
 -    expect_words(prefix + 15, SOURCE_AFTER, 0, n_after * 15, "stall, after the gap");
 -    note($sformatf("stall: symbols %0d to %0d dropped", last_stored + 1, gap_sym - 1));
 -    expect_final_registers(out_symbols, 0, -1);
+-    slots_behind_stall("stall, case slots");
 +                 "stall_counters, last stored symbol");
 +    expect_words(prefix + 15, SOURCE_AFTER, 0, n_after * 15, "stall_counters, after the gap");
 +    note($sformatf("stall_counters: symbols %0d to %0d dropped", last_stored + 1, gap_sym - 1));
@@ -448,12 +462,14 @@
 +    note($sformatf("stall_counters: %0d reads sum to %0d symbols and %0d lag symbols", reads_made,
 +                   counter_taken[COUNT_SYMBOL], counter_taken[COUNT_LAG]));
 +
++    slots_behind_stall("stall_counters, case slots");
++
 +    // ID last, so that a block with the released counters fails on their sums first
 +    reg_expect(ADDR_ID, ID_VALUE);
    endtask
  
-   // -------------------------------------------------------------
-@@ -1583,19 +1821,45 @@
+   // sym_ready falls 4 symbol periods before the first word of slot 2 and
+@@ -1864,19 +2103,45 @@
    // -------------------------------------------------------------
    // Run: reset_reg
    // -------------------------------------------------------------
@@ -509,7 +525,7 @@
        begin
          wait (req_raised);
          repeat (position)
-@@ -1604,6 +1868,9 @@
+@@ -1885,6 +2150,9 @@
          pulse_reg_reset();
        end
      join
@@ -519,7 +535,7 @@
      wait (rst_reg_n);
      reg_abort = 1'b0;
      reg_access(1'b0, ADDR_ID, 32'h0, value, done, 1'b1);
-@@ -1611,22 +1878,32 @@
+@@ -1892,22 +2160,32 @@
        fail($sformatf("the read of ID raised right after rst_reg_n rose returned %08h", value));
      reg_expect(ADDR_SCRAMBLING, shadow_code);
      reg_expect(ADDR_MODULATION, 32'(shadow_modulation));
@@ -562,7 +578,7 @@
      for (int i = 0; i < n_sym; i++)
        fe_period[i] = NOMINAL_PERIOD;
      ready_mode  = READY_RANDOM;
-@@ -1638,16 +1915,28 @@
+@@ -1919,16 +2197,28 @@
        send_symbols(0, n_sym - 1);
        begin
          wait (current_symbol == frame_len + 6);
@@ -594,7 +610,7 @@
    endtask
  
    // -------------------------------------------------------------
-@@ -1705,11 +1994,11 @@
+@@ -1986,11 +2276,11 @@
        short_pass(10, "reset_all, after rst_fe_n");
        begin
          wait (current_symbol == 5);
@@ -608,7 +624,7 @@
    endtask
  
    // -------------------------------------------------------------
-@@ -1791,7 +2080,8 @@
+@@ -2072,7 +2362,8 @@
        begin
          wait (current_symbol >= 6);
          for (int p = 0; p < 10; p++) begin
@@ -618,7 +634,7 @@
            repeat (3)
              @(posedge clk_reg);
          end
-@@ -1884,6 +2174,9 @@
+@@ -2166,6 +2457,9 @@
      cleared_symbols   = 0;
      symbol_count_base = 0;
      fade_symbol       = -1;
@@ -628,7 +644,7 @@
      mark              = 0;
      n_sym             = 0;
      n_upd             = 0;
-@@ -1904,18 +2197,18 @@
+@@ -2187,18 +2481,18 @@
      note($sformatf("run %s, seed %0d", test_name, seed));
  
      case (test_name)

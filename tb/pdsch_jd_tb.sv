@@ -39,6 +39,7 @@ module pdsch_jd_tb;
   localparam int  SYMBOL_CYCLES  = 326;
   localparam int  ENGINE_BUDGET  = 325;
   localparam real DRIVE_DELAY    = 1.0;
+  localparam real WRITE_MARGIN   = 150.0;
 
   localparam int SOURCE_EXP   = 0;
   localparam int SOURCE_AFTER = 1;
@@ -106,6 +107,7 @@ module pdsch_jd_tb;
   // Verdict
   // -------------------------------------------------------------
   string test_name;
+  string hook_run;
   string case_root;
   bit    failed;
   real   deadline_ns;
@@ -192,6 +194,7 @@ module pdsch_jd_tb;
   int slot_len;
   int n_last;
   int last_first;
+  int n_abandon;
 
   logic [31:0] meta_word  [16];
   logic [39:0] des_word   [MAX_SYMBOLS * 30];
@@ -200,10 +203,14 @@ module pdsch_jd_tb;
   logic [31:0] exp_word   [MAX_WORDS];
   logic [31:0] after_word [MAX_WORDS];
   logic [31:0] last_word  [MAX_WORDS];
+  logic [31:0] abandon_word [MAX_SYMBOLS];
 
   bit sym_frame_start [MAX_SYMBOLS];
   bit sym_slot_start  [MAX_SYMBOLS];
+  int sym_slot        [MAX_SYMBOLS];
   int sym_tag         [MAX_SYMBOLS];
+  bit sym_abandoned   [MAX_SYMBOLS];
+  int sym_words_sent  [MAX_SYMBOLS];
 
   int upd_symbol   [MAX_UPDATES];
   int upd_tag      [MAX_UPDATES];
@@ -214,11 +221,10 @@ module pdsch_jd_tb;
   int upd_delay    [MAX_UPDATES];
   bit upd_sent     [MAX_UPDATES];
 
-  int          write_symbol   [MAX_WRITES];
-  logic [15:0] write_address  [MAX_WRITES];
-  logic [31:0] write_data     [MAX_WRITES];
-  int          write_previous [MAX_WRITES];
-  bit          write_done     [MAX_WRITES];
+  int          write_symbol  [MAX_WRITES];
+  logic [15:0] write_address [MAX_WRITES];
+  logic [31:0] write_data    [MAX_WRITES];
+  bit          write_done    [MAX_WRITES];
 
   function automatic int count_words(input string path);
     int    fd;
@@ -273,13 +279,16 @@ module pdsch_jd_tb;
     int    count;
     int    slot;
     int    tag;
+    int    symbol;
+    int    sent;
+    int    fd;
     folder = {case_root, "/", name, "/"};
 
     // meta
     count = count_words({folder, "meta.hex"});
-    if (count < 11)
-      fail($sformatf("%smeta.hex holds %0d words, 11 are needed", folder, count));
-    $readmemh({folder, "meta.hex"}, meta_word, 0, 10);
+    if (count < 11 || count > 12)
+      fail($sformatf("%smeta.hex holds %0d words, 11 or 12 are needed", folder, count));
+    $readmemh({folder, "meta.hex"}, meta_word, 0, count - 1);
     n_sym      = int'(meta_word[0]);
     n_upd      = int'(meta_word[1]);
     n_reg      = int'(meta_word[2]);
@@ -291,9 +300,11 @@ module pdsch_jd_tb;
     slot_len   = int'(meta_word[8]);
     n_last     = int'(meta_word[9]);
     last_first = meta_word[10] == 32'hFFFF_FFFF ? -1 : int'(meta_word[10]);
-    if (n_sym < 4 || n_sym > MAX_SYMBOLS || n_upd > MAX_UPDATES || n_reg > MAX_WRITES)
-      fail($sformatf("case %s: %0d symbols, %0d updates, %0d writes exceed the bench",
-                     name, n_sym, n_upd, n_reg));
+    n_abandon  = count == 12 ? int'(meta_word[11]) : 0;
+    if (n_sym < 4 || n_sym > MAX_SYMBOLS || n_upd > MAX_UPDATES || n_reg > MAX_WRITES
+        || n_abandon < 0 || n_abandon > MAX_SYMBOLS)
+      fail($sformatf("case %s: %0d symbols, %0d updates, %0d writes, %0d abandoned %s", name,
+                     n_sym, n_upd, n_reg, n_abandon, "exceed the bench"));
     if (n_out > 0 && first_out < 0)
       fail($sformatf("case %s has output but no first output symbol", name));
 
@@ -316,6 +327,35 @@ module pdsch_jd_tb;
     if (n_last > 0)
       $readmemh({folder, "exp_last.hex"}, last_word, 0, n_last * 15 - 1);
 
+    // abandoned symbols
+    for (int i = 0; i < MAX_SYMBOLS; i++) begin
+      sym_abandoned[i]  = 1'b0;
+      sym_words_sent[i] = 30;
+    end
+    if (n_abandon > 0) begin
+      expect_count(folder, "abandon.hex", n_abandon, MAX_SYMBOLS);
+      $readmemh({folder, "abandon.hex"}, abandon_word, 0, n_abandon - 1);
+    end else begin
+      fd = $fopen({folder, "abandon.hex"}, "r");
+      if (fd != 0) begin
+        $fclose(fd);
+        expect_count(folder, "abandon.hex", 0, MAX_SYMBOLS);
+      end
+    end
+    for (int a = 0; a < n_abandon; a++) begin
+      symbol = int'(abandon_word[a][31:16]);
+      sent   = int'(abandon_word[a][15:0]);
+      if (symbol >= n_sym - 1 || sent < 1 || sent > 29)
+        fail($sformatf("case %s: abandoned symbol %0d after %0d words is not in the stream", name,
+                       symbol, sent));
+      else if (sym_abandoned[symbol])
+        fail($sformatf("case %s: symbol %0d is abandoned twice", name, symbol));
+      else begin
+        sym_abandoned[symbol]  = 1'b1;
+        sym_words_sent[symbol] = sent;
+      end
+    end
+
     // symbol flags and slot tags
     slot = -1;
     for (int i = 0; i < n_sym; i++) begin
@@ -330,7 +370,8 @@ module pdsch_jd_tb;
         slot = 0;
       else if (sym_slot_start[i] && slot >= 0)
         slot++;
-      sym_tag[i] = slot < 0 ? -1 : slot & 3;
+      sym_slot[i] = slot;
+      sym_tag[i]  = slot < 0 ? -1 : slot & 3;
     end
 
     // channel updates
@@ -349,7 +390,7 @@ module pdsch_jd_tb;
           upd_target[u] = i;
       upd_previous[u] = -1;
       for (int i = 0; i < upd_target[u] && i < n_sym; i++)
-        if (sym_tag[i] == tag)
+        if (sym_tag[i] == tag && !sym_abandoned[i])
           upd_previous[u] = i;
       upd_trigger[u] = upd_symbol[u];
       upd_word_at[u] = -1;
@@ -358,19 +399,16 @@ module pdsch_jd_tb;
 
     // register writes
     for (int r = 0; r < n_reg; r++) begin
-      write_symbol[r]   = int'(reg_word[r][63:48]);
-      write_address[r]  = reg_word[r][47:32];
-      write_data[r]     = reg_word[r][31:0];
-      write_previous[r] = -1;
-      for (int i = 0; i < write_symbol[r] && i < n_sym; i++)
-        if (sym_slot_start[i])
-          write_previous[r] = i;
+      write_symbol[r]  = int'(reg_word[r][63:48]);
+      write_address[r] = reg_word[r][47:32];
+      write_data[r]    = reg_word[r][31:0];
       if (write_symbol[r] >= n_sym)
         fail($sformatf("case %s: register write %0d is due before symbol %0d", name, r,
                        write_symbol[r]));
     end
-    note($sformatf("case %s: %0d symbols, %0d updates, %0d writes, %0d outputs from symbol %0d",
-                   name, n_sym, n_upd, n_reg, n_out, first_out));
+    note($sformatf("case %s: %0d symbols, %0d abandoned, %0d updates, %0d writes, %0d outputs %s",
+                   name, n_sym, n_abandon, n_upd, n_reg, n_out,
+                   $sformatf("from symbol %0d", first_out)));
   endtask
 
   function automatic logic [31:0] source_word(input int source, input int index);
@@ -543,7 +581,8 @@ module pdsch_jd_tb;
   bit          req_raised;
   logic [31:0] shadow_code;
   logic [1:0]  shadow_modulation;
-  longint      code_ready_cycle;
+  real         code_ready_ns;
+  real         modulation_ack_ns;
 
   // One host process drives the register port; reg_access hands it a request
   // and waits. An immediate request is driven at once, so that the first
@@ -555,6 +594,8 @@ module pdsch_jd_tb;
   bit          host_immediate;
   logic [31:0] host_value;
   bit          host_done;
+  real         host_ack_ns;
+  real         req_raised_ns;
 
   initial begin : register_host
     int waited;
@@ -578,15 +619,17 @@ module pdsch_jd_tb;
         reg_wdata = host_data;
         reg_req   = 1'b1;
       end
-      req_raised = 1'b1;
-      waited     = 0;
+      req_raised    = 1'b1;
+      req_raised_ns = $realtime;
+      waited        = 0;
       forever begin
         @(posedge clk_reg);
         if (reg_abort)
           break;
         if (reg_ack) begin
-          host_value = reg_rdata;
-          host_done  = 1'b1;
+          host_value  = reg_rdata;
+          host_done   = 1'b1;
+          host_ack_ns = $realtime;
           break;
         end
         waited = (rst_core_n && rst_reg_n) ? waited + 1 : 0;
@@ -610,13 +653,19 @@ module pdsch_jd_tb;
             fail($sformatf("reg_ack stayed high after the access to %04h", host_address));
         end while (reg_ack);
       end
+      // The start state is formed code + 4 clk_core cycles after the write,
+      // and a frame must begin at least 150 ns after that.
       if (host_done && host_write) begin
         if (host_address == ADDR_SCRAMBLING) begin
-          shadow_code      = host_data & 32'h7FFF;
-          code_ready_cycle = core_cycle + longint'(host_data & 32'h7FFF) + 40;
+          shadow_code   = host_data & 32'h7FFF;
+          code_ready_ns = host_ack_ns + real'((host_data & 32'h7FFF) + 4) * 2.0 * core_half
+                          + WRITE_MARGIN;
         end
-        if (host_address == ADDR_MODULATION && host_data[1:0] != 2'd3)
-          shadow_modulation = host_data[1:0];
+        if (host_address == ADDR_MODULATION) begin
+          modulation_ack_ns = host_ack_ns;
+          if (host_data[1:0] != 2'd3)
+            shadow_modulation = host_data[1:0];
+        end
       end
       host_busy = 1'b0;
     end
@@ -666,8 +715,8 @@ module pdsch_jd_tb;
   // Input order and the update window
   // -------------------------------------------------------------
   // ordinal gives the place of an input symbol in the output, or -1 where the
-  // symbol gives no output. A symbol has entered the diagonal stage once the
-  // symbol two places before it has started to leave.
+  // symbol gives no output, as an abandoned one. A symbol has entered the
+  // diagonal stage once the symbol two places before it has started to leave.
   int ordinal [MAX_SYMBOLS];
   bit drop_known;
   int last_stored;
@@ -688,8 +737,13 @@ module pdsch_jd_tb;
   endtask
 
   function automatic void set_order(input int base);
+    int place;
+    place = base;
     for (int i = 0; i < MAX_SYMBOLS; i++)
-      ordinal[i] = (first_out >= 0 && i >= first_out && i < n_sym) ? base + i - first_out : -1;
+      if (first_out >= 0 && i >= first_out && i < n_sym && !sym_abandoned[i])
+        ordinal[i] = place++;
+      else
+        ordinal[i] = -1;
   endfunction
 
   // -------------------------------------------------------------
@@ -854,20 +908,21 @@ module pdsch_jd_tb;
   function automatic int first_fade(input int first, input int last);
     int u;
     for (int i = first; i <= last; i++) begin
-      u = sym_tag[i] < 0 ? -1 : latest_update(sym_tag[i], i);
+      u = sym_tag[i] < 0 || sym_abandoned[i] ? -1 : latest_update(sym_tag[i], i);
       if (u >= 0 && update_fades(u))
         return i;
     end
     return -1;
   endfunction
 
-  // Symbols from first to last whose entry leaves out an antenna's cross terms
+  // Stored symbols from first to last whose entry leaves out an antenna's cross
+  // terms
   function automatic int lag_symbols(input int first, input int last);
     int count;
     int u;
     count = 0;
     for (int i = first; i <= last; i++) begin
-      u = sym_tag[i] < 0 ? -1 : latest_update(sym_tag[i], i);
+      u = sym_tag[i] < 0 || sym_abandoned[i] ? -1 : latest_update(sym_tag[i], i);
       if (u >= 0 && update_lags(u))
         count++;
     end
@@ -896,8 +951,6 @@ module pdsch_jd_tb;
   task automatic case_writes(input int symbol);
     for (int r = 0; r < n_reg; r++)
       if (write_symbol[r] == symbol && !write_done[r]) begin
-        if (write_address[r] == ADDR_MODULATION)
-          wait_entered(write_previous[r]);
         reg_write(write_address[r], write_data[r]);
         write_done[r] = 1'b1;
       end
@@ -934,9 +987,9 @@ module pdsch_jd_tb;
         if (stream_stop)
           break;
         case_writes(i);
-        if (sym_frame_start[i])
-          while (core_cycle < code_ready_cycle)
-            @(posedge clk_fe);
+        while ($realtime < modulation_ack_ns + WRITE_MARGIN
+               || (sym_frame_start[i] && $realtime < code_ready_ns))
+          @(posedge clk_fe);
         updates_before(i);
         @(posedge clk_fe);
         first_word_cycle[i] = fe_cycle;
@@ -1113,7 +1166,7 @@ module pdsch_jd_tb;
   int     fade_symbol;
 
   task automatic symbol_hook(input int symbol);
-    case (test_name)
+    case (hook_run)
       "channel":
         if (symbol == 4 || symbol == first_out - 2)
           reg_expect(ADDR_STATUS, 32'h0, 32'h0000_0200);
@@ -1145,7 +1198,7 @@ module pdsch_jd_tb;
   endtask
 
   task automatic word_hook(input int symbol, input int word, output bit abandon);
-    abandon = 1'b0;
+    abandon = word >= sym_words_sent[symbol];
     if (test_name == "reset_fe" && symbol == hook_symbol && word == hook_word) begin
       fe_reset_in_symbol(symbol, word);
       abandon = 1'b1;
@@ -1197,27 +1250,132 @@ module pdsch_jd_tb;
   endtask
 
   // -------------------------------------------------------------
-  // Runs: mixed, large and channel
+  // Case slots: the point at which MODULATION applies
   // -------------------------------------------------------------
-  task automatic run_stream_case(input string name);
-    load_case(name);
+  localparam int SLOTS_LENGTH = 20;
+
+  function automatic int slot_first(input int slot);
+    for (int i = 0; i < n_sym; i++)
+      if (sym_slot[i] == slot)
+        return i;
+    return -1;
+  endfunction
+
+  // MODULATION value written last before the first word of an input symbol
+  function automatic logic [1:0] case_modulation(input int symbol);
+    logic [1:0] value;
+    int         latest;
+    value  = 2'd0;
+    latest = -1;
+    for (int r = 0; r < n_reg; r++)
+      if (write_address[r] == ADDR_MODULATION && write_symbol[r] <= symbol
+          && write_symbol[r] >= latest && write_data[r][1:0] != 2'd3) begin
+        value  = write_data[r][1:0];
+        latest = write_symbol[r];
+      end
+    return value;
+  endfunction
+
+  // The single MODULATION write of the case during the slot before a slot,
+  // which must change the value
+  function automatic int slot_write(input int slot);
+    int first;
+    int next;
+    int found;
+    int count;
+    first = slot_first(slot - 1);
+    next  = slot_first(slot);
+    found = -1;
+    count = 0;
+    for (int r = 0; r < n_reg; r++)
+      if (write_address[r] == ADDR_MODULATION && write_symbol[r] > first
+          && write_symbol[r] <= next) begin
+        found = r;
+        count++;
+      end
+    if (first < 0 || next < 0 || count != 1
+        || case_modulation(next) == case_modulation(first))
+      fail($sformatf("case slots has %0d MODULATION writes for slot %0d, %s", count, slot,
+                     "where one that changes the value is needed"));
+    return found;
+  endfunction
+
+  // A pass of case slots after a power-on reset, with sym_ready high. The
+  // write that sets the modulation of the given slot is left to the run.
+  task automatic slots_pass_start(input int slot, output int write, output int from);
+    hook_run   = "";
+    ready_mode = READY_HIGH;
+    drop_known = 1'b0;
+    load_case("slots");
+    if (slot_len != SLOTS_LENGTH || first_out < 0 || slot_first(3) < 0)
+      fail($sformatf("case slots has slots of %0d symbols, %0d in all, output from %0d", slot_len,
+                     n_sym, first_out));
     for (int i = 0; i < n_sym; i++)
       fe_period[i] = NOMINAL_PERIOD;
-    deadline_ns = 1.6 * n_sym * NOMINAL_PERIOD * FE_PERIOD + 60000.0;
+    deadline_ns = $realtime + 1.8 * n_sym * NOMINAL_PERIOD * FE_PERIOD + 60000.0;
     power_on_reset();
+    expect_reset_registers();
+    write = slot_write(slot);
     new_pass();
-    send_symbols(0, n_sym - 1);
-    wait_words(n_out * 15);
+    write_done[write] = 1'b1;
+    from = got_count;
+  endtask
+
+  task automatic slots_pass_end(input int from, input string what);
+    wait_words(from + n_out * 15);
     settle();
-    expect_total(n_out * 15, name);
-    expect_words(0, SOURCE_EXP, 0, n_out * 15, name);
+    expect_total(from + n_out * 15, what);
+    expect_words(from, SOURCE_EXP, 0, n_out * 15, what);
     expect_final_registers(n_out, 0, lag_symbols(first_out, n_sym - 1));
   endtask
 
+  // The write is raised at once rather than on the next clk_reg edge.
+  task automatic moved_write(input int write);
+    logic [31:0] value;
+    bit          done;
+    reg_access(1'b1, write_address[write], write_data[write], value, done, 1'b1);
+    if (!done)
+      fail($sformatf("the MODULATION write of symbol %0d was cut short", write_symbol[write]));
+    note($sformatf("MODULATION %0d, due before symbol %0d, raised at %0.1f ns, acknowledged %s",
+                   write_data[write], write_symbol[write], req_raised_ns,
+                   $sformatf("at %0.1f ns", host_ack_ns)));
+  endtask
+
+  // -------------------------------------------------------------
+  // Runs: mixed, large and channel
+  // -------------------------------------------------------------
+  task automatic run_stream_case(input string name);
+    int from;
+    load_case(name);
+    for (int i = 0; i < n_sym; i++)
+      fe_period[i] = NOMINAL_PERIOD;
+    deadline_ns = $realtime + 1.6 * n_sym * NOMINAL_PERIOD * FE_PERIOD + 60000.0;
+    power_on_reset();
+    new_pass();
+    from = got_count;
+    send_symbols(0, n_sym - 1);
+    wait_words(from + n_out * 15);
+    settle();
+    expect_total(from + n_out * 15, name);
+    expect_words(from, SOURCE_EXP, 0, n_out * 15, name);
+    expect_final_registers(n_out, 0, lag_symbols(first_out, n_sym - 1));
+  endtask
+
+  // Case abandon follows after a power-on reset. Its abandoned symbols end
+  // after a few words, and the next symbol comes at the next symbol period.
   task automatic run_mixed();
     run_stream_case("mixed");
     note($sformatf("LAG_COUNT matched %0d symbols without cross terms",
                    lag_symbols(first_out, n_sym - 1)));
+
+    // abandoned symbols
+    hook_run = "";
+    load_case("abandon");
+    if (n_abandon == 0)
+      fail("case abandon has no abandoned symbol");
+    run_stream_case("abandon");
+    note($sformatf("abandon: %0d abandoned symbols, %0d output symbols matched", n_abandon,
+                   n_out));
   endtask
 
   // STATUS.zero_diagonal is clear until the faded slot reaches the diagonal
@@ -1253,6 +1411,9 @@ module pdsch_jd_tb;
   // slot early, one symbol early, a few core cycles before the first word, and
   // after a few words of that symbol.
   task automatic run_channel();
+    int write;
+    int from;
+    int first;
     load_case("zero");
     for (int u = 0; u < n_upd; u++) begin
       case (u % 4)
@@ -1285,6 +1446,23 @@ module pdsch_jd_tb;
     expect_total(n_out * 15, "channel");
     expect_words(0, SOURCE_EXP, 0, n_out * 15, "channel");
     expect_final_registers(n_out, 0, lag_symbols(first_out, n_sym - 1));
+
+    // slot 2's MODULATION write raised 1 ns after the edge that takes the
+    // first word of slot 1
+    slots_pass_start(2, write, from);
+    first = slot_first(1);
+    fork
+      send_symbols(0, n_sym - 1);
+      begin
+        wait (current_symbol == first);
+        @(posedge clk_fe);
+        if (!des_valid || des_data != des_word[first * 30])
+          fail($sformatf("the first word of symbol %0d is not on the port", first));
+        #(1.0);
+        moved_write(write);
+      end
+    join
+    slots_pass_end(from, "channel, case slots");
   endtask
 
   // -------------------------------------------------------------
@@ -1385,6 +1563,70 @@ module pdsch_jd_tb;
     expect_total(n_out * 15, "registers");
     expect_words(0, SOURCE_EXP, 0, n_out * 15, "registers");
     expect_final_registers(n_out - cleared_symbols, 0, 0);
+    drop_burst();
+  endtask
+
+  // -------------------------------------------------------------
+  // DROP_COUNT over drops on consecutive clk_fe edges
+  // -------------------------------------------------------------
+  // With sym_ready held low, frame 0 of the case at the nominal rate fills
+  // the history. Then a word with sym_start, slot_start and frame_start on
+  // each of BURST_WORDS consecutive clk_fe edges meets the full history or
+  // the resynchronisation after a drop, and each one counts.
+  localparam int BURST_WORDS  = 100;
+  localparam int BURST_SETTLE = 16;
+
+  task automatic drop_burst();
+    logic [31:0] first_read;
+    logic [31:0] second_read;
+    logic [31:0] status;
+    logic [39:0] word;
+    int          from;
+    hook_run    = "";
+    ready_mode  = READY_LOW;
+    deadline_ns = $realtime + 2.0 * frame_len * NOMINAL_PERIOD * FE_PERIOD + 100000.0;
+    power_on_reset();
+    expect_reset_registers();
+    if (frame_len != 24 || !sym_frame_start[0] || first_out != 0)
+      fail("the case has no frame of 24 symbols with output from symbol 0");
+    new_pass();
+    from = got_count;
+    send_symbols(0, frame_len - 1);
+    reg_read(ADDR_DROP_COUNT, first_read);
+
+    // the burst
+    @(posedge clk_fe);
+    for (int k = 0; k < BURST_WORDS; k++) begin
+      word        = {random_word(), random_word()};
+      word[39:37] = 3'b111;
+      word[35:32] = 4'(random_range(1, 15));
+      #(DRIVE_DELAY);
+      des_valid = 1'b1;
+      des_data  = word;
+      @(posedge clk_fe);
+    end
+    #(DRIVE_DELAY);
+    des_valid = 1'b0;
+    des_data  = {random_word(), random_word()};
+    repeat (BURST_SETTLE)
+      @(posedge clk_fe);
+
+    reg_read(ADDR_DROP_COUNT, second_read);
+    reg_read(ADDR_STATUS, status);
+    note($sformatf("DROP_COUNT reads %0d before the burst of %0d words and %0d after it",
+                   first_read, BURST_WORDS, second_read));
+    if (second_read - first_read != 32'(BURST_WORDS))
+      fail($sformatf("DROP_COUNT rose from %0d to %0d over a burst of %0d drops", first_read,
+                     second_read, BURST_WORDS));
+    if (!status[BIT_DROPPED])
+      fail($sformatf("STATUS reads %08h after a burst of drops", status));
+
+    // the symbols stored before the drops
+    ready_mode = READY_HIGH;
+    settle(frame_len);
+    if (got_count == from)
+      fail("no symbol left after the burst of drops");
+    expect_prefix(from, got_count, "registers, after the burst of drops");
   endtask
 
   // -------------------------------------------------------------
@@ -1445,6 +1687,45 @@ module pdsch_jd_tb;
     expect_words(prefix + 15, SOURCE_AFTER, 0, n_after * 15, "stall, after the gap");
     note($sformatf("stall: symbols %0d to %0d dropped", last_stored + 1, gap_sym - 1));
     expect_final_registers(out_symbols, 0, -1);
+    slots_behind_stall("stall, case slots");
+  endtask
+
+  // sym_ready falls 4 symbol periods before the first word of slot 2 and
+  // stays low for 10, and slot 3's MODULATION write is raised 975 clk_core
+  // cycles after the thirtieth word of that first symbol, while it waits
+  // behind the stall.
+  localparam int SLOTS_STALL_CYCLES = 3250;
+  localparam int SLOTS_WRITE_CYCLES = 975;
+
+  task automatic slots_behind_stall(input string what);
+    int write;
+    int from;
+    int first;
+    int lead;
+    slots_pass_start(3, write, from);
+    first = slot_first(2);
+    fork
+      send_symbols(0, n_sym - 1);
+      begin
+        wait (current_symbol == first - 4);
+        ready_mode = READY_LOW;
+        repeat (SLOTS_STALL_CYCLES)
+          @(posedge clk_core);
+        ready_mode = READY_HIGH;
+      end
+      begin
+        wait (current_symbol == first && current_word == 30);
+        while (core_cycle < stored_cycle[first] + SLOTS_WRITE_CYCLES)
+          @(posedge clk_core);
+        moved_write(write);
+      end
+    join
+    lead = int'(first_word_cycle[first] - first_word_cycle[first - 4]);
+    note($sformatf("%s: the stall began %0d clk_fe cycles before symbol %0d", what, lead, first));
+    if (lead < 4 * NOMINAL_PERIOD || lead > 4 * NOMINAL_PERIOD + 8)
+      fail($sformatf("%s: the stall began %0d clk_fe cycles before slot 2, not 4 symbol periods",
+                     what, lead));
+    slots_pass_end(from, what);
   endtask
 
   // -------------------------------------------------------------
@@ -1867,7 +2148,8 @@ module pdsch_jd_tb;
     req_raised        = 1'b0;
     shadow_code       = 32'h0;
     shadow_modulation = 2'd0;
-    code_ready_cycle  = 0;
+    code_ready_ns     = 0.0;
+    modulation_ack_ns = -1.0e9;
     drop_known        = 1'b0;
     last_stored       = -1;
     ch_hold           = 1'b0;
@@ -1901,6 +2183,7 @@ module pdsch_jd_tb;
     random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0001_0DCD);
     if (random_state == 0)
       random_state = 32'h1;
+    hook_run = test_name;
     note($sformatf("run %s, seed %0d", test_name, seed));
 
     case (test_name)
