@@ -278,7 +278,10 @@ def case_abandon(rng, seed):
 
     # The second code is written 22 symbol periods after the first, over 20
     # periods after the first forming ended, and its forming of 305 clk_core
-    # cycles ends within the two periods left before frame 1.
+    # cycles ends within the two periods left before frame 1. The third is
+    # due before symbol 49 and so applies from frame 3, which the case does
+    # not reach; the bench raises it 1 ns after the first word of frame 2,
+    # whose symbols must keep code 301.
     return Scenario(
         name              = "abandon",
         seed              = seed,
@@ -293,7 +296,7 @@ def case_abandon(rng, seed):
         slot_length       = slot_length,
         count             = count,
         abandons          = [(7, 6), (12, 17), (24, 11)],
-        code_writes       = [(22, 301)],
+        code_writes       = [(22, 301), (49, 5)],
         description       = ("16QAM in two frames of four slots and the start of a third, "
                              "with 64QAM in slot 2 written in the middle of slot 1; all four "
                              "channel entries sent before symbol 0, antenna 0 paths 6 chips "
@@ -301,7 +304,8 @@ def case_abandon(rng, seed):
                              "symbols are abandoned: symbol 7 after 6 words, the first symbol "
                              "of slot 2 (symbol 12) after 17 words and the first symbol of "
                              "frame 1 (symbol 24) after 11 words, whose frame uses scrambling "
-                             "code 301 written before symbol 22"))
+                             "code 301 written before symbol 22. Code 5, due before symbol 49, "
+                             "applies to no symbol of the case"))
 
 
 # The bench sends this case twice. In the first run sym_ready is low for ten

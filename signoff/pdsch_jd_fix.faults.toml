@@ -23,3 +23,34 @@ fails = "bench:run/test=stall_counters"
 [[fault]]
 patch = "tests/faults/fix_id_unchanged.patch"
 fails = "bench:run/test=stall_counters"
+
+# ---------------------------------------------------------------
+# Function mends
+# ---------------------------------------------------------------
+# Each plants the behaviour of the patched RTL before the mend of one
+# cause.
+
+# Chips of an abandoned symbol not skipped
+[[fault]]
+patch = "tests/faults/fix_m1_chips_not_skipped.patch"
+fails = "bench:run/test=mixed"
+
+# Neighbours taken across an abandoned symbol
+[[fault]]
+patch = "tests/faults/fix_m1_follows_across_abandon.patch"
+fails = "bench:run/test=mixed"
+
+# No restart after an abandoned frame-start symbol
+[[fault]]
+patch = "tests/faults/fix_m1_no_restart_after_abandoned_start.patch"
+fails = "bench:run/test=mixed"
+
+# MODULATION taken after the slot's first word
+[[fault]]
+patch = "tests/faults/fix_m2_modulation_at_marker.patch"
+fails = "bench:run/test=channel"
+
+# Drops on consecutive clk_fe edges counted once
+[[fault]]
+patch = "tests/faults/fix_m3_drop_pulse.patch"
+fails = "bench:run/test=registers"

@@ -1335,9 +1335,10 @@ module pdsch_jd_tb;
     bit          done;
     reg_access(1'b1, write_address[write], write_data[write], value, done, 1'b1);
     if (!done)
-      fail($sformatf("the MODULATION write of symbol %0d was cut short", write_symbol[write]));
-    note($sformatf("MODULATION %0d, due before symbol %0d, raised at %0.1f ns, acknowledged %s",
-                   write_data[write], write_symbol[write], req_raised_ns,
+      fail($sformatf("the write of symbol %0d to %04h was cut short", write_symbol[write],
+                     write_address[write]));
+    note($sformatf("%04h write of %0d, due before symbol %0d, raised at %0.1f ns, acknowledged %s",
+                   write_address[write], write_data[write], write_symbol[write], req_raised_ns,
                    $sformatf("at %0.1f ns", host_ack_ns)));
   endtask
 
@@ -1363,7 +1364,12 @@ module pdsch_jd_tb;
 
   // Case abandon follows after a power-on reset. Its abandoned symbols end
   // after a few words, and the next symbol comes at the next symbol period.
+  // Its last SCRAMBLING_CODE write is raised 1 ns after the first word of
+  // the frame before it is due, and must not apply to that frame.
   task automatic run_mixed();
+    int from;
+    int write;
+    int first;
     run_stream_case("mixed");
     note($sformatf("LAG_COUNT matched %0d symbols without cross terms",
                    lag_symbols(first_out, n_sym - 1)));
@@ -1371,9 +1377,36 @@ module pdsch_jd_tb;
     // abandoned symbols
     hook_run = "";
     load_case("abandon");
-    if (n_abandon == 0)
-      fail("case abandon has no abandoned symbol");
-    run_stream_case("abandon");
+    write = -1;
+    for (int r = 0; r < n_reg; r++)
+      if (write_address[r] == ADDR_SCRAMBLING)
+        write = r;
+    first = write < 0 ? -1 : write_symbol[write] - 1;
+    if (n_abandon == 0 || first < 1 || !sym_frame_start[first])
+      fail("case abandon needs abandoned symbols and a code write due after a frame start");
+    for (int i = 0; i < n_sym; i++)
+      fe_period[i] = NOMINAL_PERIOD;
+    deadline_ns = $realtime + 1.6 * n_sym * NOMINAL_PERIOD * FE_PERIOD + 60000.0;
+    power_on_reset();
+    new_pass();
+    write_done[write] = 1'b1;
+    from = got_count;
+    fork
+      send_symbols(0, n_sym - 1);
+      begin
+        wait (current_symbol == first);
+        @(posedge clk_fe);
+        if (!des_valid || des_data != des_word[first * 30])
+          fail($sformatf("the first word of symbol %0d is not on the port", first));
+        #(1.0);
+        moved_write(write);
+      end
+    join
+    wait_words(from + n_out * 15);
+    settle();
+    expect_total(from + n_out * 15, "abandon");
+    expect_words(from, SOURCE_EXP, 0, n_out * 15, "abandon");
+    expect_final_registers(n_out, 0, lag_symbols(first_out, n_sym - 1));
     note($sformatf("abandon: %0d abandoned symbols, %0d output symbols matched", n_abandon,
                    n_out));
   endtask
