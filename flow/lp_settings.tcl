@@ -61,3 +61,8 @@ set clock_port_delay {
   clk_core {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_4}
   clk_fe   {sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_2}
 }
+
+# Routing the downsized nets again took 0.18 ns of setup slack on lane
+# 3's scaling multiplier once the mended RTL was laid out (run mend-1),
+# over the base's guard of 0.15 ns
+set downsize_guard 0.25
