@@ -86,10 +86,15 @@ proc port_names {patterns} {
 
 # Every pin but the fixed clk_core goes to its edge, placed by connectivity.
 # A layout that must keep another's pins (pin_def) takes each signal pin's
-# layer, shape and place from that layout's DEF instead.
+# layer, shape and place from that layout's DEF instead, and the base from
+# its released pin list (pin_list).
 proc place_io_pins {} {
   if {$::pin_def ne ""} {
     place_pins_from_def $::pin_def
+    return
+  }
+  if {$::pin_list ne ""} {
+    place_pins_from_list $::pin_list
     return
   }
   set_io_pin_constraint -pin_names [port_names $::pins_west]  -region left:*
@@ -146,6 +151,60 @@ proc place_pins_from_def {path} {
   }
   set signals 0
   foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr signals
+    }
+  }
+  if {$placed != $signals} {
+    utl::error FLW 106 "$path places $placed signal pins, the design has $signals"
+  }
+  utl::info FLW 107 "$placed pins placed as in $path"
+}
+
+# Pin list columns: port, direction, edge, order, layer, centre x and y,
+# and the shape's corners x1 y1 x2 y2, all in um from the die's origin
+proc place_pins_from_list {path} {
+  set block  [ord::get_db_block]
+  set tech   [[ord::get_db] getTech]
+  set dbu    [$block getDbUnitsPerMicron]
+  set die    [$block getDieArea]
+  set file   [open $path]
+  set placed 0
+  while {[gets $file line] >= 0} {
+    if {[regexp {^# die (\S+) (\S+) (\S+) (\S+) um} $line -> x0 y0 x1 y1]} {
+      if {round($x1 * $dbu) != [$die xMax] || round($y1 * $dbu) != [$die yMax]} {
+        utl::error FLW 113 "$path is for a die of $x1 x $y1 um"
+      }
+      continue
+    }
+    if {[string match "#*" $line] || [string match "port *" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {[llength $line] != 11} {
+      utl::error FLW 114 "$path has a line that is not a pin: $line"
+    }
+    lassign $line name direction edge order layer x y x1 y1 x2 y2
+
+    # supply straps come from the grid stage
+    if {$edge eq "core"} {
+      continue
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      utl::error FLW 108 "$path has a pin $name that the design lacks"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    $bpin setPlacementStatus PLACED
+    incr placed
+  }
+  close $file
+  set signals 0
+  foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ni {POWER GROUND}} {
       incr signals
     }

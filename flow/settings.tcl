@@ -125,6 +125,11 @@ set pin_corner_avoid   100.0
 set pin_west_span      {}
 set pin_def            [expr {[info exists ::env(PIN_DEF)] ? $::env(PIN_DEF) : ""}]
 
+# Without PIN_DEF the base keeps the pins of release 1.4, to which the chip
+# top is routed: each signal pin's layer, shape and place come from that
+# layout's pin list. An empty pin_list places the pins by connectivity.
+set pin_list           [file join [file dirname [info script]] base_pins.txt]
+
 # Channels between macro columns up to this width get a soft blockage, so
 # the placer leaves their mouths to the router
 set blockage_channel_max 200.0
