@@ -1,6 +1,6 @@
 --- a/rtl/jd_regs.sv
 +++ b/rtl/jd_regs.sv
-@@ -36,7 +36,7 @@
+@@ -37,7 +37,7 @@
    localparam logic [2:0] SYMBOL_COUNT    = 3'd6;
    localparam logic [2:0] NO_REGISTER     = 3'd7;
  
@@ -9,7 +9,7 @@
  
    logic        request;
    logic        core_ack;
-@@ -143,17 +143,20 @@
+@@ -144,17 +144,20 @@
    logic write_code;
    logic write_modulation;
    logic write_status;
@@ -36,7 +36,7 @@
  
    // Drop events, changes of the synchronised toggle. A front-end reset
    // clears the toggle; the change is judged one cycle late, by when
-@@ -213,24 +216,26 @@
+@@ -229,24 +232,26 @@
                | {lag_exceeded, drop_event, zero_diagonal};
    end
  

@@ -5,6 +5,7 @@ module jd_ctrl (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       abort,
+  input  logic       scan_en,
 
   // channel words and registers
   input  logic       ch_valid,
@@ -215,8 +216,18 @@ module jd_ctrl (
     end
   end
 
+  // The symbol records change once a period, at a marker and at start
+  logic record_clk;
+
+  clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (!rst_n || marker_valid || start),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
   // Marker of the next stored symbol
-  always_ff @(posedge clk) begin
+  always_ff @(posedge record_clk) begin
     if (marker_valid) begin
       next_frame_start <= marker_frame_start;
       next_follows     <= marker_follows;
@@ -227,7 +238,7 @@ module jd_ctrl (
   // ---------------------------------------------------------------
   // Symbol records
   // ---------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge record_clk or negedge rst_n) begin
     if (!rst_n) begin
       parity          <= 1'b0;
       mf_lanes        <= 2'd0;
@@ -241,7 +252,7 @@ module jd_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge record_clk) begin
     if (start) begin
       lanes_slot         <= matrix_slot;
       lanes_frame_start  <= matrix_frame_start;
@@ -262,7 +273,7 @@ module jd_ctrl (
   end
 
   // The history holds the marker until the next fetch, which waits for start
-  always_ff @(posedge clk) begin
+  always_ff @(posedge record_clk) begin
     if (start) begin
       diag_number     <= marker_number;
       diag_first      <= marker_first;

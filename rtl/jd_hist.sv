@@ -5,6 +5,7 @@ module jd_hist (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        abort,
+  input  logic        scan_en,
 
   // symbol pointers
   input  logic [4:0]  write_pointer,
@@ -176,8 +177,21 @@ module jd_hist (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (data_valid && (data_target == TARGET_MARKER)) begin
+  // The marker is read once a symbol
+  logic marker_take;
+  logic marker_clk;
+
+  assign marker_take = data_valid && (data_target == TARGET_MARKER);
+
+  clock_gate u_marker_gate (
+    .clk         (clk),
+    .enable      (!rst_n || marker_take),
+    .test_enable (scan_en),
+    .gated_clk   (marker_clk)
+  );
+
+  always_ff @(posedge marker_clk) begin
+    if (marker_take) begin
       marker_number      <= antenna0[11:0];
       marker_frame_start <= antenna0[13];
       marker_follows     <= antenna0[14];

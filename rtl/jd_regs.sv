@@ -13,6 +13,7 @@ module jd_regs (
   output logic [31:0] reg_rdata,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        reg_reset_core,
   input  logic        fe_reset_core,
   output logic [14:0] scrambling_code,
@@ -190,13 +191,28 @@ module jd_regs (
   logic [15:0] lag_count;
   logic [31:0] symbol_count;
 
+  // The written registers and the read data change only in an access
+  logic access_clk;
+
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (!rst_n || perform),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      code_write <= 1'b0;
+    else
+      code_write <= write_code;
+  end
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       scrambling_code <= 15'd0;
-      code_write      <= 1'b0;
       modulation      <= 2'd0;
     end else begin
-      code_write <= write_code;
       if (write_code)
         scrambling_code <= hold_wdata[14:0];
       if (write_modulation && hold_wdata[1:0] != 2'd3)
@@ -255,7 +271,7 @@ module jd_regs (
   end
 
   // Held while the acknowledge is up; clk_reg reads it behind ack_seen
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (perform && !hold_we)
       core_rdata <= read_value;
   end
