@@ -196,7 +196,11 @@ set clock_pad_delay    0.24
 set clock_pad_most     3
 set clock_pad_hoist    0
 set clock_pad_ladder   {}
-set clock_tie_padding  0
+
+# Tie cells keep their padding while the pads are legalised. Without it a
+# pad of the base next to a spare group's tie stopped the tree stage's last
+# legalisation once the base kept its released pins (run mend-1).
+set clock_tie_padding  1
 
 # Longest span (um) of the net that a lowest branch inverter drives. A
 # branch cut by count alone can reach 500 um in the sparse areas beside
