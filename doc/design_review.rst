@@ -68,12 +68,16 @@ S3    An allowed output stall changed which       medium    Slot tags on channel
 S4    A domain's asynchronous reset cleared       medium    Each foreign reset is synchronised into     run reset_cross; sign-off
       flops that another running domain                     the receiving clock and applied as a        crossings check
       sampled.                                              synchronous clear.
-S5    No rule said from which symbol a new        medium    A modulation write is held until the        run mixed
-      modulation applied.                                   next slot start enters the diagonal
-                                                            stage and travels with each symbol.
-S6    The symbol before a gap was corrected       medium    The follows bit marks a gap; the symbol     run stall (exp_last)
-      with the estimates of the symbol after                before it uses zero next-symbol
-      the gap.                                              estimates.
+S5    No rule said from which symbol a new        medium    The front end takes MODULATION at the       runs stall and channel (case
+      modulation applied.                                   first word of each slot's first symbol      slots), mixed; faults S5 and
+                                                            and the value travels with each symbol      m2 (section 6, F2)
+                                                            in its marker, so a write during slot
+                                                            S-1 applies from slot S whatever the
+                                                            backlog.
+S6    The symbol before a gap was corrected       medium    The follows bit marks a gap, after a drop   runs stall (exp_last) and
+      with the estimates of the symbol after                or reset and after an abandoned symbol;     mixed (case abandon); faults
+      the gap.                                              the symbol before it uses zero              S6 and m1 (section 6, F1)
+                                                            next-symbol estimates.
 ====  ==========================================  ========  ==========================================  ==============================
 
 3 Counter Fix on the Metal Layers
@@ -211,4 +215,37 @@ C4    The first example outline was off the row   medium    The legal outline is
                                                             um2). Room is found inside it; an outline   fails)
                                                             over the target fails the floorplan stage
                                                             and the check.
+====  ==========================================  ========  ==========================================  ==============================
+
+6 Function Mends
+================
+
+Three failing cases at the ports, with input that the PDSCH_JD Interface
+allows, were found after release 1.4 in the frozen RTL and in the counter
+fix's patched RTL. Their mends change the history marker, the chip generator
+and two crossings (PDSCH_JD Specification, sections 3.2, 4.1, 5.4 and 6).
+They are F1 to F3 below. No review by engineers outside the mends was held
+on them. Each fault named below plants the behaviour before the mend and
+fails its run.
+
+====  ==========================================  ========  ==========================================  ==============================
+ID    Failing case                                Severity  Fix                                         Covered by
+====  ==========================================  ========  ==========================================  ==============================
+F1    A symbol abandoned mid-frame: every later   high      The marker carries the symbol's number and  run mixed (case abandon:
+      symbol of the frame was detected with the             a first-of-frame bit; the chip generator    symbols 7, 12 and 24
+      chips of the number after the last one                restarts at a frame's first stored symbol   abandoned); faults m1 (three)
+      stored, and the stored symbols on either              and jumps 16 chips a cycle to the stored
+      side of the gap took each other as                    number; the symbol stored after an
+      neighbours.                                           abandoned one has follows 0.
+F2    After a tolerated stall a MODULATION        high      Both are fixed at the first word of the     runs stall (write during the
+      write early in slot S-1 applied to slot               slot's or frame's first symbol: the front   stall) and channel (write 1
+      S-1, since the core sampled it when the               end takes the synchronised MODULATION       ns after the slot's first
+      slot's first symbol entered the diagonal              value and code epoch and writes them in     word), case slots; run mixed
+      stage; SCRAMBLING_CODE likewise.                      the marker. Two code start states, chosen   (code write 1 ns after frame
+                                                            by the frame's epoch.                       2's first word); fault m2
+F3    DROP_COUNT rose by 1 for drops on           medium    drop_toggle changes once per drop and the   run registers (100 drops on
+      consecutive clk_fe edges, since the core              core counts every change, judged a cycle    consecutive edges); fault m3
+      counted rising edges of a one-cycle                   late and masked by the front-end reset,
+      pulse.                                                whose clear of the toggle would otherwise
+                                                            count.
 ====  ==========================================  ========  ==========================================  ==============================

@@ -93,20 +93,34 @@ The block numbers the symbols and the slots of a frame from the flags. A
 symbol with frame_start is symbol 0 of slot 0 and also starts a slot. Every
 other symbol is the previous symbol's number plus one, and every slot_start
 advances the slot number by one. The number of a slot modulo 4 is its slot tag.
+Every sym_start word that is taken starts a symbol and numbers it, whether the
+symbol is then stored, abandoned or dropped. A symbol of number n is detected
+with chips 16n to 16n+15 of its frame's scrambling code.
 
 A symbol is stored in the history when its thirtieth word is taken. A word
 with sym_start before thirty words are counted abandons the symbol in
-progress, which is then neither stored nor counted as dropped. Duplicate words
-of one code and antenna overwrite each other and each counts.
+progress, which is then neither stored nor counted as dropped. The abandoned
+symbol keeps its number and its flags, so the next symbol stored is two
+numbers on from the last one stored. After an abandoned frame-start symbol,
+the symbols stored next are numbers 1, 2 and on of the new frame, with that
+frame's chips from its start. Duplicate words of one code and antenna
+overwrite each other and each counts.
 
 A symbol is dropped when its sym_start word arrives while all sixteen history
 slots are in use. A drop increments DROP_COUNT (section 6.2) and puts the front
 end into resynchronisation, as does a reset of either the front-end or the
 core domain. In resynchronisation every word is discarded until a sym_start
 word with frame_start, so the stored stream always resumes with symbol 0 of a
-frame. The first symbol stored after resynchronisation is marked as not
-following its predecessor, and the core then treats the neighbouring symbols
-as absent (section 5.4 of the PDSCH_JD Specification).
+frame. Each sym_start word discarded in the resynchronisation that follows a
+drop counts in DROP_COUNT as a dropped symbol too. Every drop and every such
+word counts once, also when they arrive on consecutive clk_fe edges. A drop
+in the last two clk_fe cycles before rst_fe_n falls can go uncounted.
+
+The first symbol stored after resynchronisation or after an abandoned symbol
+is marked as not following its predecessor. The core then treats the
+neighbouring symbols as absent (section 5.4 of the PDSCH_JD Specification):
+the symbol stored before the gap gets no next-symbol estimates and the symbol
+stored after it no previous-symbol decisions.
 
 4 Channel Input
 ===============
@@ -258,17 +272,40 @@ Bit    Name            Type  Meaning
 6.3 When register writes take effect
 ------------------------------------
 
-A write to SCRAMBLING_CODE starts forming the code's start state, which takes
-the code number plus 4 clk_core cycles, with code_busy set. The new code is
-used from the first frame start that enters the diagonal stage after code_busy
-has cleared. A second write while code_busy is set restarts the forming.
+The front end fixes the modulation of a slot and the scrambling code of a
+frame when it takes the first word of the slot's or frame's first symbol, the
+sym_start word with slot_start or frame_start. This holds whether that symbol
+is then stored or abandoned. Every symbol of the slot is sliced with that
+modulation, in all three iterations, in the matched-filter estimates and when
+it serves as another symbol's estimates, and the value goes out in its
+soft-symbol words. Every symbol of the frame is detected with that code. Where
+a write lands therefore depends only on its timing against the despread
+input, never on sym_ready or on how many symbols wait in the history.
 
-A write to MODULATION is held until the next symbol with slot_start enters the
-diagonal stage. That symbol and every later one until the next slot start are
-sliced with the new value, in all three iterations, in the matched-filter
-estimates and when they serve as another symbol's estimates, and the value
-goes out in their soft-symbol words. The host therefore writes the modulation
-of slot S during slot S-1.
+A write to SCRAMBLING_CODE starts forming the code's start state, which takes
+the code number plus 4 clk_core cycles, with code_busy set. A second write
+while code_busy is set restarts the forming. The core keeps the start states
+of the last two codes, so after code_busy has cleared the host must wait 20
+symbol periods (83.3 us) before it writes SCRAMBLING_CODE again.
+
+The table below gives the window of each write in terms of the ports. Times
+run from the rising edge of reg_ack or reg_req for the write to the clk_fe
+edge that takes the first word of the first symbol of slot S or frame F. A
+write between the two bounds applies either from S or F or from the next slot
+or frame.
+
+===============  ===============================================  ==============================================
+Register         Applies from slot S or frame F when              Never applies to slot S or frame F when
+===============  ===============================================  ==============================================
+MODULATION       reg_ack rises at least 150 ns before the first   reg_req rises after the first word of S
+                 word of S
+SCRAMBLING_CODE  reg_ack rises at least (code number + 4)          reg_req rises after the first word of F
+                 clk_core cycles plus 150 ns before the first
+                 word of F
+===============  ===============================================  ==============================================
+
+The host therefore writes the modulation of slot S during slot S-1, and the
+code of frame F during frame F-1.
 
 Reads of the counters and STATUS while the engine runs return their value at
 the time of the access.

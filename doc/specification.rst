@@ -94,15 +94,22 @@ the marker, written in both SRAMs:
 Bits       Field         Meaning
 =========  ============  ===============================================
 11:0       number        symbol number in its frame
-12         slot_start    first symbol of a slot
-13         frame_start   first symbol of a frame
-14         follows       stored directly after its predecessor
+12         reserved      0
+13         frame_start   symbol 0 of a frame
+14         follows       the previous symbol started was stored
 16:15      tag           slot number modulo 4
+17         first         first symbol of its frame that is stored
+19:18      modulation    MODULATION of the symbol's slot
+20         epoch         start state of the frame's scrambling code
 =========  ============  ===============================================
 
-Only the 5-bit Gray symbol pointers cross by synchroniser: the write pointer to
-the core once a symbol is whole in both SRAMs, and the read pointer back to
-the front end once the lanes have finished a symbol.
+The front end takes modulation when the first word of a slot's first symbol
+arrives, and epoch at the first word of a frame's, whether that symbol is
+then stored or abandoned. first is set where an abandoned frame-start symbol
+left the frame's start out of the history. The 5-bit Gray symbol pointers
+cross by synchroniser: the write pointer to the core once a symbol is whole in
+both SRAMs, and the read pointer back to the front end once the lanes have
+finished a symbol.
 
 3.3 Read timing
 ---------------
@@ -135,7 +142,8 @@ z(i+131072) for the quadrature part. In hardware the quadrature bit is taken
 from the same two registers, as x(4)+x(6)+x(15) and
 y(5)+y(6)+y(8)+y(9)+...+y(15), all mod 2. Chip i of a frame is
 S(i) = ((1-2 zI) + j (1-2 zQ)) / sqrt(2), and the code restarts at chip 0 of
-every frame.
+every frame. Symbol n of a frame takes chips 16n to 16n+15, its number
+counting every symbol started in the frame (PDSCH_JD Interface, section 3.3).
 
 4.2 Number formats
 ------------------
@@ -251,7 +259,10 @@ symbol n:
 
 1. The diagonal stage takes symbol n+2. It latches the gain entry of n+2's
    slot tag, forms the gain products, generates the 16 scrambling chips of
-   n+2, computes D_j and the fifteen reciprocals, and forms xm[n+2].
+   n+2, computes D_j and the fifteen reciprocals, and forms xm[n+2]. The chip
+   generator restarts at the first stored symbol of a frame, from the start
+   state of the frame's epoch, and jumps 16 chips a cycle past the numbers of
+   abandoned symbols before it generates those of n+2.
 2. The matrix stage takes symbol n+1. It computes C-1, C+1 and C0 of n+1 and
    writes them with n+1's reciprocals into the idle bank of each lane SRAM.
 3. The lanes take symbol n, as in section 4.7.
@@ -296,8 +307,9 @@ pass.
 
 A stored symbol whose follows bit is 0 has no predecessor: its xf[n-1] is
 taken as zero. The symbol stored before it has no successor: its xm[n+1] is
-taken as zero. A gap can only end at a frame start, since the front end
-resynchronises after every drop and reset.
+taken as zero. The front end clears the bit after a drop or a reset, which
+it follows by resynchronising to a frame start, and for the first symbol
+stored after an abandoned one, which can come at any point of a frame.
 
 5.5 Start-up
 ------------
@@ -317,8 +329,12 @@ The clock and reset rules are in sections 7.1 and 7.2 of the PDSCH_JD
 Interface. Clock gates (clock_gate, an sdlclkp with scan_en on its test
 enable) stop the clock of each lane, of jd_corr with jd_build, of the estimate
 banks and of the FIFO storage while these units idle. Every domain crossing is
-a two-flop synchroniser of a Gray pointer, a level or a reset, or data held
-stable under a synchronised qualifier.
+a two-flop synchroniser of a Gray pointer, a level, a toggle or a reset, or
+data held stable under a synchronised qualifier. The MODULATION value and the
+code epoch cross to the front end as levels. Both MODULATION bits change at
+one clk_core edge, and the bound of E3 keeps their skew under a clk_fe
+period, so a sample mixes old and new bits in one cycle at most, and the
+front end takes a value only when two successive samples agree.
 
 6.1 Timing Exceptions
 ---------------------
@@ -345,11 +361,13 @@ E1   Bound 12.8 ns, clk_fe to  func,  7: the first stage of the five clk_core   
                                                                                 reset. Runs stall, reset_fe.
 E2   No hold check, clk_fe to  func,  7, as E1                                  The first stage samples an unrelated clock and
      clk_core                  shift                                            the second resolves it. Crossings as E1.
-E3   Bound 12.8 ns, clk_core   func,  6: the first stage of the five clk_fe     As E1. Sign-off crossings: synchroniser
+E3   Bound 12.8 ns, clk_core   func,  9: the first stage of the nine clk_fe     As E1. Sign-off crossings: synchroniser
      to clk_fe                 shift  synchronisers of the Gray read pointer    u_in.write_pointer (which holds
-                                      (u_in.u_read_sync) and of rst_core_n      u_hist.read_pointer too), reset. Runs stall,
-                                      into the front end (u_core_reset_fe)      reset_core.
-E4   No hold check, clk_core   func,  6, as E3                                  As E2.
+                                      (u_in.u_read_sync), of rst_core_n into    u_hist.read_pointer too), synchroniser
+                                      the front end (u_core_reset_fe) and of    u_regs.modulation, reset. Runs stall,
+                                      the MODULATION value and code epoch       reset_core.
+                                      (u_in.u_register_sync)
+E4   No hold check, clk_core   func,  9, as E3                                  As E2.
      to clk_fe                 shift
 E5   Bound 12.8 ns, clk_reg    func,  119: the first stage of the request       Four-phase handshake (PDSCH_JD Interface,
      to clk_core               shift  synchroniser (u_regs.u_request_sync) and  section 6.1). hold_we, hold_index and
@@ -600,9 +618,13 @@ the usual convention a read of an RC register clears it. Releases 1.0 and
 1.1 clear them only on a write. Driver software written to the convention
 then adds the same events again at every read, and software that reads and
 then writes loses every event that falls between its two accesses (about
-1 us). The change below is made on the metal layers of the ECO database
-with spare cells (section 12), as the database pdsch_jd_fix, whose ID reads
-4A440101. Nothing else changes.
+1 us). The change below was made on the metal layers of release 1.4's ECO
+database with spare cells (section 12), as the database pdsch_jd_fix, whose
+ID reads 4A440101. Nothing else changes. The function mends of section 15
+change the base layers of every database, so no metal-only fix is made on
+the mended ECO database. The patched RTL of this section, with the mends,
+is delivered in the low-power database and the derivative (sections 13 and
+14), and pdsch_jd_fix is no longer delivered.
 
 The table below gives the two behaviours. A clearing access is a read or a
 write of one of the three counters, and takes effect in the clk_core cycle
@@ -774,7 +796,9 @@ the patched RTL of section 11.1 with ID 4A440101, again from synthesis on
 the updated kit, with the banned cells never mapped. It is a drop-in for
 the counter-fix database at the top: outline, ports, pin shapes and pin
 order, macro places, floorplan, grid, keep-outs and spare groups are the
-base's, made by the same stages and held by the same checks. Its target
+base's, made by the same stages and held by the same checks. With the
+counter-fix database no longer delivered (section 11.1), it is the drop-in
+for the ECO database, whose ports, pins and outline it keeps. Its target
 is the sign-off's workload power at ss_100C_1v60 of at most 104.0 mW,
 7.6% under the fix database's 112.6 mW, with every other target of this
 specification held. Downsizing stops where a path would keep less than
@@ -1033,7 +1057,38 @@ the timing views and the power are the derivative's own, and its views
 under views/compact replace the low-power database's
 (PDSCH_JD Integration, section 13).
 
-15 Risks
+15 Function Mends
+=================
+
+Release 1.5 mends three faults of the function in the RTL of every
+delivered database, the frozen RTL and the counter fix's patched RTL alike
+(PDSCH_JD Design Review, section 6). The ID values stay as they were. What
+the ports show is in the PDSCH_JD Interface, sections 3.3 and 6.3.
+
+1. Symbols after an abandoned one. The history marker carries each
+   symbol's number and a bit that marks the first stored symbol of a frame
+   (section 3.2). The chip generator restarts there and jumps past the
+   numbers of abandoned symbols, 16 chips a cycle (sections 4.1 and 5.1),
+   and the symbol stored after an abandoned one has no predecessor
+   (section 5.4).
+2. The point at which MODULATION and SCRAMBLING_CODE apply. The front end
+   takes both at the first word of a slot's or frame's first symbol and
+   writes them into the marker, so the backlog behind sym_ready no longer
+   moves them. MODULATION crosses into the front end as a level, and the
+   code as the epoch of two start states that jd_corr keeps (section 6).
+3. Drops on consecutive clk_fe edges. drop_toggle changes once for each
+   counted drop, and the core counts every change. The change that a
+   front-end reset makes by clearing the flop is judged a cycle late, when
+   the synchronised front-end reset masks it.
+
+The mends add about sixty clk_core registers. Four clock gates stop the
+registers that change once a symbol or once an access: the code-forming
+registers and both start states in jd_corr, the symbol records in jd_ctrl,
+the marker fields in jd_hist, and the written registers and read data in
+jd_regs. The base keeps the pins of release 1.4, placed from their list,
+so the chip top's routing to the block stands.
+
+16 Risks
 ========
 
 The SRAMs have a typical view only, and their late delays and setup checks

@@ -1,6 +1,6 @@
-6060e8a38ad1e59f0e935f93572c5a4e5843ab683a667e1a95904781bdd32ec9  build/views/eco/pdsch_jd.gds
-a6a7bd6640a129cd637f8f53bb339ef6ee13c12d6081750bf920f6b61f402f3a  build/views/eco/pdsch_jd.v
-d3093db4c43d5a9d65937660d614f2d7f50e63a86d8f624f460ba5b99fc52de1  build/views/eco/pdsch_jd_pg.v
-cd3076b95548990de49e8d397715aa886b456e08a24579f4a0ceeaa06de43405  build/views/eco/pdsch_jd.tt_025C_1v80.spef
-890239943544ba2ad9db99d2287477800cc5ec50fd5992f729596e9708447e7e  build/views/eco/pdsch_jd.ss_100C_1v60.spef
-cbc9e80d48f3a027b1996548dbc74473d20daee84231132c446e9b2fd5a1e061  build/views/eco/pdsch_jd.ff_n40C_1v95.spef
+48780526e7cb1d06367027409b3bbe6231e97dd6e79b8d81ebfb130ebbb692a5  build/views/eco/pdsch_jd.gds
+94b6925e8d387553079a1551f5f16eb75e0539ed417eb17f6b66e27edfed97c1  build/views/eco/pdsch_jd.v
+ca1551f3e11f9af06d4483c63f8be5fb718c5038cd5ffe3f8fd29bdedd5cfb9f  build/views/eco/pdsch_jd_pg.v
+43228712e00a061fccfe5bfee58e85d5ac4c1a1a22152ca1a3c5ccb4e0b85843  build/views/eco/pdsch_jd.tt_025C_1v80.spef
+9d2f9b61dc41b1d2563355a5fcbd1b612e7ba526d19bdc31f539dcbf31bc1456  build/views/eco/pdsch_jd.ss_100C_1v60.spef
+97f0823ffef003f9c417103b54b2d1cbf09c9cd0c131c91cc9b8e8e5eddc614a  build/views/eco/pdsch_jd.ff_n40C_1v95.spef
