@@ -117,7 +117,6 @@ module jd_build (
     .datapath_clk     (datapath_clk),
     .rst_n            (rst_n),
     .abort            (abort),
-    .scan_en          (scan_en),
     .scrambling_code  (scrambling_code),
     .code_write       (code_write),
     .code_busy        (code_busy),

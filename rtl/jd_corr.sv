@@ -6,7 +6,6 @@ module jd_corr (
   input  logic                        datapath_clk,
   input  logic                        rst_n,
   input  logic                        abort,
-  input  logic                        scan_en,
 
   input  logic [14:0]                 scrambling_code,
   input  logic                        code_write,
@@ -94,16 +93,8 @@ module jd_corr (
   logic [14:0]      form_count;
   logic             forming;
   logic [1:0][17:0] start_state;
-  logic             code_clk;
 
-  clock_gate u_code_gate (
-    .clk         (clk),
-    .enable      (!rst_n || code_write || forming),
-    .test_enable (scan_en),
-    .gated_clk   (code_clk)
-  );
-
-  always_ff @(posedge code_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       form_state  <= 18'h00001;
       form_count  <= '0;
