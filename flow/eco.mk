@@ -71,13 +71,15 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/gds.py $(SRAM_LEFS) $(ECO_KIT_VI
 	  $(addprefix --gds ,$(ECO_KIT_GDS) $(SRAM_GDS)) --top $(DESIGN_TOP) --out $@
 
 # The synthesised netlist, the sign-off's reference, was mapped with the
-# original kit and may hold banned cells. Their own Liberty views, copied
-# from the original kit, let the sign-off read it; the layout's views
-# still lack them.
-ECO_BANNED_LIBS := $(addprefix $(ECO_DIR)/banned_views/sky130_fd_sc_hd__,ss_100C_1v60.lib tt_025C_1v80.lib ff_n40C_1v95.lib)
+# original kit and may hold banned cells, and so may the frozen start.
+# Their own Liberty views and LEF, copied from the original kit, let the
+# sign-off read both; the layout's views still lack them.
+ECO_BANNED_LIBS := $(addprefix $(ECO_DIR)/banned_views/sky130_fd_sc_hd__,ss_100C_1v60.lib tt_025C_1v80.lib ff_n40C_1v95.lib) \
+                   $(ECO_DIR)/banned_views/sky130_fd_sc_hd_banned.lef
 
-$(ECO_BANNED_LIBS) &: $(ECO_KIT_VIEWS) flow/eco_banned_lib.tcl
+$(ECO_BANNED_LIBS) &: $(ECO_KIT_VIEWS) flow/eco_banned_lib.tcl flow/eco_banned_lef.tcl
 	tclsh flow/eco_banned_lib.tcl $(ECO_KIT) $(ECO_DIR)/banned_views
+	tclsh flow/eco_banned_lef.tcl $(ECO_KIT) $(ECO_DIR)/banned_views/sky130_fd_sc_hd_banned.lef
 
 eco-replace: $(ECO_DIR)/1_replace.odb
 eco-repair:  $(ECO_DIR)/2_repair.odb
@@ -104,9 +106,10 @@ eco-hold-area: $(ECO_VIEWS) $(ECO_KIT_VIEWS) scripts/hold_area.py
 # ---------------------------------------------------------------
 # Replacement on planted banned cells
 # ---------------------------------------------------------------
-# The base has no banned instance, so the replacement stage and the count
-# are tried on a copy of the start with some planted. The count must fail
-# on the planted layout and pass after replacement.
+# The base holds one banned instance at most, so the replacement stage
+# and the count are also tried on a copy of the start with some of each
+# banned cell planted. The count must fail on the planted layout and pass
+# after replacement.
 $(ECO_PLANT)/11_final.odb $(ECO_PLANT)/final.def: private override PNR_DIR = $(ECO_PLANT)
 $(ECO_PLANT)/11_final.odb $(ECO_PLANT)/final.def: private override export ECO_START := $(ECO_START)
 $(ECO_PLANT)/11_final.odb $(ECO_PLANT)/final.def &: $(ECO_START)/11_final.odb flow/eco_plant.tcl $(ECO_COMMON)
