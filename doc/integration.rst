@@ -27,6 +27,12 @@ applied passed. The record check compared nothing, because the run wrote its
 figures as the new recorded ones. The outline is frozen and does not change
 with later layouts.
 
+Release 1.5 lays every delivered database out again from the mended RTL
+(section 14). The outline, the pins with their shapes and order, the
+supply grid and the SRAM places stay those of release 1.4. Figures below
+that name a run of an earlier release describe that release's layouts;
+section 14 gives the delivered layouts' own.
+
 1.1 Outline
 -----------
 
@@ -820,3 +826,41 @@ cells                               68,467
 
 The top's own IR drop adds to the block's, and the block's end-fed
 figure assumes that the top's ring meets every met5 strap at both ends.
+
+14 Function Mends
+=================
+
+Release 1.5 mends three faults of the function in every delivered
+database (PDSCH_JD Specification, section 15). The top and its software
+see the following changes.
+
+* Symbols stored after an abandoned symbol carry correct soft values. The
+  stored symbols on either side of the gap are detected without each
+  other's estimates.
+* MODULATION applies from the slot whose first word comes after the
+  write, and SCRAMBLING_CODE from the frame whose first word comes after
+  the write and its forming. Neither depends on sym_ready any more. The
+  PDSCH_JD Interface, section 6.3, gives each register's write window in
+  terms of the ports.
+* After code_busy clears, the next write to SCRAMBLING_CODE must wait 20
+  symbol periods (83.3 us). A write while code_busy is set still restarts
+  the forming.
+* DROP_COUNT counts every drop, also drops on consecutive clk_fe edges.
+* The ID values are unchanged (4A440100 for the base and the ECO database,
+  4A440101 for the low-power database and the derivative), so software
+  cannot tell a mended block from release 1.4 by ID.
+
+The counter-fix database, pdsch_jd_fix, is no longer delivered, since the
+mends change the base layers and a metal-only fix would save no mask. The
+low-power database, which carries the counter fix's function, is the
+drop-in for the ECO database, whose ports, pin shapes, pin order and
+outline its sign-off freezes.
+
+The outline, the pins with their shapes, layers and order, the SRAM places
+and the supply grid of every database are those of release 1.4, so the
+top's floorplan and its routing to the block stand. Every other layer
+differs, and the top takes all the hand-off views anew: GDS, netlist,
+abstract LEF (its obstructions follow the new routing), Liberty timing
+views, SPEF and the spare list. The base's synthesis maps one mux2i_1, a
+cell that the kit update bans. The base is signed off on the original kit
+with it, and the ECO database replaces it by a mux2i_2.

@@ -1081,12 +1081,14 @@ the ports show is in the PDSCH_JD Interface, sections 3.3 and 6.3.
    front-end reset makes by clearing the flop is judged a cycle late, when
    the synchronised front-end reset masks it.
 
-The mends add about sixty clk_core registers. Four clock gates stop the
-registers that change once a symbol or once an access: the code-forming
-registers and both start states in jd_corr, the symbol records in jd_ctrl,
-the marker fields in jd_hist, and the written registers and read data in
-jd_regs. The base keeps the pins of release 1.4, placed from their list,
-so the chip top's routing to the block stands.
+The mends add about sixty clk_core registers. Three clock gates stop the
+registers that change once a symbol or once an access: the symbol records
+in jd_ctrl, the marker fields in jd_hist, and the written registers and
+read data in jd_regs. The code-forming registers and both start states of
+jd_corr stay on the ungated clock: behind a gate of their own they made the
+latest cluster of the base's tree, 3.553 ns at ss against the 3.5 ns limit.
+The base keeps the pins of release 1.4, placed from their list, so the chip
+top's routing to the block stands.
 
 16 Risks
 ========

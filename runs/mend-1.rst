@@ -88,5 +88,29 @@ The mended netlist met four problems, in this order.
    low-power database and 104.16 mW for the derivative, over the
    104.0 mW goal. The mends add about sixty clk_core registers, and an
    idle clk_core flip-flop takes about 3 uW of clock-pin power in the
-   sign-off's report. Four clock gates now stop the registers that change
-   once a symbol or once an access.
+   sign-off's report. Four clock gates were added for the registers that
+   change once a symbol or once an access. The low-power database then
+   read 103.24 mW; the derivative read 106.05 mW (item 6).
+5. With those gates the base's own clock check failed: the latest clk_core
+   sink reached 3.553 ns at ss (limit 3.5 ns) and the tree padded 5,509
+   sinks, because the cluster behind the gate of jd_corr's 71
+   code-forming registers came out latest at the tree stage. Built in a
+   scratch checkout without any of the four gates, the base read
+   3.403 ns and 3,759 pads; without that one gate 3.403 ns, skew 0.584 ns
+   and 4,421 pads, and its ECO database 3.493 ns. That gate was taken out
+   and the other three kept.
+6. The derivative's workload power stayed over its goal. Its repair
+   behind the tree starts at -1.425 ns, on lane 1's registers, which the
+   tree reaches earliest (2.79 ns against 3.33 ns at the tree stage), and
+   inserts 3,451 buffers against the low-power database's 1,581 from
+   +0.522 ns. A repair margin of 0.2 ns in place of 0.4 ns gave
+   105.97 mW (3,281 buffers), and a downsizing slew of 0.64 ns, alone or
+   with that margin, failed the routed slew check (FLW-0910, 3 pins).
+   The goal stays pending.
+7. The ECO's sign-off stopped in its frozen check: the mended base keeps
+   the one mux2i_1 that synthesis maps (release 1.4's base had resized it
+   away at placement), and the updated kit's LEF, with which the check
+   reads the start, lacks the cell. The banned cells' LEF, copied from
+   the original kit like their Liberty views, is now read last, and the
+   frozen check excepts that instance, which the ECO replaces by a mux2i_2
+   placed again 5.06 um to the left.

@@ -1,6 +1,6 @@
-48780526e7cb1d06367027409b3bbe6231e97dd6e79b8d81ebfb130ebbb692a5  build/views/eco/pdsch_jd.gds
-94b6925e8d387553079a1551f5f16eb75e0539ed417eb17f6b66e27edfed97c1  build/views/eco/pdsch_jd.v
-ca1551f3e11f9af06d4483c63f8be5fb718c5038cd5ffe3f8fd29bdedd5cfb9f  build/views/eco/pdsch_jd_pg.v
-43228712e00a061fccfe5bfee58e85d5ac4c1a1a22152ca1a3c5ccb4e0b85843  build/views/eco/pdsch_jd.tt_025C_1v80.spef
-9d2f9b61dc41b1d2563355a5fcbd1b612e7ba526d19bdc31f539dcbf31bc1456  build/views/eco/pdsch_jd.ss_100C_1v60.spef
-97f0823ffef003f9c417103b54b2d1cbf09c9cd0c131c91cc9b8e8e5eddc614a  build/views/eco/pdsch_jd.ff_n40C_1v95.spef
+ab050e1b9a81b951a24f3f17ff36f5edfe70e856c87ac7b6b3bf52101f104b47  build/views/eco/pdsch_jd.gds
+e8ed62a9b22adae788f51c6147fa298ba3ef9204be831ab0dfcdcb3b6c5573e8  build/views/eco/pdsch_jd.v
+72c9ff86f7026421a2672d2393605b32b1ef3d4c49d1e0454cb37a190b5cdfcd  build/views/eco/pdsch_jd_pg.v
+abaefe34f453a9927a30fde06cde113134f3953916a46330c285e3da6d0c5ad2  build/views/eco/pdsch_jd.tt_025C_1v80.spef
+38089077a406563990825282e4479f4cf505804a3e7729480ff43dc626d9716a  build/views/eco/pdsch_jd.ss_100C_1v60.spef
+a997fbca8453239717a1e6bdb9d09c20e2e19cbe2d338d538467dc40923b5492  build/views/eco/pdsch_jd.ff_n40C_1v95.spef

@@ -19,6 +19,39 @@ ports on the south edge.
 
 ## Release
 
+Release 1.5 mends three defects of the function that input allowed by the
+PDSCH_JD Interface exposed (design review, section 6; specification,
+section 15; run mend-1):
+
+- symbols stored after an abandoned one were detected with the wrong
+  chips, and the stored symbols on either side of the gap took each
+  other as neighbours;
+- the slot to which a MODULATION write applied, and the frame to which a
+  SCRAMBLING_CODE write applied, moved with the backlog behind sym_ready;
+- drops on consecutive clk_fe edges counted once in DROP_COUNT.
+
+Each is mended at its cause in the frozen RTL and in the counter fix's
+patched RTL, with a bench test that fails on the RTL before the mend and
+passes after it, and a planted fault of the old behaviour that the
+sign-off's faults check runs. Every delivered database is laid out again
+from the mended RTL, keeping release 1.4's outline, pins, pin order and
+macro places. @@RUN@@
+
+Four databases are delivered: the base on the original kit, the ECO
+database on the updated kit, the low-power database pdsch_jd_lp and the
+compact derivative pdsch_jd_compact. The metal-only counter fix,
+pdsch_jd_fix, is no longer delivered: the mends change the base layers,
+so a metal-only change of the ECO database would save no mask, and the
+counter fix's function (ID 4A440101) is delivered in the low-power
+database and the derivative. Its change file, patches, configuration and
+rules (eco/fix_change.txt, signoff/pdsch_jd_fix.toml and the fix,
+fix-checks, fix-outcomes, fix-masks, fix-spares-used, views-fix and
+signoff-run-fix targets of flow/fix.mk) stay in the tree, outside
+`make signoff` and CI, and run at commit 91daaa7 (release 1.4), whose
+views/fix holds its hand-off views.
+
+### Earlier releases
+
 Release 1.4 is commit 91daaa7. `make signoff SIGNOFF_FLAGS=--release`
 ran from a clean checkout of that commit standing beside the locked
 limits and gave SIGNOFF PASS for pdsch_jd, pdsch_jd_eco, pdsch_jd_fix,
@@ -105,14 +138,16 @@ metal-only stage's own check and view rules (metal-checks, views-metal,
 metal-spef-check). None of them changed a rule or input of the base's or
 the ECO's build.
 
-Five databases are delivered. The base layout is signed off on the
-original kit. The ECO database absorbs the kit update (eight banned cells,
-met1 to met3 capacitance raised by 15%) by a scripted ECO on the signed-off
-routed base, and is signed off on the updated kit. The fix database is the
-ECO database with the counter fix, also on the updated kit. The low-power
-database, pdsch_jd_lp, implements the fix's function again from synthesis
-on the updated kit with a clock tree and a power recovery stage that bring
-its workload power under 104.0 mW, as a drop-in for the fix database
+Release 1.4 delivered five databases: the base, the ECO database, the
+fix database (the ECO database with the counter fix, made on the metal
+layers), the low-power database and the compact derivative. In release
+1.5 the base layout is signed off on the original kit, and the ECO
+database absorbs the kit update (eight banned cells, met1 to met3
+capacitance raised by 15%) by a scripted ECO on the routed base and is
+signed off on the updated kit. The low-power database, pdsch_jd_lp,
+implements the counter fix's function from its own synthesis on the
+updated kit with a clock tree and a power recovery stage that bring its
+workload power under 104.0 mW, as a drop-in for the ECO database
 (specification, section 13). The compact derivative, pdsch_jd_compact,
 lays the low-power netlist out again in a smaller outline
 (specification, section 14). Each comes with GDS, netlist, abstract LEF,
@@ -200,6 +235,29 @@ rose by 0.04 and 0.02 ns with the smaller cluster loads of the tree
 are tied and do not switch.
 
 ## Status
+
+Closed in release 1.5:
+
+- The three function mends (specification, section 15; design review,
+  F1 to F3): the history marker carries each symbol's number, a
+  first-of-frame bit, the slot's MODULATION and the frame's code epoch;
+  the chip generator restarts at a frame's first stored symbol and jumps
+  past abandoned numbers; the symbol stored after an abandoned one has
+  no predecessor; jd_corr keeps two code start states; drop_toggle
+  changes once per counted drop. The interface, sections 3.3 and 6.3,
+  states the behaviour and each register's write window in terms of the
+  ports.
+- Tests inside the bench's twelve runs (mixed with case abandon, stall
+  and channel with case slots, registers with 100 drops on consecutive
+  edges), each failing on the RTL before the mend (run mend-1), and five
+  planted faults of the old behaviour in each faults file.
+- The reference model on the stream of input symbols, abandoned ones
+  included, with cases abandon and slots (model/README.rst).
+- Every database laid out again. The base keeps release 1.4's pins from
+  flow/base_pins.txt, so the pins, their shapes and their order are
+  unchanged for the chip top in all four databases. Three clock gates
+  stop the registers that change once a symbol or once an access, for
+  the low-power database's power goal (run mend-1).
 
 Closed in release 1.4:
 
@@ -299,12 +357,31 @@ the studies of release 1.0 (impact-1, ir-endfed-1, sram-derate-1).
 
 Open and known weaknesses:
 
-- The compact derivative keeps 0.18 mW under its 104.0 mW goal and 12 ps
-  under the 3.5 ns insertion limit. Its skew of 0.658 ns rests on nine
-  pads that the downsizing stage puts before early sinks on the routed
-  layout, because the tree stage's estimate misses the earliest sinks by
-  about 0.13 ns (run compact-2); the two tree settings tried before that
-  moved the skew the wrong way.
+- The compact derivative is not signed off: its workload power reads
+  106.05 mW against its 104.0 mW goal (signoff/pending; run mend-1).
+  After the mends its tree leaves lane 1's registers earliest, and the
+  repair behind the tree inserts about twice the low-power database's
+  buffers. A repair margin of 0.2 ns gave 105.97 mW and a downsizing
+  slew of 0.64 ns failed the routed slew check.
+- The ID values did not change with the mends, so software cannot tell
+  a mended block from release 1.4 by reading ID.
+- SCRAMBLING_CODE writes must now be 20 symbol periods apart after
+  code_busy clears (interface, section 6.3), since the core keeps the
+  start states of two codes. Three bench runs (registers, reset_all,
+  reset_cross) write the code again sooner; they repeat the code or
+  restart the forming with no frame of an older code waiting, so their
+  results stand, but the bench does not check the rule.
+- A fault that takes the code epoch when the marker is written instead
+  of at the frame's first word passes every run, because the marker goes
+  out within a few clk_fe cycles of the first word (run mend-1).
+- A drop in the last two clk_fe cycles before rst_fe_n falls can go
+  uncounted.
+- No review by engineers outside the mends was held on them (design
+  review, section 6).
+- The compact derivative's skew rests on pads that the downsizing stage
+  puts before early sinks on the routed layout, because the tree stage's
+  estimate misses the earliest sinks (run compact-2); the two tree
+  settings tried then moved the skew the wrong way.
 - jd_est is not fenced to the centre of the derivative's central
   channel, as the review's finding C3 asked; the placer keeps it at the
   channel's east end, and its broadcast meets setup.
@@ -315,21 +392,17 @@ Open and known weaknesses:
   the south-west reset pins to the planned trees' tops through repair
   buffers; the trees themselves no longer bind (run lp-7).
 - The reset and downsizing measures of the derivative were not applied to
-  the released low-power database, which stays as release 1.3 built it.
+  the low-power database, which keeps its own settings.
 
-- The low-power database keeps 0.09 mW under its 104.0 mW target. Its
-  clk_core skew of 0.617 ns and clock-pin slew of 137 ps keep less room than the
-  fix database's, because lifted gates add a stage and the pads fill the
-  spread of a tree balanced on estimated wires (runs lp-4 and lp-5); a
-  pad stage after routing made the tree later and was taken out.
+- The low-power database's clk_core skew and clock-pin slew keep less
+  room than the ECO database's, because lifted gates add a stage and the
+  pads fill the spread of a tree balanced on estimated wires (runs lp-4
+  and lp-5); a pad stage after routing made the tree later and was taken
+  out.
 - Its four-state run uses a copy of the four-state bench that expects the
   patched ID 4A440101, since the bench expects the frozen RTL's 4A440100.
 - The release run timed the four sign-offs two at a time; the end-fed IR
   study and the clock-tree trial run outside make signoff.
-- The low-power flow's trials (lp-1 to lp-5) ran on a placement whose pins
-  the placer had put by connectivity; the database of record keeps the
-  base's pins and was placed again, so its figures differ slightly from
-  the last trial's (run lp-6).
 
 - The cell count, 48,675 synthesized, is 35% above the plan's 36,000 (the
   eight scaling multipliers take about 11,500 cells), under the ceiling of
@@ -352,8 +425,9 @@ Open and known weaknesses:
   reads run on case gap, where those counters stay at 0, so they show only
   that no count appears from nowhere. Both outcomes of a cut read were seen
   for SYMBOL_COUNT alone.
-- The end-fed IR drop was not run on the fix database; its cells and
-  supplies are the ECO database's.
+- The end-fed IR drop studies (ir-endfed, ir-endfed-lp,
+  ir-endfed-compact) were not run again on the layouts of release 1.5;
+  their figures are those of the earlier layouts.
 - The ECO's sign-off reads the eight banned cells' Liberty views, copied from
   the original kit, as extra libraries, only to read the synthesized
   reference netlist, which holds the one mux2i_1; the layout's views lack
@@ -381,8 +455,9 @@ netlist against the RTL, the layout flow through detailed placement with its
 checks (unconstrained endpoints, unmatched constraints, illegal macros, open
 supplies, the banned-cell estimate), the floorplan and scan check,
 `signoff run --early` on the placed DEF, the test of the updated kit's
-copy against the installed kit, and the fix's patched model checks and
-patched bench on the patched RTL (`make fix-bench`), and the low-power
+copy against the installed kit, and the counter fix's patched model
+checks and patched bench on the patched RTL under the low-power
+database's configuration (`make fix-bench`), and the low-power
 database's synthesis and flow through placement with the floorplan and
 spare checks and `signoff run --early` (`make lp-ci-flow`), and the
 compact derivative's flow through placement with the same checks and
@@ -391,23 +466,21 @@ packages and calls it; it takes about 12 minutes.
 
 `make signoff` rebuilds every result from a clean checkout: synthesis, every
 layout stage and the GDS of the base, the updated kit's copy, the ECO on the
-base's routed database, the fix's patched sources, reference synthesis and
-metal-only change on the ECO database, the low-power database's
-synthesis, layout and GDS, the compact derivative's layout and GDS, and
-the hand-off views of the five databases. It then runs the project's own checks on each (floorplan and
-scan check, scan shift simulation of the routed netlist, four-state run of
-the RTL, clk_core insertion, skew and clock-pin slew, hold-buffer area, the
-spare groups and the spare check's own failing test, for the ECO the change
-count and the replacement of planted banned cells, and for the fix the
-reference proof, the counter run on the four designs, the spares in use
-and the mask comparison, for the low-power database the reference
-proof and its four-state run, and for the derivative the outline test
-and the stop in both modes) and the whole sign-off command for each
+base's routed database, the counter fix's patched sources, the low-power
+database's synthesis, layout and GDS, the compact derivative's layout and
+GDS, and the hand-off views of the four databases. It then runs the
+project's own checks on each (floorplan and scan check, scan shift
+simulation of the routed netlist, four-state run of the RTL, clk_core
+insertion, skew and clock-pin slew, hold-buffer area, the spare groups and
+the spare check's own failing test, for the ECO the change count and the
+replacement of planted banned cells, for the low-power database the
+reference proof and its four-state run, and for the derivative the outline
+test and the stop in both modes) and the whole sign-off command for each
 configuration, signoff/pdsch_jd.toml, signoff/pdsch_jd_eco.toml,
-signoff/pdsch_jd_fix.toml, signoff/pdsch_jd_lp.toml and
-signoff/pdsch_jd_compact.toml, and then compares each database's view
-SPEF with the sign-off's extraction, in about three hours and up to
-30 GB.
+signoff/pdsch_jd_lp.toml and signoff/pdsch_jd_compact.toml, two at a
+time, and then compares each database's view SPEF with the sign-off's
+extraction, in about @@HOURS@@ and up to 30 GB. The metal-only counter fix
+is not built (see Release).
 `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, `SIGNOFF_FLAGS=--release`
 applies the release bars.
 
@@ -419,10 +492,8 @@ kit), `make ir-endfed` and `make ir-endfed-eco`, `make sram-derate`,
 `make metal-signoff` and `make metal-spef-check` (the metal-only stage, its
 own checks, its hand-off views, its study sign-off and the views' SPEF
 against that sign-off's extraction, METAL_CHANGE naming the change file),
-`make fix-src`, `make fix-synth`, `make fix-equivalence`, `make fix`,
-`make fix-outcomes`, `make fix-checks`, `make fix-masks`,
-`make fix-spares-used`, `make views-fix` and `make publish-views-fix`,
-`make fix-spef-check` (the counter fix), `make lp-synth`,
+`make fix-src` (the counter fix's patched sources; the fix database's own
+targets run at commit 91daaa7), `make lp-synth`,
 `make lp-equivalence`, `make lp-placed`, `make lp`, `make lp-checks`,
 `make lp-xprop`, `make views-lp` and `make publish-views-lp`,
 `make views-spef-check-lp`, `make signoff-run-lp`, `make lp-trial`,
@@ -436,7 +507,7 @@ and `make publish-views-compact`, `make views-spef-check-compact`,
 `make views-spef-check`, `make worst-paths`,
 `make picture`, `make equivalence`, `make bench`, `make model-check`. The
 layout stages save one database each under build/pnr/, build/eco/,
-build/fix/, build/lp/ and build/compact/, and a
+build/lp/ and build/compact/, and a
 stage runs again only when its inputs change. build/ may be a link to a
 folder elsewhere.
 
@@ -455,14 +526,14 @@ versions and steps.
 | rtl/ | SystemVerilog RTL, one module per file |
 | model/ | bit-accurate reference model and the case generator |
 | tests/cases/ | generated stimulus and expected outputs, the metal-only trial's change file, the outlines that the floorplan stage must refuse |
-| tests/faults/ | planted faults of the review's findings and of the counter fix |
-| eco/ | the counter fix: patches of the RTL, model, bench and design description, and the metal-only change file |
+| tests/faults/ | planted faults of the review's findings, of the counter fix and of the behaviour before the function mends |
+| eco/ | the counter fix: patches of the RTL, model, bench and design description, and the metal-only change file of release 1.4 |
 | tests/kit_update/ | test of the updated kit's copy |
 | tb/ | testbench, SRAM simulation models, scan and four-state benches |
 | constraints/ | SDC by mode |
 | tools/ | tool commands, synthesis script, equivalence job |
-| flow/ | layout stages, spare stage, kit update, ECO and metal-only stages, hand-off views, studies |
+| flow/ | layout stages, spare stage, kit update, ECO and metal-only stages, hand-off views, studies, the base's released pin list |
 | scripts/ | floorplan, spare, clock, hold-area and ECO checks, spare list, studies, region densities, picture |
 | signoff/ | sign-off configurations, limits, faults, studies |
-| views/ | committed hand-off views of the five databases |
+| views/ | committed hand-off views of the four databases |
 | runs/ | run table and records |
