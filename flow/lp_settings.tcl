@@ -53,16 +53,20 @@ set clock_branch_sizing 1
 set clock_sizing_guard 0.2
 
 # Arrivals at the port registers within reach of the fix database's. The
-# tree builder gives clk_reg a lone buffer below its root, a stage late;
-# clk_core and clk_fe come early without the inverter pairs at their
-# ports (run lp-3).
+# tree builder gives clk_reg a lone buffer below its root, a stage late
+# (run lp-3). The inverter pairs that raised clk_core and clk_fe at their
+# ports put the mended netlist's clk_core at 3.136 ns and clk_fe at
+# 2.334 ns at ss, over the goals' 3.117 and 2.207 ns; without them the
+# arrivals are 3.095 and 2.203 ns (run mend-1).
 set clock_chain_collapse {clk_reg}
-set clock_port_delay {
-  clk_core {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_4}
-  clk_fe   {sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_2}
-}
+set clock_port_delay {}
 
 # Routing the downsized nets again took 0.18 ns of setup slack on lane
 # 3's scaling multiplier once the mended RTL was laid out (run mend-1),
 # over the base's guard of 0.15 ns
 set downsize_guard 0.25
+
+# Downsized cells whose routed output slew passes 0.72 ns go back, as for
+# the derivative: without it two pins stayed at the 0.75 ns limit after
+# the slew rounds once the port inverter pairs were gone (run mend-1)
+set downsize_routed_slew 0.72
