@@ -20,7 +20,7 @@ gds   = "$layout/final.gds"
 # ---------------------------------------------------------------
 # Liberty without the eight banned cells, and extraction rules with the
 # capacitance of met1 to met3 raised by 15%. The synthesised netlist was
-# mapped with the original kit and holds one mux2i_1, so the banned cells'
+# mapped with the original kit and holds mux2i_1 instances, so the banned cells'
 # own Liberty views, copied from the original kit by the ECO's make file,
 # come as extra libraries for reading it. The layout's technology and cell
 # LEF, GDS and CDL lack the eight.
@@ -48,8 +48,8 @@ lib       = "$kit/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib"
 extra_lib = ["$layout/banned_views/sky130_fd_sc_hd__ff_n40C_1v95.lib"]
 rcx       = "$kit/rcx/rules.openrcx.sky130A.min.calibre"
 
-# The start holds the base's one mux2i_1, which the ECO replaces, so the
-# banned cells' LEF, copied from the original kit by the ECO's make file,
+# The start holds the base's mux2i_1 instances, which the ECO replaces, so
+# the banned cells' LEF, copied from the original kit by the ECO's make file,
 # comes last for reading it. The ECO's own count holds the final layout
 # free of banned instances.
 [platform]
@@ -185,8 +185,8 @@ reason = "test_mode bypasses the reset synchronisers, and the resets stay releas
 [frozen]
 start  = "$layout/start.def"
 keep   = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "placement"]
-except = ["_056285_"]
-reason = "_056285_ is the base's one banned instance, a mux2i_1 (3.68 um wide) that the ECO replaces by a mux2i_2 (5.06 um), which the legaliser places again 5.06 um to the left of its old place"
+except = ["_074095_"]
+reason = "_074095_ is one of the base's three mux2i_1 instances, a cell that the kit update bans; the ECO replaces each by a mux2i_2, 1.38 um wider, and the legaliser places this one again 5.06 um to the right, while the other two keep their places"
 
 # ---------------------------------------------------------------
 # ECO goals
