@@ -346,7 +346,8 @@ reset pins, get a bound of one clk_core period (set_max_delay 12.8
 below gives each exception with the endpoints that it covers in the
 signed-off layout (release-3). The counts are those of the sign-off's
 exceptions audit, whose sum over both modes is its figure of 7,294 excepted
-endpoints. The endpoints were listed in a timing session of the router on
+endpoints. On the base layout of release 1.5 the audit counts 7,766
+(run mend-2); the counts of each exception were not taken again. The endpoints were listed in a timing session of the router on
 the same layout, with one path to each endpoint under each exception's -from
 and -to, and the counts agree.
 
@@ -361,13 +362,14 @@ E1   Bound 12.8 ns, clk_fe to  func,  7: the first stage of the five clk_core   
                                                                                 reset. Runs stall, reset_fe.
 E2   No hold check, clk_fe to  func,  7, as E1                                  The first stage samples an unrelated clock and
      clk_core                  shift                                            the second resolves it. Crossings as E1.
-E3   Bound 12.8 ns, clk_core   func,  9: the first stage of the nine clk_fe     As E1. Sign-off crossings: synchroniser
+E3   Bound 12.8 ns, clk_core   func,  6: the first stage of the five clk_fe     As E1. Sign-off crossings: synchroniser
      to clk_fe                 shift  synchronisers of the Gray read pointer    u_in.write_pointer (which holds
-                                      (u_in.u_read_sync), of rst_core_n into    u_hist.read_pointer too), synchroniser
-                                      the front end (u_core_reset_fe) and of    u_regs.modulation, reset. Runs stall,
-                                      the MODULATION value and code epoch       reset_core.
-                                      (u_in.u_register_sync)
-E4   No hold check, clk_core   func,  9, as E3                                  As E2.
+                                      (u_in.u_read_sync) and of rst_core_n      u_hist.read_pointer too), synchroniser
+                                      into the front end (u_core_reset_fe).     u_regs.modulation, reset. Runs stall,
+                                      Release 1.5 adds the three of the         reset_core.
+                                      MODULATION value and code epoch
+                                      (u_in.u_register_sync).
+E4   No hold check, clk_core   func,  6, as E3                                  As E2.
      to clk_fe                 shift
 E5   Bound 12.8 ns, clk_reg    func,  119: the first stage of the request       Four-phase handshake (PDSCH_JD Interface,
      to clk_core               shift  synchroniser (u_regs.u_request_sync) and  section 6.1). hold_we, hold_index and
