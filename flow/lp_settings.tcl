@@ -66,7 +66,9 @@ set clock_port_delay {}
 # over the base's guard of 0.15 ns
 set downsize_guard 0.25
 
-# Downsized cells whose routed output slew passes 0.72 ns go back, as for
-# the derivative: without it two pins stayed at the 0.75 ns limit after
-# the slew rounds once the port inverter pairs were gone (run mend-1)
-set downsize_routed_slew 0.72
+# Downsized cells whose routed output slew passes 0.70 ns go back: without
+# a take-back two pins stayed at the 0.75 ns limit after the slew rounds
+# once the port inverter pairs were gone, and at 0.72 ns a downsized
+# inv_1 on a 277 um net read 0.7504 ns in the sign-off's extraction
+# (run mend-1)
+set downsize_routed_slew 0.70
