@@ -66,9 +66,12 @@ set clock_port_delay {}
 # over the base's guard of 0.15 ns
 set downsize_guard 0.25
 
-# Downsized cells whose routed output slew passes 0.70 ns go back: without
+# Downsized cells whose routed output slew passes 0.72 ns go back: without
 # a take-back two pins stayed at the 0.75 ns limit after the slew rounds
-# once the port inverter pairs were gone, and at 0.72 ns a downsized
-# inv_1 on a 277 um net read 0.7504 ns in the sign-off's extraction
-# (run mend-1)
-set downsize_routed_slew 0.70
+# once the port inverter pairs were gone. A downsized inv_1 on a 277 um net
+# still read 0.7504 ns in the sign-off's extraction, and take-backs at 0.70
+# and 0.71 ns left violations after the slew rounds, so downsized cells
+# keep 0.62 ns of estimated slew before routing in place of 0.64 ns
+# (run mend-1).
+set downsize_routed_slew 0.72
+set downsize_slew      0.62
