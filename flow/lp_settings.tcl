@@ -71,7 +71,7 @@ set downsize_guard 0.25
 # once the port inverter pairs were gone. A downsized inv_1 on a 277 um net
 # still read 0.7504 ns in the sign-off's extraction, and take-backs at 0.70
 # and 0.71 ns left violations after the slew rounds, so downsized cells
-# keep 0.62 ns of estimated slew before routing in place of 0.64 ns
-# (run mend-1).
+# keep 0.62 ns of estimated slew before routing in place of 0.64 ns. The
+# sign-off's extraction still reads five pins over 0.75 ns (run mend-1).
 set downsize_routed_slew 0.72
 set downsize_slew      0.62

@@ -114,3 +114,20 @@ The mended netlist met four problems, in this order.
    the original kit like their Liberty views, is now read last, and the
    frozen check excepts that instance, which the ECO replaces by a mux2i_2
    placed again 5.06 um to the left.
+8. The low-power database's mean clock arrivals at the port registers left
+   its goals: clk_core 3.136 ns and clk_fe 2.334 ns at ss against at most
+   3.117 and 2.207 ns, and clk_fe 0.891 ns at ff against 0.851 ns. The
+   inverter pairs that its settings put at the clk_core and clk_fe ports
+   (run lp-3) were taken out: 3.095 / 1.174, 2.203 / 0.844 and 1.008 /
+   0.384 ns at ss / ff, all inside the goals, with an insertion of
+   3.393 ns, a skew of 0.657 ns and 103.24 mW.
+9. The downsizing stage then left two pins at the 0.75 ns slew limit, so
+   downsized cells over 0.72 ns of routed slew go back, as for the
+   derivative. The sign-off's extraction still read one downsized inv_1
+   on a 277 um net at 0.7504 ns. Take-backs at 0.70 and 0.71 ns failed the
+   flow's own slew check after the slew rounds (two and three pins over),
+   and a downsizing slew of 0.62 ns before routing passed the flow but
+   left five pins over the limit in the sign-off's extraction (worst
+   0.7737 ns, run mend-2). The flow's extraction reads these slews 3 to 4%
+   below the sign-off's. The item stays pending; the next step is a
+   scripted change of the failing drivers on the routed layout.

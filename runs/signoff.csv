@@ -1,18 +1,18 @@
 name,figure,value
 pdsch_jd,bench_symbol_cycles,308
-pdsch_jd,cell_area_um2,762470
+pdsch_jd,cell_area_um2,792803
 pdsch_jd,core_area_um2,4.539e+06
 pdsch_jd,die_area_um2,4.72491e+06
-pdsch_jd,excepted_endpoints,7484
+pdsch_jd,excepted_endpoints,7810
 pdsch_jd,exceptions,14
-pdsch_jd,hold_slack_ns,0.066058
+pdsch_jd,hold_slack_ns,0.069121
 pdsch_jd,max_delays_ns,12.8
 pdsch_jd,period_ns,12.8
-pdsch_jd,power_mw,111.141
-pdsch_jd,setup_slack_ns,0.91623
-pdsch_jd,synth_cells,48675
-pdsch_jd,timed_endpoints,51735
-pdsch_jd,wire_length_um,3.04047e+06
+pdsch_jd,power_mw,118.792
+pdsch_jd,setup_slack_ns,0.720499
+pdsch_jd,synth_cells,48667
+pdsch_jd,timed_endpoints,52425
+pdsch_jd,wire_length_um,3.11754e+06
 pdsch_jd_compact,bench_symbol_cycles,308
 pdsch_jd_compact,cell_area_um2,727978
 pdsch_jd_compact,core_area_um2,3.33315e+06
@@ -28,20 +28,20 @@ pdsch_jd_compact,synth_cells,48442
 pdsch_jd_compact,timed_endpoints,50176
 pdsch_jd_compact,wire_length_um,3.21719e+06
 pdsch_jd_eco,bench_symbol_cycles,308
-pdsch_jd_eco,cell_area_um2,762500
+pdsch_jd_eco,cell_area_um2,792892
 pdsch_jd_eco,core_area_um2,4.539e+06
 pdsch_jd_eco,die_area_um2,4.72491e+06
-pdsch_jd_eco,eco_change_share,0.000121203
-pdsch_jd_eco,excepted_endpoints,7484
+pdsch_jd_eco,eco_change_share,0.000362992
+pdsch_jd_eco,excepted_endpoints,7810
 pdsch_jd_eco,exceptions,14
-pdsch_jd_eco,hold_slack_ns,0.073843
+pdsch_jd_eco,hold_slack_ns,0.083256
 pdsch_jd_eco,max_delays_ns,12.8
 pdsch_jd_eco,period_ns,12.8
-pdsch_jd_eco,power_mw,112.606
-pdsch_jd_eco,setup_slack_ns,0.730828
-pdsch_jd_eco,synth_cells,48675
-pdsch_jd_eco,timed_endpoints,51735
-pdsch_jd_eco,wire_length_um,3.04049e+06
+pdsch_jd_eco,power_mw,120.366
+pdsch_jd_eco,setup_slack_ns,0.629704
+pdsch_jd_eco,synth_cells,48667
+pdsch_jd_eco,timed_endpoints,52425
+pdsch_jd_eco,wire_length_um,3.11764e+06
 pdsch_jd_fix,bench_symbol_cycles,308
 pdsch_jd_fix,cell_area_um2,762500
 pdsch_jd_fix,core_area_um2,4.539e+06
