@@ -861,6 +861,21 @@ and the supply grid of every database are those of release 1.4, so the
 top's floorplan and its routing to the block stand. Every other layer
 differs, and the top takes all the hand-off views anew: GDS, netlist,
 abstract LEF (its obstructions follow the new routing), Liberty timing
-views, SPEF and the spare list. The base's synthesis maps one mux2i_1, a
-cell that the kit update bans. The base is signed off on the original kit
-with it, and the ECO database replaces it by a mux2i_2.
+views, SPEF and the spare list. The base holds three mux2i_1, a cell that the
+kit update bans. The base is signed off on the original kit with them, and
+the ECO database replaces them by mux2i_2.
+
+The mean clock arrivals at the port registers, which the top balances its
+tree to (section 3.1), moved with the new trees. The table below gives
+them for the base, the ECO database and the low-power database, from the
+sign-off runs of run mend-2, without the on-chip variation derate
+(ss_100C_1v60 / ff_n40C_1v95).
+
+@@ARRIVALS@@
+
+The other figures of the four databases are in the README's table and in
+run mend-2. Only the base and the ECO database are signed off in release
+1.5. The low-power database's sign-off fails its electrical check on five
+slews, and the compact derivative's workload power and own clock check
+miss their limits, so release 1.4's low-power database and derivative stay
+the last signed-off ones, without the mends.

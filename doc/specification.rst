@@ -580,9 +580,10 @@ The base is therefore signed off on the original kit with the eight banned
 cells excluded from every repair step of the layout, and with the clock
 delay buffers (clkdlybuf4s) excluded from hold repair as well, so that the
 ECO budget is not used up by delay cells (PDSCH_JD Design Review, R9).
-Synthesis does not bar them. It maps one mux2i_1, which the electrical
-repair of the global placement resizes to mux2i_2, so the signed-off layout
-holds no banned instance and the ECO finds none to replace. A synthesis with
+Synthesis does not bar them. In release 1.4 it mapped one mux2i_1, which
+the electrical repair of the global placement resized to mux2i_2, so that
+layout held no banned instance. The mended base holds three mux2i_1, which
+the ECO replaces by mux2i_2. A synthesis with
 all eight barred gives 94 fewer cells and 953 um2 less area, with an
 estimated margin 0.19 ns smaller, which is a shift of the whole mapping
 rather than a cost of the cells (run cell-set-1).

@@ -108,12 +108,12 @@ The mended netlist met four problems, in this order.
    with that margin, failed the routed slew check (FLW-0910, 3 pins).
    The goal stays pending.
 7. The ECO's sign-off stopped in its frozen check: the mended base keeps
-   the one mux2i_1 that synthesis maps (release 1.4's base had resized it
-   away at placement), and the updated kit's LEF, with which the check
-   reads the start, lacks the cell. The banned cells' LEF, copied from
-   the original kit like their Liberty views, is now read last, and the
-   frozen check excepts that instance, which the ECO replaces by a mux2i_2
-   placed again 5.06 um to the left.
+   the mux2i_1 instances that synthesis maps (release 1.4's base had
+   resized its one away at placement), and the updated kit's LEF, with
+   which the check reads the start, lacks the cell. The banned cells' LEF,
+   copied from the original kit like their Liberty views, is now read
+   last, and the frozen check excepts the one instance that the ECO's
+   mux2i_2 moves, 5.06 um (three on the final netlist, one moved).
 8. The low-power database's mean clock arrivals at the port registers left
    its goals: clk_core 3.136 ns and clk_fe 2.334 ns at ss against at most
    3.117 and 2.207 ns, and clk_fe 0.891 ns at ff against 0.851 ns. The

@@ -35,7 +35,16 @@ patched RTL, with a bench test that fails on the RTL before the mend and
 passes after it, and a planted fault of the old behaviour that the
 sign-off's faults check runs. Every delivered database is laid out again
 from the mended RTL, keeping release 1.4's outline, pins, pin order and
-macro places. @@RUN@@
+macro places. The base and the ECO database gave SIGNOFF PASS with
+`--record`, with every own check passing (run mend-2). The low-power
+database and the compact derivative are **not signed off**: the
+low-power database's sign-off reads five pins over the 0.75 ns slew limit
+(worst 0.7737 ns) on nets of cells that its downsizing stage made smaller,
+and the derivative's workload power and its own clock check miss their
+limits (signoff/pending; runs mend-1 and mend-2). No release run with the
+release bars was made for these layouts, and release 1.4's low-power
+database and derivative, which lack the mends, stay the last signed-off
+ones.
 
 Four databases are delivered: the base on the original kit, the ECO
 database on the updated kit, the low-power database pdsch_jd_lp and the
@@ -171,68 +180,18 @@ downsizes cells while every path keeps 0.25 ns of setup slack
 
 ## Targets and results
 
-The table gives each target against the figures of the five databases.
-The base's and the ECO's are those of release 1.1 (release-1.1-record,
-equal to the release run's), which release 1.2 leaves unchanged; the fix's
-come from its recorded sign-off (fix-1), and the low-power database's
-from its recorded sign-off and own checks (lp-6), and the compact
-derivative's from its recorded sign-off and own checks (compact-3),
-unless a row names
-another run (runs/README.rst lists the runs and their records). Release
-1.0's figures are in runs/release-1.1.rst. The base is timed with the
-original kit, the ECO, the fix, the low-power database and the
-derivative with the updated kit. SRAM timing and power rest on the
-macros' typical-only views and are estimates.
+The table gives each target against the figures of the four databases of
+release 1.5, from their recorded sign-offs and own checks (run mend-2):
+the base's from the clean-checkout run, the ECO's and the low-power
+database's from the runs that followed it. The low-power database's
+sign-off failed its electrical check, and the compact derivative was not
+signed off; its column gives what was measured. The base is timed with
+the original kit, the others with the updated kit. SRAM timing and power
+rest on the macros' typical-only views and are estimates. The figures of
+release 1.4 and earlier are in runs/release-1.4.rst and the records
+before it.
 
-| Target | Limit | Base | ECO | Fix | Low-power | Compact |
-|---|---|---|---|---|---|---|
-| Sign-off command with the release bars (release-1.4) | SIGNOFF PASS | SIGNOFF PASS, 32 checks (frozen, levels not applicable) | SIGNOFF PASS, 32 checks (levels, faults not applicable) | SIGNOFF PASS, 33 checks (levels not applicable) | SIGNOFF PASS, 33 checks (levels not applicable) | SIGNOFF PASS, 33 checks (levels not applicable) |
-| Project's own checks | all pass | floorplan, spares, scan shift, four-state, clock, hold area, view SPEF pass | the same, and the ECO count and planted replacement pass | floorplan, spares, scan shift, clock, hold area, view SPEF, spares in use, masks, counter run outcomes and reference proof pass | floorplan, spares, scan shift, four-state (patched ID), clock, hold area, view SPEF, reference proof, arrival goals pass | floorplan with the outline, spares, scan shift, four-state (patched ID), clock, hold area, the stop in both modes, outline test, view SPEF pass |
-| Throughput, clk_core cycles per symbol | at most 325 | 308 | 308 | 308 | 308 | 308 |
-| Mutants caught, all / control | 85% / 70% | 29 of 30 / 15 of 20 | the same | 29 of 30 / 15 of 20 on the patched RTL; 4 of 4 planted faults of the new logic | 29 of 30 / 15 of 20 on the patched RTL; 4 of 4 planted faults | 29 of 30 / 15 of 20 on the patched RTL; 4 of 4 planted faults |
-| Coverage, lines / branches | 90% | 100% / 99.3% | the same | 100% / 99.3% | 100% / 99.3% | 100% / 99.3% |
-| Setup slack at ss_100C_1v60, 5% OCV, 0.4 ns, func / shift | at least 0 | +0.916 / +3.627 ns | +0.731 / +3.317 ns | +0.731 / +3.316 ns | +0.504 / +0.998 ns | +0.539 / +1.974 ns |
-| Hold slack, every corner | at least 0 | +0.066 ns (ff_n40C_1v95) | +0.074 ns | +0.074 ns | +0.084 ns | +0.072 ns |
-| clk_core insertion at ss with OCV, latest sink (own check) | at most 3.5 ns | 3.221 ns | 3.317 ns | 3.317 ns | 3.341 ns | 3.488 ns |
-| clk_core skew at ss with OCV (own check; sign-off's figure) | at most 0.7 ns | 0.562 ns (0.278 ns) | 0.594 ns (0.299 ns) | 0.594 ns (0.299 ns) | 0.617 ns (0.289 ns) | 0.658 ns (0.373 ns) |
-| Clock-pin slew at typical (own check; sign-off's figure) | at most 150 ps, 140 ps for room | 122 ps (118 ps) | 131 ps (125 ps) | 131 ps (125 ps) | 137 ps (127 ps) | 135 ps (129 ps) |
-| Port skew | as specified | 0.116 ns | 0.136 ns | 0.136 ns | 0.125 ns | 0.112 ns |
-| Mean clock arrival at the port registers, ss / ff (ns): clk_core, clk_fe, clk_reg | low-power: within 0.09 / 0.035 ns of the fix's | 2.936 / 1.120, 2.077 / 0.801, 0.970 / 0.375 | 3.027 / 1.154, 2.117 / 0.816, 0.999 / 0.385 | the same as the ECO's | 3.054 / 1.153, 2.101 / 0.798, 0.975 / 0.368 | 3.201 / 1.228, 2.032 / 0.777, 0.956 / 0.368, the derivative's own for its top |
-| Outline | 1.5:1 at 45%, 4,700,000 to 4,726,000 um2 | 2660.18 x 1776.16 um (4,724,905 um2), 45.01% | the same | the same | the same; pins, pin shapes and pin order equal the fix's (frozen) | its own: 1.5:1, at most 3,500,000 um2, 61% start, placed at most 70%: 2288.96 x 1525.92 um, 61.25% start, 66.9% placed; ports and pin order equal the low-power database's (frozen) |
-| Die area | released: 4,700,000 to 4,726,000 um2; compact: at most 3,500,000 um2 | 4,724,905 um2 | 4,724,905 um2 | 4,724,905 um2 | 4,724,905 um2 | 3,492,770 um2 (goal die_area_um2) |
-| Static IR drop per rail, 6 mW per SRAM, ideal met5 straps | at most 2% | 1.02 mV (0.064%) | 1.02 mV (0.064%) | 1.02 mV (0.064%) | 1.02 mV (0.064%) | 1.03 mV (0.065%) |
-| Static IR drop fed at the met5 strap ends (ir-endfed-2) | at most 2% | 6.19 mV (0.387%) | 6.33 mV (0.396%) | not run | 5.95 / 6.03 mV (0.377%), ir-endfed-lp | 5.59 / 5.58 mV (0.349%), ir-endfed-compact |
-| Spare groups: reach from every placed cell, share of cell area | 150 um, 1 to 3% | 144 um, 2.45% (2.80% at placement) | 144 um, 2.45%, no spare moved | 10 spares used, the other 1,486 free and tied, no spare moved | the base's groups, placed by the same stage; spare check and its failing test pass | 103 groups of its own, 146 um, 1.93% (2.09% at placement); failing test passes |
-| Hand-off SPEF against the sign-off's extraction, each corner | within 1% | equal (views-spef-check) | equal | equal | within 1% (views-spef-check-lp) | within 1% (views-spef-check-compact) |
-| Hold buffers | under 8% of cell area | 182, 0.11% | 190, 0.12% | 190, 0.12%, none added | 215, 0.14% | 373, 0.23% |
-| Signals on met1 to met4 | met5 grid only | no signal wire on met5 | the same | the same; masks changed: mcon, met1 to met4 and via to via3 | no signal wire on met5; every layer new | no signal wire on met5; every layer new |
-| DRC, LVS, antennas | clean | 0 DRC, LVS pass, antennas pass | the same | the same | the same | the same |
-| Cells | about 36,000 planned, 72,000 ceiling | 48,675 synthesized, 66,005 placed and routed (1,632 of them spares and ties) | 66,013 | 66,013; reference 48,846 synthesized | 48,442 synthesized, 66,809 placed and routed | 48,442 synthesized (the low-power synthesis), 68,467 placed and routed |
-| Banned cells | none left | none (section 11 of the specification) | none | none | none; synthesised without them | none; synthesised without them |
-| ECO changes | at most 8% of instances | | 8 of 66,005 (0.012%): 8 hold buffers; no spare moved; frozen ports, pins, pin order, outline, logic, clock tree and placement pass | no cell added, removed, resized or moved; 33 nets rerouted (ceiling 40); frozen base layers, placement, clock tree, ports, pins, pin order and outline pass |  |  |
-| Power on the workload at ss, 6 mW per SRAM | at most 104.0 mW for the low-power database and the compact derivative, else reported | 111.1 mW | 112.6 mW | 112.6 mW | 103.9 mW | 103.8 mW |
-
-The fix keeps every margin of the ECO database. Its worst setup and hold
-paths are the ECO's (the lane 0 scaling multiplier and des_data[38]), and
-its patched paths keep at least +6.2 ns setup and +0.510 ns hold at
-ff_n40C_1v95 (run fix-1). The shift-mode setup moved by 1 ps. The changed
-layout's equiv check against the synthesised patched RTL decides every
-point; its rtl check against the patched RTL leaves 1,233 of 32,660 points
-to random cycles, none of them in the register bank, whose cones the
-change touches.
-
-The margins that shrank from release 1.0 to 1.1 are these. Setup on both
-databases is set by the lane 0 scaling multiplier (reciprocal[4] to
-u_scale_real.rounded_q[17]), whose capture flop the reworked tree clocks
-0.44 ns before its launch flop at ss with OCV (0.46 ns with the updated
-kit), and whose data path the kit update slows by 0.17 ns. Hold is set by
-des_data[38] into u_in.in_data[38] at ff_n40C_1v95, an input with no input
-delay at the fast corner whose margin follows the placement of its input
-buffer and the clk_fe leaf of its register; it moved by 7 ps. Insertion
-rose by 0.04 and 0.02 ns with the smaller cluster loads of the tree
-(run clock-3), and still keeps 0.18 ns on the updated kit. Power rose by
-3.7 mW with the tree's added padding buffers and gate copies; the spares
-are tied and do not switch.
+@@TABLE@@
 
 ## Status
 
@@ -357,12 +316,16 @@ the studies of release 1.0 (impact-1, ir-endfed-1, sram-derate-1).
 
 Open and known weaknesses:
 
+- The low-power database is not signed off: five pins read over the
+  0.75 ns slew limit in the sign-off's extraction (worst 0.7737 ns), on
+  nets whose drivers the downsizing stage made smaller and which the
+  flow's extraction read under its 0.72 ns take-back. Three settings of
+  the stage were tried (run mend-1); a scripted change of those drivers
+  on the routed layout was not made.
 - The compact derivative is not signed off: its workload power reads
-  106.05 mW against its 104.0 mW goal (signoff/pending; run mend-1).
-  After the mends its tree leaves lane 1's registers earliest, and the
-  repair behind the tree inserts about twice the low-power database's
-  buffers. A repair margin of 0.2 ns gave 105.97 mW and a downsizing
-  slew of 0.64 ns failed the routed slew check.
+  104.72 mW against its 104.0 mW goal, and its own clock check reads a
+  latest clk_core sink of 3.629 ns (limit 3.5 ns) and a clock-pin slew of
+  157 ps at tt (limit 150 ps) (signoff/pending; run mend-1).
 - The ID values did not change with the mends, so software cannot tell
   a mended block from release 1.4 by reading ID.
 - SCRAMBLING_CODE writes must now be 20 symbol periods apart after
@@ -401,26 +364,32 @@ Open and known weaknesses:
   out.
 - Its four-state run uses a copy of the four-state bench that expects the
   patched ID 4A440101, since the bench expects the frozen RTL's 4A440100.
-- The release run timed the four sign-offs two at a time; the end-fed IR
-  study and the clock-tree trial run outside make signoff.
+- The end-fed IR studies and the clock-tree trial run outside make
+  signoff. The view SPEF checks against the sign-off's extraction were not
+  run on the layouts of release 1.5.
 
-- The cell count, 48,675 synthesized, is 35% above the plan's 36,000 (the
-  eight scaling multipliers take about 11,500 cells), under the ceiling of
-  72,000.
+- The cell count, 48,667 synthesized in the base, is 35% above the plan's
+  36,000 (the eight scaling multipliers take about 11,500 cells), under the
+  ceiling of 72,000.
 - The clock tree differs from the plan's clkbuf_16 trunk (specification,
-  section 9). Its insertion on the updated kit keeps 0.18 ns under the
-  3.5 ns limit, now the smallest clock margin.
+  section 9). On the mended layouts the ECO database's latest clk_core
+  sink is 3.493 ns at ss, 7 ps under the 3.5 ns limit, and its tree pads
+  more sinks than release 1.4's did; the base's workload power rose from
+  111.1 to 118.8 mW, of which the clock trees take 31.4 mW (run mend-2).
 - The SRAMs have typical-only views; their late derate margin at ss is
   10.97 times the typical view on release-3's layout (sram-derate-1).
-- Equivalence against the RTL is not a full proof: 1,176 of 32,660 compare
-  points rest on random cycles for the base and the ECO, and 1,233 for the
-  fix, as the sign-off reports. Six mutants survive (runs/mutants-1.rst).
-  No mutant was drawn in the fix's changed lines, so four planted faults of
-  the new logic stand in for them (signoff/pdsch_jd_fix.faults.toml).
+- Equivalence against the RTL is not a full proof: 1,151 of 32,882 compare
+  points rest on random cycles for the base, as the sign-off reports.
+  Seven mutants survive, 28 of 30 and 15 of 20 caught: the six of
+  runs/mutants-1.rst and a new one, the enable of jd_ctrl's symbol
+  records inverted behind their clock gate (mutant 25), for which no test
+  was written. No mutant was drawn in the counter fix's changed lines, so
+  planted faults of that logic stand in for them
+  (signoff/pdsch_jd_fix.faults.toml).
 - The coincident event of DROP_COUNT and LAG_COUNT, an event in the cycle
   of a clearing read, cannot be steered from the ports. Only the
-  equivalence of the fix's layout with its synthesised reference covers
-  it; the bench steers that case for SYMBOL_COUNT alone.
+  equivalence of the low-power database with its synthesised reference
+  covers it; the bench steers that case for SYMBOL_COUNT alone.
 - In the register-port reset run, the cuts of DROP_COUNT and LAG_COUNT
   reads run on case gap, where those counters stay at 0, so they show only
   that no count appears from nowhere. Both outcomes of a cut read were seen
@@ -430,14 +399,14 @@ Open and known weaknesses:
   their figures are those of the earlier layouts.
 - The ECO's sign-off reads the eight banned cells' Liberty views, copied from
   the original kit, as extra libraries, only to read the synthesized
-  reference netlist, which holds the one mux2i_1; the layout's views lack
-  them.
+  reference netlist and the frozen start, which hold the base's mux2i_1
+  instances; the layout's views lack them.
 - The spare groups' reach is measured to the placed cells, not to the nets
   of a future change. The spare flip-flops cannot be marked dont_touch in
   the layout tool; the spare check finds them unchanged on both databases.
-- The metal-only study of run metal-1 (signoff/pdsch_jd_metal.toml) was
-  not signed off again after its stage gained its own checks and views;
-  the fix's sign-off supersedes it as the stage's proof.
+- The metal-only study of run metal-1 (signoff/pdsch_jd_metal.toml) and
+  the fix database are not built from the mended layouts; they run at
+  commit 91daaa7.
 
 RTL freeze was declared at commit 2c089fb. Later RTL changes need a reason
 from a report, a review or a failing test.
@@ -479,7 +448,7 @@ test and the stop in both modes) and the whole sign-off command for each
 configuration, signoff/pdsch_jd.toml, signoff/pdsch_jd_eco.toml,
 signoff/pdsch_jd_lp.toml and signoff/pdsch_jd_compact.toml, two at a
 time, and then compares each database's view SPEF with the sign-off's
-extraction, in about @@HOURS@@ and up to 30 GB. The metal-only counter fix
+extraction, in about two and a half hours and up to 30 GB. The metal-only counter fix
 is not built (see Release).
 `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, `SIGNOFF_FLAGS=--release`
 applies the release bars.
