@@ -871,7 +871,18 @@ them for the base, the ECO database and the low-power database, from the
 sign-off runs of run mend-2, without the on-chip variation derate
 (ss_100C_1v60 / ff_n40C_1v95).
 
-@@ARRIVALS@@
+=========  ===============  ===============  ===============
+Clock      base             eco              lp
+=========  ===============  ===============  ===============
+clk_core   3.112 / 1.181    3.202 / 1.214    3.095 / 1.174  
+clk_fe     1.986 / 0.752    2.017 / 0.764    2.203 / 0.844  
+clk_reg    0.969 / 0.368    1.001 / 0.380    1.008 / 0.384  
+=========  ===============  ===============  ===============
+
+The low-power database's figures are those of its layout before the last
+change of its downsizing settings (run mend-1, item 8), inside its goals;
+the sign-off of the final layout had not reached its goals check when
+these notes were written.
 
 The other figures of the four databases are in the README's table and in
 run mend-2. Only the base and the ECO database are signed off in release

@@ -55,6 +55,10 @@ rel-1.4    ECO        +0.731     0    +0.074     0         0    762,500     66,0
 rel-1.4    fix        +0.731     0    +0.074     0         0    762,500     66,013
 rel-1.4    lp         +0.504     0    +0.084     0         0    725,254     66,809
 rel-1.4    compact    +0.539     0    +0.072     0         0    727,978     68,467
+mend-2     sign-off   +0.720     0    +0.069     0         0    792,803     68,872
+mend-2     ECO        +0.630     0    +0.083     0         0    792,892     68,890
+mend-2     lp         +0.389     0    +0.086     0         0    -           -
+mend-2     compact    +0.373     0    +0.078     -         -    -           -
 =========  =========  =========  ===  =========  ========  ===  ==========  ======
 
 bench-1 records the first full bench and mutant runs, which changed the
@@ -152,3 +156,8 @@ derivative's reset measures.
 
 release-1.4 (rel-1.4 in the table) records the release sign-off of the
 five databases from a clean checkout of 91daaa7.
+
+mend-1 records the three function mends, their tests and the layout
+problems that the mended netlist met. mend-2 records the sign-offs of
+release 1.5's databases; its compact row gives the flow's routed figures
+in the flow's extraction, since the derivative was not signed off.

@@ -191,7 +191,31 @@ rest on the macros' typical-only views and are estimates. The figures of
 release 1.4 and earlier are in runs/release-1.4.rst and the records
 before it.
 
-@@TABLE@@
+| Target | Limit | Base | ECO | Low-power (not signed off) | Compact (not signed off) |
+|---|---|---|---|---|---|
+| Sign-off command (mend-2) | SIGNOFF PASS | SIGNOFF PASS, 31 checks (frozen, levels not applicable) | SIGNOFF PASS, 31 checks (levels, faults not applicable) | electrical fails: 5 slews over 0.75 ns, worst 0.7737 ns (pending); the other checks that finished passed (drc, lvs, faults and goals had not finished) | not run on its final layout; power goal and own clock check pending |
+| Project's own checks | all pass | floorplan, spares, scan shift, four-state, clock, hold area pass | the same, and the ECO count and planted replacement pass | floorplan, spares, scan shift, four-state (patched ID), clock, hold area pass (lp-checks) | clock check fails (insertion, clock-pin slew); floorplan with the outline, spares, scan shift, four-state, hold area, outline test pass |
+| Throughput, clk_core cycles per symbol | at most 325 | 308 | 308 | 308 (bench passes) | the low-power netlist's |
+| Mutants caught, all / control | 85% / 70% | 28 of 30 / 15 of 20 | 29 of 30 / 15 of 20 | mutants check passes on the patched RTL | the low-power netlist's |
+| Coverage, lines / branches | 90% | 100% / 99.3% | the same | coverage check passes | the low-power netlist's |
+| Setup slack at ss_100C_1v60, 5% OCV, 0.4 ns, func / shift | at least 0 | +0.720 / +2.951 ns | +0.630 / +2.645 ns | slack check passes; +0.389 ns func in the flow's extraction | +0.373 ns func in the flow's extraction |
+| Hold slack, every corner | at least 0 | +0.069 ns | +0.083 ns | slack check passes; +0.086 ns in the flow's extraction | +0.078 ns in the flow's extraction |
+| clk_core insertion at ss with OCV, latest sink (own check) | at most 3.5 ns | 3.403 ns | 3.493 ns | 3.393 ns | 3.629 ns (pending) |
+| clk_core skew at ss with OCV (own check; sign-off's figure) | at most 0.7 ns | 0.584 ns (0.282 ns) | 0.591 ns (0.334 ns) | 0.661 ns | 0.674 ns |
+| Clock-pin slew at typical (own check; sign-off's figure) | at most 150 ps, 140 ps for room | 122 ps (115 ps) | 129 ps (124 ps) | 136 ps | 157 ps (pending) |
+| Port skew | as specified | 0.116 ns | 0.106 ns | clocks check passes | not measured |
+| Mean clock arrival at the port registers, ss / ff (ns): clk_core, clk_fe, clk_reg | low-power: within 0.09 / 0.035 ns of the fix's (release 1.2) | 3.112 / 1.181, 1.986 / 0.752, 0.969 / 0.368 | 3.202 / 1.214, 2.017 / 0.764, 1.001 / 0.380 | within the goals on the layout before the last downsizing change (3.095 / 1.174, 2.203 / 0.844, 1.008 / 0.384); goals not run on the final one | not measured |
+| Outline | 1.5:1 at 45%, 4,700,000 to 4,726,000 um2 | 2660.18 x 1776.16 um (4,724,905 um2), 45.01%, as released | the same | the same; ports, pins and pin order equal the ECO database's (frozen passes) | its own, 2288.96 x 1525.92 um (3,492,770 um2), as released |
+| Pins, shapes and order | release 1.4's, for the top | equal (flow/base_pins.txt; pin view unchanged) | equal (frozen) | equal (frozen; pin view unchanged) | mapped onto its outline as in release 1.4 (pin view unchanged) |
+| Static IR drop per rail, 6 mW per SRAM, ideal met5 straps | at most 2% | 1.02 mV (0.064%) | 1.02 mV (0.064%) | ir check passes | not measured |
+| Spare groups: share of cell area (reach checked to 150 um) | 1 to 3% | 139 groups, 2.40% | 139 groups, 2.40%, no spare moved | 138 groups, 2.59% | 104 groups, 1.91% |
+| Hold buffers | under 8% of cell area | 180, 0.11% | 198, 0.12% | 310, 0.19% | 492, 0.29% |
+| Signals on met1 to met4 | met5 grid only | no signal wire on met5 | the same | routing check passes | not run |
+| DRC, LVS, antennas | clean | 0 DRC, LVS pass, antennas pass | the same | antennas pass; DRC and LVS not finished | not run |
+| Cells | about 36,000 planned, 72,000 ceiling | 48,667 synthesized, 68,872 placed and routed | 68,890 placed and routed | 49,425 synthesized | the low-power synthesis |
+| Banned cells | none left after the ECO | three mux2i_1 (original kit) | none; the three replaced by mux2i_2 | none; synthesised without them | none |
+| ECO changes | at most 8% of instances |  | 25 of 68,872 (0.04%): 18 hold buffers added, 7 cells resized (the three mux2i_1 among them), one moved; frozen ports, pins, pin order, outline, logic, clock tree and placement pass |  |  |
+| Power on the workload at ss, 6 mW per SRAM | at most 104.0 mW for the low-power database and the derivative, else reported | 118.8 mW | 120.4 mW | power check passes; 103.3 mW by its instance report (goal check not finished) | 104.7 mW (pending) |
 
 ## Status
 
