@@ -115,7 +115,7 @@ set_max_delay 12.8 -ignore_clock_latency -from [get_clocks clk_fe] -to [get_cloc
 set_false_path -hold -from [get_clocks clk_fe] -to [get_clocks clk_core]
 
 # clk_core to clk_fe: Gray read pointer and core reset level, as above,
-# and the MODULATION value and code epoch, whose bits the bound keeps
+# and the MODULATION value and code start state, whose bits the bound keeps
 # within one clk_fe sample of each other
 set_max_delay 12.8 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fe]
 # clk_core to clk_fe: synchronised, no hold check

@@ -10,13 +10,13 @@ module jd_corr (
   input  logic [14:0]                 scrambling_code,
   input  logic                        code_write,
   output logic                        code_busy,
-  output logic                        code_epoch,
+  output logic [17:0]                 code_state,
 
   input  logic                        period_start,
   input  logic                        diag_valid,
   input  logic [11:0]                 diag_number,
   input  logic                        diag_first,
-  input  logic                        diag_epoch,
+  input  logic [17:0]                 diag_state,
   output logic                        chips_ready,
 
   input  logic [1:0]                  term_block,
@@ -87,29 +87,28 @@ module jd_corr (
   // ---------------------------------------------------------------
   // Start state of the code
   // ---------------------------------------------------------------
-  // Two start states: the front end marks each frame with the epoch in
-  // force at its first word, and a new code is formed into the other one.
-  logic [17:0]      form_state;
-  logic [14:0]      form_count;
-  logic             forming;
-  logic [1:0][17:0] start_state;
+  // code_state is the start state of the last code formed. The front end
+  // takes it at the first word of each frame and stores it in the history
+  // with the frame's symbols, so a later forming never changes the code of
+  // a frame that is already in the history.
+  logic [17:0] form_state;
+  logic [14:0] form_count;
+  logic        forming;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      form_state  <= 18'h00001;
-      form_count  <= '0;
-      forming     <= 1'b0;
-      start_state <= {2{18'h00001}};
-      code_epoch  <= 1'b0;
+      form_state <= 18'h00001;
+      form_count <= '0;
+      forming    <= 1'b0;
+      code_state <= 18'h00001;
     end else if (code_write) begin
       form_state <= 18'h00001;
       form_count <= scrambling_code;
       forming    <= 1'b1;
     end else if (forming) begin
       if (form_count == '0) begin
-        start_state[!code_epoch] <= form_state;
-        code_epoch               <= !code_epoch;
-        forming                  <= 1'b0;
+        code_state <= form_state;
+        forming    <= 1'b0;
       end else begin
         form_state <= step_x(form_state);
         form_count <= form_count - 15'd1;
@@ -171,7 +170,7 @@ module jd_corr (
   always_ff @(posedge datapath_clk) begin
     if (period_start && !abort) begin
       if (diag_valid && diag_first) begin
-        sequence_x <= start_state[diag_epoch];
+        sequence_x <= diag_state;
         sequence_y <= '1;
       end
     end else if (skipping) begin

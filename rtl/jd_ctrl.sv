@@ -27,14 +27,14 @@ module jd_ctrl (
   input  logic [1:0]  marker_tag,
   input  logic        marker_first,
   input  logic [1:0]  marker_modulation,
-  input  logic        marker_epoch,
+  input  logic [17:0] marker_state,
 
   // diagonal and matrix stages
   output logic        period_start,
   output logic        diag_valid,
   output logic [11:0] diag_number,
   output logic        diag_first,
-  output logic        diag_epoch,
+  output logic [17:0] diag_state,
   output logic [1:0]  diag_tag,
   output logic [1:0]  diag_modulation,
   output logic       build_valid,
@@ -277,7 +277,7 @@ module jd_ctrl (
     if (start) begin
       diag_number     <= marker_number;
       diag_first      <= marker_first;
-      diag_epoch      <= marker_epoch;
+      diag_state      <= marker_state;
       diag_modulation <= marker_modulation;
     end
   end

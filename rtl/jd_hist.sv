@@ -39,7 +39,7 @@ module jd_hist (
   output logic [1:0]  marker_tag,
   output logic        marker_first,
   output logic [1:0]  marker_modulation,
-  output logic        marker_epoch
+  output logic [17:0] marker_state
 );
 
   localparam logic [2:0] TARGET_BUILD  = 3'd0;
@@ -198,7 +198,7 @@ module jd_hist (
       marker_tag         <= antenna0[16:15];
       marker_first       <= antenna0[17];
       marker_modulation  <= antenna0[19:18];
-      marker_epoch       <= antenna0[20];
+      marker_state       <= {antenna1[27:21], antenna0[31:21]};
     end
   end
 

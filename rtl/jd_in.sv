@@ -13,7 +13,7 @@ module jd_in (
   output logic [4:0]       write_pointer,
   input  logic [4:0]       read_pointer,
   input  logic [1:0]       modulation,
-  input  logic             code_epoch,
+  input  logic [17:0]      code_state,
   output logic             drop_toggle
 );
 
@@ -75,26 +75,28 @@ module jd_in (
   // ---------------------------------------------------------------
   // Register values from the core
   // ---------------------------------------------------------------
-  // Both MODULATION bits change at one clk_core edge, so a sample can mix
-  // old and new bits for one cycle only. A value is taken when two
-  // successive samples agree. These flops have no reset, so that a
-  // front-end reset alone does not lose the core's values.
-  logic [2:0] register_sample;
-  logic [2:0] register_last;
-  logic [1:0] front_modulation;
-  logic       front_epoch;
+  // MODULATION and the start state of the last code formed change only at
+  // clk_core edges, so two changes lie a whole number of 12.8 ns periods
+  // apart, never within 5.8 ns of the 32.552 ns between two samples: two
+  // successive samples cannot both mix old and new bits. A value is taken
+  // when two successive samples agree. These flops have no reset, so that
+  // a front-end reset alone does not lose the core's values.
+  logic [19:0] register_sample;
+  logic [19:0] register_last;
+  logic [1:0]  front_modulation;
+  logic [17:0] front_state;
 
-  sync_bits #(.WIDTH(3)) u_register_sync (
+  sync_bits #(.WIDTH(20)) u_register_sync (
     .clk   (clk),
     .rst_n (1'b1),
-    .d     ({code_epoch, modulation}),
+    .d     ({code_state, modulation}),
     .q     (register_sample)
   );
 
   always_ff @(posedge clk) begin
     register_last <= register_sample;
     if (register_sample == register_last) begin
-      front_epoch      <= register_sample[2];
+      front_state      <= register_sample[19:2];
       front_modulation <= register_sample[1:0];
     end
   end
@@ -181,7 +183,7 @@ module jd_in (
   logic [11:0] symbol_number;
   logic [1:0]  slot_tag;
   logic [1:0]  slot_modulation;
-  logic        frame_epoch;
+  logic [17:0] frame_state;
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -196,12 +198,15 @@ module jd_in (
     end
   end
 
-  // Slot modulation and frame code, taken at the first word of the slot
+  // Slot modulation and the frame's code start state, taken at the first
+  // word of the slot and of the frame. Every marker of the frame carries
+  // the start state, so the code of a frame is fixed once its first word
+  // is taken, however long its symbols wait in the history.
   always_ff @(posedge clk) begin
     if (start && (word_slot_start || word_frame_start))
       slot_modulation <= front_modulation;
     if (start && word_frame_start)
-      frame_epoch <= front_epoch;
+      frame_state <= front_state;
   end
 
   // ---------------------------------------------------------------
@@ -263,7 +268,7 @@ module jd_in (
   logic        marker_frame_start;
   logic        marker_first;
   logic        marker_follows;
-  logic [31:0] marker_word;
+  logic [1:0][31:0] marker_word;
 
   always_ff @(posedge clk) begin
     if (accept) begin
@@ -274,8 +279,12 @@ module jd_in (
     end
   end
 
-  assign marker_word = {11'd0, frame_epoch, slot_modulation, marker_first, slot_tag,
-                        marker_follows, marker_frame_start, 1'b0, symbol_number};
+  // Antenna 0's marker holds bits 10:0 of the start state and antenna 1's
+  // bits 17:11, above the symbol's fields.
+  assign marker_word[0] = {frame_state[10:0], 1'b0, slot_modulation, marker_first, slot_tag,
+                           marker_follows, marker_frame_start, 1'b0, symbol_number};
+  assign marker_word[1] = {4'd0, frame_state[17:11], 1'b0, slot_modulation, marker_first,
+                           slot_tag, marker_follows, marker_frame_start, 1'b0, symbol_number};
 
   // ---------------------------------------------------------------
   // History SRAM ports
@@ -294,7 +303,7 @@ module jd_in (
         hist_data[antenna] <= word_value;
       end else if (marker_write[antenna]) begin
         hist_addr[antenna] <= {marker_slot, 4'd0};
-        hist_data[antenna] <= marker_word;
+        hist_data[antenna] <= marker_word[antenna];
       end
     end
   end

@@ -113,7 +113,7 @@ module pdsch_jd #(
   logic [4:0]       read_pointer;
   logic             drop_toggle;
   logic [1:0]       modulation;
-  logic             code_epoch;
+  logic [17:0]      code_state;
   logic             hist_read;
   logic [7:0]       hist_read_addr;
   logic [31:0]      hist_read_data0;
@@ -131,7 +131,7 @@ module pdsch_jd #(
     .write_pointer (write_pointer),
     .read_pointer  (read_pointer),
     .modulation    (modulation),
-    .code_epoch    (code_epoch),
+    .code_state    (code_state),
     .drop_toggle   (drop_toggle)
   );
 
@@ -174,7 +174,7 @@ module pdsch_jd #(
   logic [1:0]  marker_tag;
   logic        marker_first;
   logic [1:0]  marker_modulation;
-  logic        marker_epoch;
+  logic [17:0] marker_state;
 
   jd_hist u_hist (
     .clk                (clk_core),
@@ -204,7 +204,7 @@ module pdsch_jd #(
     .marker_tag         (marker_tag),
     .marker_first       (marker_first),
     .marker_modulation  (marker_modulation),
-    .marker_epoch       (marker_epoch)
+    .marker_state       (marker_state)
   );
 
   // ---------------------------------------------------------------
@@ -215,7 +215,7 @@ module pdsch_jd #(
   logic        diag_valid;
   logic [11:0] diag_number;
   logic        diag_first;
-  logic        diag_epoch;
+  logic [17:0] diag_state;
   logic [1:0]  diag_tag;
   logic [1:0] diag_modulation;
   logic       build_valid;
@@ -265,12 +265,12 @@ module pdsch_jd #(
     .marker_tag         (marker_tag),
     .marker_first       (marker_first),
     .marker_modulation  (marker_modulation),
-    .marker_epoch       (marker_epoch),
+    .marker_state       (marker_state),
     .period_start       (period_start),
     .diag_valid         (diag_valid),
     .diag_number        (diag_number),
     .diag_first         (diag_first),
-    .diag_epoch         (diag_epoch),
+    .diag_state         (diag_state),
     .diag_tag           (diag_tag),
     .diag_modulation    (diag_modulation),
     .build_valid        (build_valid),
@@ -324,12 +324,12 @@ module pdsch_jd #(
     .scrambling_code  (scrambling_code),
     .code_write       (code_write),
     .code_busy        (code_busy),
-    .code_epoch       (code_epoch),
+    .code_state       (code_state),
     .period_start     (period_start),
     .diag_valid       (diag_valid),
     .diag_number      (diag_number),
     .diag_first       (diag_first),
-    .diag_epoch       (diag_epoch),
+    .diag_state       (diag_state),
     .diag_tag         (diag_tag),
     .diag_modulation  (diag_modulation),
     .build_valid      (build_valid),

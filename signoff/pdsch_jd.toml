@@ -96,8 +96,8 @@ reason = "drop toggle of the front end, through sync_bits into the core, where e
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_regs.modulation", "u_build.u_corr.code_epoch"]
-reason = "MODULATION value and code epoch, through sync_bits into the front end, which takes a value only when two successive samples agree, since both MODULATION bits change at one clk_core edge"
+from   = ["u_regs.modulation", "u_build.u_corr.code_state"]
+reason = "MODULATION value and the start state of the last code formed, through sync_bits into the front end, which takes a value only when two successive samples agree: the bits change at clk_core edges, and no two changes are one clk_fe period apart, so two successive samples cannot both mix values"
 
 [[crossing]]
 scheme = "synchroniser"
