@@ -91,7 +91,7 @@
      reg_lock = 1'b0;
    endtask
  
-@@ -1134,17 +1188,18 @@
+@@ -1151,17 +1205,18 @@
      shadow_modulation = 2'd0;
    endtask
  
@@ -116,7 +116,7 @@
      reg_read(ADDR_STATUS, status);
      if (status[BIT_ZERO_DIAGONAL] != zero || status[BIT_DROPPED] != (drops != 0)
          || status[BIT_CODE_BUSY]
-@@ -1170,19 +1225,20 @@
+@@ -1187,19 +1242,20 @@
        "channel":
          if (symbol == 4 || symbol == first_out - 2)
            reg_expect(ADDR_STATUS, 32'h0, 32'h0000_0200);
@@ -150,7 +150,7 @@
        "registers":
          register_checks(symbol);
        "large":
-@@ -1476,6 +1532,7 @@
+@@ -1597,6 +1653,7 @@
      logic [31:0] again;
      int          lags;
      int          received;
@@ -158,7 +158,7 @@
      if (symbol == 0) begin
        reg_expect(ADDR_ID, ID_VALUE);
        reg_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FEFF);
-@@ -1515,23 +1572,26 @@
+@@ -1636,23 +1693,26 @@
        reg_write(ADDR_DROP_COUNT, 32'hFFFF_FFFF);
        reg_expect(ADDR_DROP_COUNT, 32'h0);
        reg_read(ADDR_LAG_COUNT, value);
@@ -192,7 +192,7 @@
        reg_expect(ADDR_STATUS, 32'h0000_0204, 32'h0000_0306);
        reg_write(ADDR_STATUS, 32'h0000_0304);
        reg_expect(ADDR_STATUS, 32'h0000_0200, 32'h0000_0306);
-@@ -1615,9 +1675,9 @@
+@@ -1736,9 +1796,9 @@
      reg_read(ADDR_STATUS, status);
      note($sformatf("DROP_COUNT reads %0d before the burst of %0d words and %0d after it",
                     first_read, BURST_WORDS, second_read));
@@ -205,7 +205,7 @@
      if (!status[BIT_DROPPED])
        fail($sformatf("STATUS reads %08h after a burst of drops", status));
  
-@@ -1630,40 +1690,163 @@
+@@ -1751,40 +1811,163 @@
    endtask
  
    // -------------------------------------------------------------
@@ -382,7 +382,7 @@
      load_case("gap");
      if (gap_sym < 0 || last_first < 0 || first_out != 0)
        fail("case gap has no gap or does not start at symbol 0");
-@@ -1673,21 +1856,77 @@
+@@ -1794,22 +1977,78 @@
      short_stall = gap_sym + frame_len + 2;
      if (stall_start <= last_first || short_stall + 12 >= n_sym)
        fail("case gap is too short for the two stalls");
@@ -415,6 +415,7 @@
 -    note($sformatf("stall: symbols %0d to %0d dropped", last_stored + 1, gap_sym - 1));
 -    expect_final_registers(out_symbols, 0, -1);
 -    slots_behind_stall("stall, case slots");
+-    code_behind_stall("stall, case code_stall");
 +                 "stall_counters, last stored symbol");
 +    expect_words(prefix + 15, SOURCE_AFTER, 0, n_after * 15, "stall_counters, after the gap");
 +    note($sformatf("stall_counters: symbols %0d to %0d dropped", last_stored + 1, gap_sym - 1));
@@ -463,13 +464,14 @@
 +                   counter_taken[COUNT_SYMBOL], counter_taken[COUNT_LAG]));
 +
 +    slots_behind_stall("stall_counters, case slots");
++    code_behind_stall("stall_counters, case code_stall");
 +
 +    // ID last, so that a block with the released counters fails on their sums first
 +    reg_expect(ADDR_ID, ID_VALUE);
    endtask
  
-   // sym_ready falls 4 symbol periods before the first word of slot 2 and
-@@ -1864,19 +2103,45 @@
+   // Case code_stall after a power-on reset: sym_ready falls at the first word
+@@ -2030,19 +2269,45 @@
    // -------------------------------------------------------------
    // Run: reset_reg
    // -------------------------------------------------------------
@@ -525,7 +527,7 @@
        begin
          wait (req_raised);
          repeat (position)
-@@ -1885,6 +2150,9 @@
+@@ -2051,6 +2316,9 @@
          pulse_reg_reset();
        end
      join
@@ -535,7 +537,7 @@
      wait (rst_reg_n);
      reg_abort = 1'b0;
      reg_access(1'b0, ADDR_ID, 32'h0, value, done, 1'b1);
-@@ -1892,22 +2160,32 @@
+@@ -2058,22 +2326,32 @@
        fail($sformatf("the read of ID raised right after rst_reg_n rose returned %08h", value));
      reg_expect(ADDR_SCRAMBLING, shadow_code);
      reg_expect(ADDR_MODULATION, 32'(shadow_modulation));
@@ -578,7 +580,7 @@
      for (int i = 0; i < n_sym; i++)
        fe_period[i] = NOMINAL_PERIOD;
      ready_mode  = READY_RANDOM;
-@@ -1919,16 +2197,28 @@
+@@ -2085,16 +2363,28 @@
        send_symbols(0, n_sym - 1);
        begin
          wait (current_symbol == frame_len + 6);
@@ -610,7 +612,7 @@
    endtask
  
    // -------------------------------------------------------------
-@@ -1986,11 +2276,11 @@
+@@ -2152,11 +2442,11 @@
        short_pass(10, "reset_all, after rst_fe_n");
        begin
          wait (current_symbol == 5);
@@ -624,7 +626,7 @@
    endtask
  
    // -------------------------------------------------------------
-@@ -2072,7 +2362,8 @@
+@@ -2238,7 +2528,8 @@
        begin
          wait (current_symbol >= 6);
          for (int p = 0; p < 10; p++) begin
@@ -634,7 +636,7 @@
            repeat (3)
              @(posedge clk_reg);
          end
-@@ -2166,6 +2457,9 @@
+@@ -2334,6 +2625,9 @@
      cleared_symbols   = 0;
      symbol_count_base = 0;
      fade_symbol       = -1;
@@ -644,7 +646,7 @@
      mark              = 0;
      n_sym             = 0;
      n_upd             = 0;
-@@ -2187,18 +2481,18 @@
+@@ -2355,18 +2649,18 @@
      note($sformatf("run %s, seed %0d", test_name, seed));
  
      case (test_name)

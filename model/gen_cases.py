@@ -46,6 +46,7 @@ class Scenario:
     abandons:          list = field(default_factory=list)    # (input index, words sent)
     code_writes:       list = field(default_factory=list)    # (input index, code) after the first
     early_writes:      list = field(default_factory=list)    # (run, write index, moved to, slot)
+    stored:            int = None          # input symbols stored before a drop, all if None
 
     @property
     def symbols(self):
@@ -348,6 +349,87 @@ def case_slots(rng, seed):
                              "symbol 44"))
 
 
+# The bench holds sym_ready low from the first word of symbol 27 for 70
+# symbol periods. The block stores symbols up to 40 and drops every later
+# one, frame 2's first included. Code 282 is written two symbol periods after
+# frame 1's first word, and code 165 before symbol 63, 30 symbol periods
+# after the forming of 282 ended and while symbols 30 to 40 still wait behind
+# the stall. Frame 1 keeps code 393, and neither later code applies to a
+# stored symbol.
+def case_code_stall(rng, seed):
+    frame_length = 30
+    slot_length = 10
+    count = 70
+    slots = -(-count // slot_length)
+    slots_per_frame = frame_length // slot_length
+
+    tag_entries = [random_entry(rng, delays=(random_delays(rng, int(rng.integers(-6, 7))),
+                                             random_delays(rng, int(rng.integers(-6, 7)))))
+                   for _ in range(4)]
+    entries = [tag_entries[slot_tag(slot, slots_per_frame)] for slot in range(slots)]
+    modulations = [QAM16] * slots
+    return Scenario(
+        name              = "code_stall",
+        seed              = seed,
+        frames            = 3,
+        code_number       = 393,
+        modulations       = modulations,
+        entries           = entries,
+        updates           = [(0, slot) for slot in range(slots_per_frame)],
+        modulation_writes = [(0, QAM16)],
+        snr_db            = 30.0,
+        frame_length      = frame_length,
+        slot_length       = slot_length,
+        count             = count,
+        code_writes       = [(32, 282), (63, 165)],
+        stored            = 41,
+        description       = ("16QAM in frames of 30 symbols and slots of 10, 70 input symbols "
+                             "of which symbols 0 to 40 are stored and the rest dropped behind "
+                             "a stall of 70 symbol periods from the first word of symbol 27; "
+                             "channel entries of the three tags sent before symbol 0, each "
+                             "antenna's two paths up to 6 chips apart. Scrambling code 393 is "
+                             "written before symbol 0, 282 before symbol 32 and 165 before "
+                             "symbol 63, so frame 1 (symbols 30 to 40 stored) keeps 393. The "
+                             "output is that of the stored symbols but the last, 0 to 39, which "
+                             "the undisturbed run gives; symbol 40 waits for a successor"))
+
+
+# Frames of four symbols. Code 375 is written before symbol 0. The bench
+# raises the write of 181 0.6 us before the first word of frame 3 (symbol
+# 12) and that of 92 2.0 us after it; both formings end before symbol 12 is
+# stored. The write indices give frame 3 code 375, the code formed when its
+# first word came, and frames 4 and 5 code 92.
+def case_code_pair(rng, seed):
+    frame_length = 4
+    slot_length = 2
+    count = 24
+    slots = -(-count // slot_length)
+    slots_per_frame = frame_length // slot_length
+
+    tag_entries = [random_entry(rng) for _ in range(4)]
+    entries = [tag_entries[slot_tag(slot, slots_per_frame)] for slot in range(slots)]
+    modulations = [QAM16] * slots
+    return Scenario(
+        name              = "code_pair",
+        seed              = seed,
+        frames            = 6,
+        code_number       = 375,
+        modulations       = modulations,
+        entries           = entries,
+        updates           = [(0, slot) for slot in range(slots_per_frame)],
+        modulation_writes = [(0, QAM16)],
+        snr_db            = 30.0,
+        frame_length      = frame_length,
+        slot_length       = slot_length,
+        count             = count,
+        code_writes       = [(13, 181), (14, 92)],
+        description       = ("16QAM in six frames of four symbols and slots of two; the "
+                             "channel entries of both tags sent before symbol 0. Scrambling "
+                             "code 375 is written before symbol 0, 181 before symbol 13 and "
+                             "92 before symbol 14, so frame 3 (symbols 12 to 15) keeps 375 and "
+                             "frames 4 and 5 use 92"))
+
+
 CASES = {
     "workload": (1101, case_workload),
     "mixed":    (2202, case_mixed),
@@ -356,6 +438,8 @@ CASES = {
     "zero":     (5505, case_zero),
     "abandon":  (6606, case_abandon),
     "slots":    (7707, case_slots),
+    "code_stall": (8808, case_code_stall),
+    "code_pair":  (9909, case_code_pair),
 }
 
 
@@ -496,6 +580,12 @@ def build(scenario, rng):
     full, after, last, last_first = model_outputs(despread_re, despread_im, frame_flags,
                                                   slot_flags, updates, writes, scenario.gap,
                                                   abandoned)
+    if scenario.stored is not None:
+        # Every symbol after the stored ones is dropped and the stream does not
+        # resume, so the block sends the stored symbols but the last, which
+        # waits for a successor; as in case gap's stall, their words are those
+        # of the undisturbed run.
+        full.outputs = [result for result in full.outputs if result.index < scenario.stored - 1]
     for result in full.outputs:
         expected = scenario.modulations[slot_of[result.index]]
         if result.modulation != expected:

@@ -54,3 +54,9 @@ fails = "bench:run/test=channel"
 [[fault]]
 patch = "tests/faults/fix_m3_drop_pulse.patch"
 fails = "bench:run/test=registers"
+
+# Start state of the code taken when the frame's first stored symbol enters
+# the diagonal stage
+[[fault]]
+patch = "tests/faults/fix_m4_code_at_diagonal.patch"
+fails = "bench:run/test=stall_counters"

@@ -934,12 +934,15 @@ module pdsch_jd_tb;
   // -------------------------------------------------------------
   int     fe_period        [MAX_SYMBOLS];
   longint first_word_cycle [MAX_SYMBOLS];
+  real    first_taken_ns   [MAX_SYMBOLS];
   longint stored_cycle     [MAX_SYMBOLS];
   int     current_symbol;
   int     current_word;
   bit     word_gaps;
+  bit     word_spread;
   bit     zero_words;
   bit     stream_stop;
+  int     code_wait_skip;
 
   function automatic logic [39:0] filler_word();
     logic [39:0] word;
@@ -976,6 +979,7 @@ module pdsch_jd_tb;
   initial begin : stream_host
     longint next_start;
     bit     abandon;
+    int     spread_cycles;
     stream_busy = 1'b0;
     forever begin
       wait (stream_busy);
@@ -988,7 +992,7 @@ module pdsch_jd_tb;
           break;
         case_writes(i);
         while ($realtime < modulation_ack_ns + WRITE_MARGIN
-               || (sym_frame_start[i] && $realtime < code_ready_ns))
+               || (sym_frame_start[i] && i != code_wait_skip && $realtime < code_ready_ns))
           @(posedge clk_fe);
         updates_before(i);
         @(posedge clk_fe);
@@ -996,8 +1000,18 @@ module pdsch_jd_tb;
         next_start          = fe_cycle + fe_period[i];
         current_symbol      = i;
         abandon             = 1'b0;
+        spread_cycles       = 0;
         for (int w = 0; w < 30 && !abandon; w++) begin
           current_word = w;
+          // spread words: word w goes out w * period / 30 cycles after the first
+          if (word_spread)
+            while (spread_cycles < (w * fe_period[i]) / 30) begin
+              #(DRIVE_DELAY);
+              des_valid = 1'b0;
+              des_data  = {random_word(), random_word()};
+              @(posedge clk_fe);
+              spread_cycles++;
+            end
           if (w == 29)
             while (updates_pending(i)) begin
               #(DRIVE_DELAY);
@@ -1011,6 +1025,9 @@ module pdsch_jd_tb;
           des_valid = 1'b1;
           des_data  = des_word[i * 30 + w];
           @(posedge clk_fe);
+          spread_cycles++;
+          if (w == 0)
+            first_taken_ns[i] = $realtime;
           updates_after(i, w);
           if (zero_words && random_range(0, 9) == 0) begin
             #(DRIVE_DELAY);
@@ -1409,6 +1426,77 @@ module pdsch_jd_tb;
     expect_final_registers(n_out, 0, lag_symbols(first_out, n_sym - 1));
     note($sformatf("abandon: %0d abandoned symbols, %0d output symbols matched", n_abandon,
                    n_out));
+    code_pair_case("mixed, case code_pair");
+  endtask
+
+  // Case code_pair follows after a power-on reset with sym_ready high. The
+  // write of its second code is raised 0.6 us before the clk_fe edge that
+  // takes the first word of frame F and the write of its third 2.0 us after
+  // that edge, so that both formings end before F's first symbol is stored.
+  // Frame F keeps the code formed when its first word came (the case's
+  // write indices say so), and the frames after it take the third code.
+  localparam real PAIR_BEFORE_NS = 600.0;
+  localparam real PAIR_AFTER_NS  = 2000.0;
+
+  task automatic code_pair_case(input string what);
+    int  from;
+    int  frame;
+    int  early;
+    int  late;
+    real raised_early;
+    real raised_late;
+    hook_run   = "";
+    ready_mode = READY_HIGH;
+    drop_known = 1'b0;
+    load_case("code_pair");
+    early = -1;
+    late  = -1;
+    for (int r = 0; r < n_reg; r++)
+      if (write_address[r] == ADDR_SCRAMBLING && write_symbol[r] > 0) begin
+        if (early < 0)
+          early = r;
+        else
+          late = r;
+      end
+    frame = early < 0 ? -1 : write_symbol[early] - 1;
+    if (late < 0 || frame < 1 || !sym_frame_start[frame] || first_out != 0)
+      fail("case code_pair needs two code writes due after a frame start");
+    for (int i = 0; i < n_sym; i++)
+      fe_period[i] = NOMINAL_PERIOD;
+    deadline_ns = $realtime + 1.6 * n_sym * NOMINAL_PERIOD * FE_PERIOD + 60000.0;
+    power_on_reset();
+    new_pass();
+    write_done[early] = 1'b1;
+    write_done[late]  = 1'b1;
+    code_wait_skip    = frame;
+    word_spread       = 1'b1;
+    from = got_count;
+    fork
+      send_symbols(0, n_sym - 1);
+      begin
+        wait (current_symbol == frame - 1 && current_word >= 1);
+        #(first_taken_ns[frame - 1] + real'(NOMINAL_PERIOD) * FE_PERIOD - PAIR_BEFORE_NS
+          - $realtime);
+        moved_write(early);
+        raised_early = req_raised_ns;
+        wait (current_symbol == frame && current_word >= 1);
+        #(first_taken_ns[frame] + PAIR_AFTER_NS - $realtime);
+        moved_write(late);
+        raised_late = req_raised_ns;
+      end
+    join
+    code_wait_skip = -1;
+    word_spread    = 1'b0;
+    note($sformatf("%s: frame %0d's first word taken at %0.1f ns, writes raised %0.1f ns %s",
+                   what, frame, first_taken_ns[frame], first_taken_ns[frame] - raised_early,
+                   $sformatf("before and %0.1f ns after it", raised_late - first_taken_ns[frame])));
+    if (first_taken_ns[frame] - raised_early < PAIR_BEFORE_NS - FE_PERIOD - 1.0
+        || first_taken_ns[frame] - raised_early > PAIR_BEFORE_NS + FE_PERIOD + 1.0)
+      fail($sformatf("%s: frame %0d did not start at the nominal rate", what, frame));
+    wait_words(from + n_out * 15);
+    settle();
+    expect_total(from + n_out * 15, what);
+    expect_words(from, SOURCE_EXP, 0, n_out * 15, what);
   endtask
 
   // STATUS.zero_diagonal is clear until the faded slot reaches the diagonal
@@ -1721,6 +1809,51 @@ module pdsch_jd_tb;
     note($sformatf("stall: symbols %0d to %0d dropped", last_stored + 1, gap_sym - 1));
     expect_final_registers(out_symbols, 0, -1);
     slots_behind_stall("stall, case slots");
+    code_behind_stall("stall, case code_stall");
+  endtask
+
+  // Case code_stall after a power-on reset: sym_ready falls at the first word
+  // of symbol 27 and stays low for 70 symbol periods, so that the history
+  // fills and every symbol from 41 on is dropped. Two code writes land while
+  // frame 1's stored symbols wait behind the stall, the second 30 symbol
+  // periods after the first one's forming ended; frame 1 keeps the code of
+  // its first word. Once sym_ready rises the block sends the stored symbols
+  // but the last, which waits for a successor.
+  localparam int CODE_STALL_SYMBOL = 27;
+  localparam int CODE_STALL_CYCLES = 22750;
+
+  task automatic code_behind_stall(input string what);
+    int from;
+    hook_run   = "";
+    ready_mode = READY_HIGH;
+    drop_known = 1'b0;
+    load_case("code_stall");
+    if (first_out != 0 || n_sym <= CODE_STALL_SYMBOL + 16 || gap_sym >= 0)
+      fail($sformatf("case code_stall has %0d symbols and output from %0d", n_sym, first_out));
+    for (int i = 0; i < n_sym; i++)
+      fe_period[i] = NOMINAL_PERIOD;
+    deadline_ns = $realtime + 2.0 * n_sym * NOMINAL_PERIOD * FE_PERIOD
+                  + real'(CODE_STALL_CYCLES) * 2.0 * core_half + 60000.0;
+    power_on_reset();
+    new_pass();
+    from        = got_count;
+    word_spread = 1'b1;
+    fork
+      send_symbols(0, n_sym - 1);
+      begin
+        wait (current_symbol == CODE_STALL_SYMBOL);
+        ready_mode = READY_LOW;
+        repeat (CODE_STALL_CYCLES)
+          @(posedge clk_core);
+        ready_mode = READY_HIGH;
+      end
+    join
+    word_spread = 1'b0;
+    wait_words(from + n_out * 15);
+    settle();
+    expect_total(from + n_out * 15, what);
+    expect_words(from, SOURCE_EXP, 0, n_out * 15, what);
+    note($sformatf("%s: %0d output symbols matched", what, n_out));
   endtask
 
   // sym_ready falls 4 symbol periods before the first word of slot 2 and
@@ -2182,12 +2315,14 @@ module pdsch_jd_tb;
     shadow_code       = 32'h0;
     shadow_modulation = 2'd0;
     code_ready_ns     = 0.0;
+    code_wait_skip    = -1;
     modulation_ack_ns = -1.0e9;
     drop_known        = 1'b0;
     last_stored       = -1;
     ch_hold           = 1'b0;
     ch_gaps           = 1'b0;
     word_gaps         = 1'b0;
+    word_spread       = 1'b0;
     zero_words        = 1'b0;
     stream_stop       = 1'b0;
     current_symbol    = -1;
