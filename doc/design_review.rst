@@ -220,11 +220,11 @@ C4    The first example outline was off the row   medium    The legal outline is
 6 Function Mends
 ================
 
-Three failing cases at the ports, with input that the PDSCH_JD Interface
+Four failing cases at the ports, with input that the PDSCH_JD Interface
 allows, were found after release 1.4 in the frozen RTL and in the counter
 fix's patched RTL. Their mends change the history marker, the chip generator
 and two crossings (PDSCH_JD Specification, sections 3.2, 4.1, 5.4 and 6).
-They are F1 to F3 below. No review by engineers outside the mends was held
+They are F1 to F4 below. No review by engineers outside the mends was held
 on them. Each fault named below plants the behaviour before the mend and
 fails its run.
 
@@ -237,15 +237,22 @@ F1    A symbol abandoned mid-frame: every later   high      The marker carries t
       stored, and the stored symbols on either              and jumps 16 chips a cycle to the stored
       side of the gap took each other as                    number; the symbol stored after an
       neighbours.                                           abandoned one has follows 0.
-F2    After a tolerated stall a MODULATION        high      Both are fixed at the first word of the     runs stall (write during the
-      write early in slot S-1 applied to slot               slot's or frame's first symbol: the front   stall) and channel (write 1
-      S-1, since the core sampled it when the               end takes the synchronised MODULATION       ns after the slot's first
-      slot's first symbol entered the diagonal              value and code epoch and writes them in     word), case slots; run mixed
-      stage; SCRAMBLING_CODE likewise.                      the marker. Two code start states, chosen   (code write 1 ns after frame
-                                                            by the frame's epoch.                       2's first word); fault m2
+F2    After a tolerated stall a MODULATION write  high      Both are fixed at the first word of the     runs stall (write during the
+      early in slot S-1 applied to slot S-1,                slot's or frame's first symbol: the front   stall) and channel (write 1 ns
+      since the core sampled it when the slot's             end takes the synchronised MODULATION       after the slot's first word),
+      first symbol entered the diagonal stage;              value and code start state and writes them  case slots; run mixed (code
+      SCRAMBLING_CODE likewise.                             in the marker.                              write 1 ns after frame 2's
+                                                                                                        first word); fault m2
 F3    DROP_COUNT rose by 1 for drops on           medium    drop_toggle changes once per drop and the   run registers (100 drops on
       consecutive clk_fe edges, since the core              core counts every change, judged a cycle    consecutive edges); fault m3
       counted rising edges of a one-cycle                   late and masked by the front-end reset,
       pulse.                                                whose clear of the toggle would otherwise
                                                             count.
+F4    A frame waiting in the history took a       high      jd_corr keeps the start state of the last   runs stall (case code_stall:
+      SCRAMBLING_CODE value written after its               code formed only; the front end takes it    two writes behind a 70-period
+      first word: the chip generator read the               at the frame's first word and writes it     stall) and mixed (case
+      start state of the frame's epoch when the             into every marker of the frame, and the     code_pair: writes 0.6 us
+      frame's first stored symbol entered the               chip generator restarts from the marker's   before and 2.0 us after a
+      diagonal stage, and a second forming in               state.                                      frame's first word); fault m4
+      between overwrote it.
 ====  ==========================================  ========  ==========================================  ==============================

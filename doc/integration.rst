@@ -839,12 +839,11 @@ see the following changes.
   other's estimates.
 * MODULATION applies from the slot whose first word comes after the
   write, and SCRAMBLING_CODE from the frame whose first word comes after
-  the write and its forming. Neither depends on sym_ready any more. The
-  PDSCH_JD Interface, section 6.3, gives each register's write window in
-  terms of the ports.
-* After code_busy clears, the next write to SCRAMBLING_CODE must wait 20
-  symbol periods (83.3 us). A write while code_busy is set still restarts
-  the forming.
+  the write and its forming. Neither depends on sym_ready, and a frame
+  keeps its code whatever the host writes later, so SCRAMBLING_CODE may
+  be written at any time. A write while code_busy is set restarts the
+  forming. The PDSCH_JD Interface, section 6.3, gives each register's
+  write window in terms of the ports.
 * DROP_COUNT counts every drop, also drops on consecutive clk_fe edges.
 * The ID values are unchanged (4A440100 for the base and the ECO database,
   4A440101 for the low-power database and the derivative), so software

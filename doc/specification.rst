@@ -88,7 +88,9 @@ Each antenna has one sky130_sram_1kbyte_1rw1r_32x256_8. Port 0 writes on
 clk_fe and port 1 reads on clk_core, so the SRAM carries the data across the
 clock boundary. Sixteen symbol slots of sixteen words are held. Word c
 (1 to 15) of a slot is code c, as [15:0] i and [31:16] q. Word 0 of the slot is
-the marker, written in both SRAMs:
+the marker, written in both SRAMs. Bits 20:0 are the same in both, and bits
+31:21 carry the 18-bit start state of the frame's scrambling code, the x
+sequence after code-number steps, split between them:
 
 =========  ============  ===============================================
 Bits       Field         Meaning
@@ -100,12 +102,15 @@ Bits       Field         Meaning
 16:15      tag           slot number modulo 4
 17         first         first symbol of its frame that is stored
 19:18      modulation    MODULATION of the symbol's slot
-20         epoch         start state of the frame's scrambling code
+20         reserved      0
+31:21      state         antenna 0: bits 10:0 of the start state;
+                         antenna 1: bits 17:11 in 27:21, 0 in 31:28
 =========  ============  ===============================================
 
 The front end takes modulation when the first word of a slot's first symbol
-arrives, and epoch at the first word of a frame's, whether that symbol is
-then stored or abandoned. first is set where an abandoned frame-start symbol
+arrives, and the start state at the first word of a frame's, whether that
+symbol is then stored or abandoned, and writes both into every marker of the
+slot or frame. first is set where an abandoned frame-start symbol
 left the frame's start out of the history. The 5-bit Gray symbol pointers
 cross by synchroniser: the write pointer to the core once a symbol is whole in
 both SRAMs, and the read pointer back to the front end once the lanes have
@@ -261,7 +266,7 @@ symbol n:
    slot tag, forms the gain products, generates the 16 scrambling chips of
    n+2, computes D_j and the fifteen reciprocals, and forms xm[n+2]. The chip
    generator restarts at the first stored symbol of a frame, from the start
-   state of the frame's epoch, and jumps 16 chips a cycle past the numbers of
+   state that its marker carries, and jumps 16 chips a cycle past the numbers of
    abandoned symbols before it generates those of n+2.
 2. The matrix stage takes symbol n+1. It computes C-1, C+1 and C0 of n+1 and
    writes them with n+1's reciprocals into the idle bank of each lane SRAM.
@@ -331,10 +336,13 @@ enable) stop the clock of each lane, of jd_corr with jd_build, of the estimate
 banks and of the FIFO storage while these units idle. Every domain crossing is
 a two-flop synchroniser of a Gray pointer, a level, a toggle or a reset, or
 data held stable under a synchronised qualifier. The MODULATION value and the
-code epoch cross to the front end as levels. Both MODULATION bits change at
-one clk_core edge, and the bound of E3 keeps their skew under a clk_fe
-period, so a sample mixes old and new bits in one cycle at most, and the
-front end takes a value only when two successive samples agree.
+start state of the last code formed (jd_corr's code_state, set when a forming
+ends) cross to the front end as levels, 20 bits through one synchroniser.
+They change only at clk_core edges, so two changes lie a whole number of
+12.8 ns periods apart, never within 5.8 ns of the 32.552 ns between two
+clk_fe samples, and the bound of E3 keeps the bits' skew under a clk_fe
+period. Two successive samples therefore never both mix old and new bits,
+and the front end takes a value only when two successive samples agree.
 
 6.1 Timing Exceptions
 ---------------------
@@ -366,9 +374,9 @@ E3   Bound 12.8 ns, clk_core   func,  6: the first stage of the five clk_fe     
      to clk_fe                 shift  synchronisers of the Gray read pointer    u_in.write_pointer (which holds
                                       (u_in.u_read_sync) and of rst_core_n      u_hist.read_pointer too), synchroniser
                                       into the front end (u_core_reset_fe).     u_regs.modulation, reset. Runs stall,
-                                      Release 1.5 adds the three of the         reset_core.
-                                      MODULATION value and code epoch
-                                      (u_in.u_register_sync).
+                                      u_in.u_register_sync adds the twenty of   reset_core.
+                                      the MODULATION value and the code
+                                      start state.
 E4   No hold check, clk_core   func,  6, as E3                                  As E2.
      to clk_fe                 shift
 E5   Bound 12.8 ns, clk_reg    func,  119: the first stage of the request       Four-phase handshake (PDSCH_JD Interface,
@@ -1075,19 +1083,26 @@ the ports show is in the PDSCH_JD Interface, sections 3.3 and 6.3.
    and the symbol stored after an abandoned one has no predecessor
    (section 5.4).
 2. The point at which MODULATION and SCRAMBLING_CODE apply. The front end
-   takes both at the first word of a slot's or frame's first symbol and
-   writes them into the marker, so the backlog behind sym_ready no longer
-   moves them. MODULATION crosses into the front end as a level, and the
-   code as the epoch of two start states that jd_corr keeps (section 6).
+   takes the slot's MODULATION and the frame's code start state at the
+   first word of the slot's or frame's first symbol and writes them into
+   every marker of the slot or frame (section 3.2), so neither the backlog
+   behind sym_ready nor a later write moves them. Both cross into the front
+   end as levels (section 6), and jd_corr keeps the start state of the last
+   code formed only.
 3. Drops on consecutive clk_fe edges. drop_toggle changes once for each
    counted drop, and the core counts every change. The change that a
    front-end reset makes by clearing the flop is judged a cycle late, when
    the synchronised front-end reset masks it.
 
-The mends add about sixty clk_core registers. Three clock gates stop the
+The mends add about seventy-five clk_core registers. The code start state
+that travels with the frame adds, by the RTL's count, 85 clk_fe registers
+(its 18 bits in the front end's synchroniser, sample filter and frame
+register) and 15 clk_core registers net (18 in each of jd_hist's marker
+and jd_ctrl's symbol record, 18 for the last code formed, less the two
+start states and the epoch bit that it replaces). Three clock gates stop the
 registers that change once a symbol or once an access: the symbol records
 in jd_ctrl, the marker fields in jd_hist, and the written registers and
-read data in jd_regs. The code-forming registers and both start states of
+read data in jd_regs. The code-forming registers and the start state of
 jd_corr stay on the ungated clock: behind a gate of their own they made the
 latest cluster of the base's tree, 3.553 ns at ss against the 3.5 ns limit.
 The base keeps the pins of release 1.4, placed from their list, so the chip
