@@ -284,9 +284,9 @@ input, never on sym_ready or on how many symbols wait in the history.
 
 A write to SCRAMBLING_CODE starts forming the code's start state, which takes
 the code number plus 4 clk_core cycles, with code_busy set. A second write
-while code_busy is set restarts the forming. The core keeps the start states
-of the last two codes, so after code_busy has cleared the host must wait 20
-symbol periods (83.3 us) before it writes SCRAMBLING_CODE again.
+while code_busy is set restarts the forming. The host may write
+SCRAMBLING_CODE at any time: a frame keeps the code fixed at its first word
+whatever is written later.
 
 The table below gives the window of each write in terms of the ports. Times
 run from the rising edge of reg_ack or reg_req for the write to the clk_fe
