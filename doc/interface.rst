@@ -104,10 +104,12 @@ symbol keeps its number and its flags, so the next symbol stored is two
 numbers on from the last one stored. After an abandoned frame-start symbol,
 the symbols stored next are numbers 1, 2 and on of the new frame, with that
 frame's chips from its start. Duplicate words of one code and antenna
-overwrite each other and each counts.
+overwrite each other and each counts; the code and antenna pair that is then
+left without a word holds an undefined value.
 
 A symbol is dropped when its sym_start word arrives while all sixteen history
-slots are in use. A drop increments DROP_COUNT (section 6.2) and puts the front
+slots are in use. A slot is in use from the storing of its symbol until the
+lanes have finished with it; a symbol still in progress holds none. A drop increments DROP_COUNT (section 6.2) and puts the front
 end into resynchronisation, as does a reset of either the front-end or the
 core domain. In resynchronisation every word is discarded until a sym_start
 word with frame_start, so the stored stream always resumes with symbol 0 of a
@@ -166,7 +168,8 @@ result does not depend on when the update arrives, nor on sym_ready. An update
 that arrives later applies from the next symbol of S that enters the diagonal
 stage.
 
-Until an entry has been written after reset, it holds zero gains. The core
+Until an entry has been written after reset, it holds zero gains and zero
+delays. The core
 starts after reset with the first stored frame-start symbol whose entry has
 been written; earlier symbols are released without output.
 
@@ -213,6 +216,11 @@ arrives, resynchronises and resumes at the next frame start. The output then
 continues with the symbols stored before the drop, and then with symbol 0 of
 the next stored frame; its frame_start flag marks the resumption.
 
+The 12 periods hold from steady state. The engine drains the backlog that a
+stall leaves at about one symbol in 19 symbol periods (PDSCH_JD
+Specification, section 7); until it has drained, a further stall is tolerated
+for 12 periods less the symbols still waiting.
+
 6 Register Port
 ===============
 
@@ -224,12 +232,15 @@ reg_we, reg_addr and reg_wdata and raises reg_req, and holds all four until it
 sees reg_ack high. The block performs the access in the core domain and raises
 reg_ack, with reg_rdata valid for a read. The host then lowers reg_req, and the
 block lowers reg_ack. The host raises reg_req again only after it has seen
-reg_ack low. reg_rdata holds its value until the next read completes.
+reg_ack low. reg_rdata holds its value until the next read completes or
+rst_reg_n clears it.
 
 An access takes about 3 clk_reg cycles and 4 clk_core cycles each way. Writes
 and reads are performed in the order of their requests. A request is not
 acknowledged while the register bank is held in reset; it is performed once
-rst_core_n has been released.
+rst_core_n has been released. An access that the core performed before
+rst_core_n was asserted is either acknowledged, even while the core is held
+in reset, or performed again once the core is out of reset.
 
 6.2 Register map
 ----------------
@@ -240,8 +251,8 @@ the table returns 0, and a write there is ignored. Bits not listed read 0.
 ========  ===============  ====  ========  ====================================================
 Address   Name             Type  Reset     Contents
 ========  ===============  ====  ========  ====================================================
-0x0000    ID               RO    4A440100  block identifier, releases 1.0 and 1.1 (base and ECO)
-0x0000    ID               RO    4A440101  block identifier, fixed database (pdsch_jd_fix)
+0x0000    ID               RO    4A440100  block identifier, base and ECO database (pdsch_jd, pdsch_jd_eco)
+0x0000    ID               RO    4A440101  block identifier, low-power database and compact derivative (pdsch_jd_lp, pdsch_jd_compact)
 0x0004    SCRAMBLING_CODE  RW    0         [14:0] scrambling code number
 0x0008    MODULATION       RW    0         [1:0] 0 QPSK, 1 16QAM, 2 64QAM
 0x000C    STATUS           RW1C  0         see below
@@ -266,8 +277,11 @@ Bit    Name            Type  Meaning
 1      dropped         W1C   a symbol was dropped by the history
 2      lag_exceeded    W1C   an antenna's paths lay more than 15 chips apart
 8      code_busy       RO    the scrambling-code start state is being formed
-9      running         RO    the engine has started after reset
+9      running         RO    the engine has started since the last reset of
+                               the core or the front end
 =====  ==============  ====  ==============================================
+
+An event in the cycle of a W1C write keeps its bit set.
 
 6.3 When register writes take effect
 ------------------------------------
@@ -368,7 +382,8 @@ clk_fe     30.72 MHz   32.552 ns   despread capture, history writes
 clk_reg    19.2 MHz    52.083 ns   register-port handshake
 =========  ==========  ==========  ==========================================
 
-Every clock must run while its reset is asserted.
+Every clock must run while its reset is asserted. The clocks run without
+stopping in functional operation.
 
 7.2 Resets
 ----------
