@@ -396,6 +396,82 @@ while {$slew_round < $slew_rounds} {
   close $output
 }
 
+# ---------------------------------------------------------------
+# Drive rounds
+# ---------------------------------------------------------------
+# Where downsize_drive_slew is set, every cell whose output drives a load
+# pin past it in the flow's extraction steps up one drive of its family,
+# downsized or not, and the touched nets are routed again. The take-back
+# above reaches only the downsized cells, and the sign-off's extraction
+# reads the slews of long nets of small drivers a few percent above the
+# flow's.
+if {$downsize_drive_slew > 0} {
+  set larger_masters [dict create]
+  dict for {family list} $drives {
+    set sorted [lsort -integer -index 0 $list]
+    for {set index 0} {$index < [llength $sorted] - 1} {incr index} {
+      dict set larger_masters [[lindex $sorted $index 1] getName] [lindex $sorted [expr {$index + 1}] 1]
+    }
+  }
+  set drive_rounds 2
+  set drive_round  0
+  while {$drive_round < $drive_rounds} {
+    incr drive_round
+    set over    0
+    set stepped 0
+    set names   {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set master_name [[$inst getMaster] getName]
+      if {![regexp {^sky130_fd_sc_hd__([a-z0-9]+)_[0-9]+$} $master_name -> family] || $family in $skip_families} {
+        continue
+      }
+      if {[output_slew $inst] <= $downsize_drive_slew} {
+        continue
+      }
+      incr over
+      if {[dict exists $larger_masters $master_name]} {
+        $inst swapMaster [dict get $larger_masters $master_name]
+        lappend names "[$inst getName] $master_name -> [[$inst getMaster] getName]"
+        incr stepped
+      }
+    }
+    utl::info FLW 915 "drive round $drive_round: $over cells drive a slew over $downsize_drive_slew ns, $stepped stepped up"
+    set output [open $report a]
+    puts $output "drive round $drive_round: $over cells over $downsize_drive_slew ns, $stepped stepped up"
+    foreach name $names {
+      puts $output "  $name"
+    }
+    close $output
+    if {$stepped == 0} {
+      break
+    }
+    legalize_only [changed_instances]
+    eco_global_route
+    eco_detailed_route $pnr_dir/10_downsize_drc.rpt
+    set antenna_count [check_antennas -report_file $pnr_dir/10_downsize_antenna.rpt]
+    close_stage 10_downsize
+    set violations 0
+    if {[file exists $pnr_dir/10_downsize_drc.rpt]} {
+      set drc [open $pnr_dir/10_downsize_drc.rpt]
+      set violations [regexp -all -line {^\s*violation type:} [read $drc]]
+      close $drc
+    }
+    extract_corners $pnr_dir/10_downsize
+    report_corner_slack $report "after drive round $drive_round, extracted parasitics"
+    utl::teeStringBegin
+    report_check_types -max_slew -max_capacitance -violators
+    set limits [utl::teeStringEnd]
+    set electrical [regexp -all -line {\(VIOLATED\)$} $limits]
+    set output [open $report a]
+    puts $output "drive round $drive_round: router violations $violations, antenna violations\
+      $antenna_count, slew and capacitance violations $electrical\n$limits"
+    close $output
+  }
+}
+
 # The stop holds after routing too: a layout whose slow-corner setup
 # slack fell under the margin fails here rather than at sign-off.
 set worst [worst_slack -max -corner slow]

@@ -269,6 +269,10 @@ set downsize_slew      0.64
 # takes back only those over the SDC's limit
 set downsize_routed_slew 0
 
+# Load-pin slew (ns) in the flow's extraction above which any driver
+# steps up a drive after the take-back; 0 leaves the drivers as they are
+set downsize_drive_slew 0
+
 # Ports whose paths keep their cells' sizes
 set downsize_keep_from {}
 
