@@ -91,11 +91,10 @@ set downsize_slew      0.60
 # compact-3), so downsized cells are taken back above 0.72 ns
 set downsize_routed_slew 0.72
 
-# A driver that was not downsized still read 0.75 ns after the take-back
-# once the code start state travelled with the frame (run mend-3), so any
-# driver over 0.69 ns in the flow's extraction steps up a drive: the
-# sign-off's extraction read up to 7.5% above the flow's on such nets
-# (run mend-1)
+# One load pin still read 0.75 ns after both take-back rounds once the
+# code start state travelled with the frame (run mend-3), so any driver
+# over 0.69 ns in the flow's extraction steps up a drive: the sign-off's
+# extraction read up to 7.5% above the flow's on such nets (run mend-1)
 set downsize_drive_slew 0.69
 
 # Routing the downsized cells' nets again took 0.17 ns of setup slack in
