@@ -1,6 +1,6 @@
-ab050e1b9a81b951a24f3f17ff36f5edfe70e856c87ac7b6b3bf52101f104b47  build/views/eco/pdsch_jd.gds
-e8ed62a9b22adae788f51c6147fa298ba3ef9204be831ab0dfcdcb3b6c5573e8  build/views/eco/pdsch_jd.v
-72c9ff86f7026421a2672d2393605b32b1ef3d4c49d1e0454cb37a190b5cdfcd  build/views/eco/pdsch_jd_pg.v
-abaefe34f453a9927a30fde06cde113134f3953916a46330c285e3da6d0c5ad2  build/views/eco/pdsch_jd.tt_025C_1v80.spef
-38089077a406563990825282e4479f4cf505804a3e7729480ff43dc626d9716a  build/views/eco/pdsch_jd.ss_100C_1v60.spef
-a997fbca8453239717a1e6bdb9d09c20e2e19cbe2d338d538467dc40923b5492  build/views/eco/pdsch_jd.ff_n40C_1v95.spef
+d02d94887c48aaa8deccc206465f5dd892ea71fc26f2c8bc3e5c09605719a535  build/views/eco/pdsch_jd.gds
+7bc7a0c6370148112235f0258ed0432ab16211a491410019f3c97ef01abeacc9  build/views/eco/pdsch_jd.v
+ed5c97184fd943f81dd259d0dbb39fa3d3e524e4acf4715212cc2bd38cbfc9a5  build/views/eco/pdsch_jd_pg.v
+f9d882a16f0e2f34fd6ba968a369e94e5b1b6f44fe2eeb5be67efc571f544a78  build/views/eco/pdsch_jd.tt_025C_1v80.spef
+1cc0d2ed36edfd494f6e6224cd0e6ffda904d399b2c0427d45468577598ef0d6  build/views/eco/pdsch_jd.ss_100C_1v60.spef
+e5edf43d145c2c6d8c41a137e3690bc39c0862e9d55f0764b7b7e5a43460fd93  build/views/eco/pdsch_jd.ff_n40C_1v95.spef
