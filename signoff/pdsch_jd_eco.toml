@@ -185,8 +185,8 @@ reason = "test_mode bypasses the reset synchronisers, and the resets stay releas
 [frozen]
 start  = "$layout/start.def"
 keep   = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "placement"]
-except = ["_074095_"]
-reason = "_074095_ is one of the base's three mux2i_1 instances, a cell that the kit update bans; the ECO replaces each by a mux2i_2, 1.38 um wider, and the legaliser places this one again 5.06 um to the right, while the other two keep their places"
+except = ["_073734_", "_076205_"]
+reason = "_073734_ and _076205_ are two of the base's three mux2i_1 instances, a cell that the kit update bans; the ECO replaces each by a mux2i_2, 1.38 um wider, and the legaliser places these two again (_073734_ 0.46 um left and one row up, _076205_ 5.52 um left), while the third keeps its place"
 
 # ---------------------------------------------------------------
 # ECO goals
