@@ -354,8 +354,8 @@ reset pins, get a bound of one clk_core period (set_max_delay 12.8
 below gives each exception with the endpoints that it covers in the
 signed-off layout (release-3). The counts are those of the sign-off's
 exceptions audit, whose sum over both modes is its figure of 7,294 excepted
-endpoints. On the base layout of release 1.5 the audit counts 7,810
-(run mend-2); the counts of each exception were not taken again. The endpoints were listed in a timing session of the router on
+endpoints. On the base layout of release 1.5 the audit counts 7,578
+(run mend-3); the counts of each exception were not taken again. The endpoints were listed in a timing session of the router on
 the same layout, with one path to each endpoint under each exception's -from
 and -to, and the counts agree.
 
