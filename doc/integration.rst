@@ -866,26 +866,26 @@ the ECO database replaces them by mux2i_2.
 
 The mean clock arrivals at the port registers, which the top balances its
 tree to (section 3.1), moved with the new trees. The table below gives
-them for the base, the ECO database and the low-power database, from the
-sign-off runs of run mend-2, without the on-chip variation derate
-(ss_100C_1v60 / ff_n40C_1v95).
+them for the four databases, from the sign-off runs of run mend-3,
+without the on-chip variation derate (ss_100C_1v60 / ff_n40C_1v95).
 
-=========  ===============  ===============  ===============
-Clock      base             eco              lp
-=========  ===============  ===============  ===============
-clk_core   3.112 / 1.181    3.202 / 1.214    3.095 / 1.174  
-clk_fe     1.986 / 0.752    2.017 / 0.764    2.203 / 0.844  
-clk_reg    0.969 / 0.368    1.001 / 0.380    1.008 / 0.384  
-=========  ===============  ===============  ===============
+=========  ===============  ===============  ===============  ===============
+Clock      base             eco              lp               compact
+=========  ===============  ===============  ===============  ===============
+clk_core   2.978 / 1.136    3.070 / 1.170    3.180 / 1.195    3.270 / 1.249
+clk_fe     2.332 / 0.892    2.378 / 0.910    2.277 / 0.855    1.949 / 0.743
+clk_reg    1.163 / 0.441    1.200 / 0.455    1.038 / 0.395    0.942 / 0.362
+=========  ===============  ===============  ===============  ===============
 
-The low-power database's figures are those of its layout before the last
-change of its downsizing settings (run mend-1, item 8), inside its goals;
-the sign-off of the final layout had not reached its goals check when
-these notes were written.
+The low-power database's clk_core and clk_fe figures are over its goals,
+which hold them within 0.09 ns at ss and 0.035 ns at ff of the fix
+database's (release 1.2: 3.027 / 1.154 and 2.117 / 0.816 ns), by up to
+0.07 ns at ss and 0.006 ns at ff; a top that takes the low-power
+database must balance its tree to these figures, not to the fix
+database's.
 
 The other figures of the four databases are in the README's table and in
-run mend-2. Only the base and the ECO database are signed off in release
-1.5. The low-power database's sign-off fails its electrical check on five
-slews, and the compact derivative's workload power and own clock check
-miss their limits, so release 1.4's low-power database and derivative stay
-the last signed-off ones, without the mends.
+run mend-3. The base and the ECO database are signed off. The low-power database's and the derivative's
+sign-offs end open on their goals, and both miss their own clock check,
+so release 1.4's low-power database and derivative stay the last
+signed-off ones, without the mends.

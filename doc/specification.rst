@@ -1095,12 +1095,11 @@ the ports show is in the PDSCH_JD Interface, sections 3.3 and 6.3.
    the synchronised front-end reset masks it.
 
 The mends add about seventy-five clk_core registers. The code start state
-that travels with the frame adds, by the RTL's count, 85 clk_fe registers
-(its 18 bits in the front end's synchroniser, sample filter and frame
-register) and 15 clk_core registers net (18 in each of jd_hist's marker
-and jd_ctrl's symbol record, 18 for the last code formed, less the two
-start states and the epoch bit that it replaces). Three clock gates stop the
-registers that change once a symbol or once an access: the symbol records
+that travels with the frame takes, by the RTL's count, 90 clk_fe registers
+(its 18 bits in the synchroniser's two stages, the sample filter's two
+registers and the frame register) and 54 clk_core registers (18 each in
+jd_corr's state of the last code formed, jd_hist's marker and jd_ctrl's
+symbol record). Three clock gates stop the registers that change once a symbol or once an access: the symbol records
 in jd_ctrl, the marker fields in jd_hist, and the written registers and
 read data in jd_regs. The code-forming registers and the start state of
 jd_corr stay on the ungated clock: behind a gate of their own they made the

@@ -59,6 +59,10 @@ mend-2     sign-off   +0.720     0    +0.069     0         0    792,803     68,8
 mend-2     ECO        +0.630     0    +0.083     0         0    792,892     68,890
 mend-2     lp         +0.389     0    +0.086     0         0    -           -
 mend-2     compact    +0.373     0    +0.078     -         -    -           -
+mend-3     sign-off   +0.949     0    +0.080     0         0    761,170     66,768
+mend-3     ECO        +0.860     0    +0.078     0         0    761,418     66,823
+mend-3     lp         +0.484     0    +0.071     0         0    734,461     69,267
+mend-3     compact    +0.564     0    +0.067     0         0    748,160     69,525
 =========  =========  =========  ===  =========  ========  ===  ==========  ======
 
 bench-1 records the first full bench and mutant runs, which changed the
@@ -161,3 +165,9 @@ mend-1 records the three function mends, their tests and the layout
 problems that the mended netlist met. mend-2 records the sign-offs of
 release 1.5's databases; its compact row gives the flow's routed figures
 in the flow's extraction, since the derivative was not signed off.
+
+mend-3 records the mend of a frame's code while it waits in the history,
+its tests, the interface's nine points, and the recorded sign-offs of the
+four databases laid out again from that RTL; the low-power database and
+the derivative end SIGNOFF OPEN on their goals, with their rows from
+those runs.

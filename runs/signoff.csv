@@ -28,20 +28,20 @@ pdsch_jd_compact,synth_cells,49063
 pdsch_jd_compact,timed_endpoints,51741
 pdsch_jd_compact,wire_length_um,3.30228e+06
 pdsch_jd_eco,bench_symbol_cycles,308
-pdsch_jd_eco,cell_area_um2,792892
+pdsch_jd_eco,cell_area_um2,761418
 pdsch_jd_eco,core_area_um2,4.539e+06
 pdsch_jd_eco,die_area_um2,4.72491e+06
-pdsch_jd_eco,eco_change_share,0.000362992
-pdsch_jd_eco,excepted_endpoints,7810
+pdsch_jd_eco,eco_change_share,0.00109334
+pdsch_jd_eco,excepted_endpoints,7578
 pdsch_jd_eco,exceptions,14
-pdsch_jd_eco,hold_slack_ns,0.083256
+pdsch_jd_eco,hold_slack_ns,0.077835
 pdsch_jd_eco,max_delays_ns,12.8
 pdsch_jd_eco,period_ns,12.8
-pdsch_jd_eco,power_mw,120.366
-pdsch_jd_eco,setup_slack_ns,0.629704
-pdsch_jd_eco,synth_cells,48667
-pdsch_jd_eco,timed_endpoints,52425
-pdsch_jd_eco,wire_length_um,3.11764e+06
+pdsch_jd_eco,power_mw,112.19
+pdsch_jd_eco,setup_slack_ns,0.860319
+pdsch_jd_eco,synth_cells,48815
+pdsch_jd_eco,timed_endpoints,52692
+pdsch_jd_eco,wire_length_um,3.10835e+06
 pdsch_jd_fix,bench_symbol_cycles,308
 pdsch_jd_fix,cell_area_um2,762500
 pdsch_jd_fix,core_area_um2,4.539e+06

@@ -19,32 +19,41 @@ ports on the south edge.
 
 ## Release
 
-Release 1.5 mends three defects of the function that input allowed by the
+Release 1.5 mends four defects of the function that input allowed by the
 PDSCH_JD Interface exposed (design review, section 6; specification,
-section 15; run mend-1):
+section 15; runs mend-1 and mend-3):
 
 - symbols stored after an abandoned one were detected with the wrong
   chips, and the stored symbols on either side of the gap took each
   other as neighbours;
 - the slot to which a MODULATION write applied, and the frame to which a
   SCRAMBLING_CODE write applied, moved with the backlog behind sym_ready;
+- a frame that waited in the history took a SCRAMBLING_CODE value written
+  after its first word, when a second forming ended before its first
+  stored symbol entered the diagonal stage;
 - drops on consecutive clk_fe edges counted once in DROP_COUNT.
 
 Each is mended at its cause in the frozen RTL and in the counter fix's
 patched RTL, with a bench test that fails on the RTL before the mend and
 passes after it, and a planted fault of the old behaviour that the
-sign-off's faults check runs. Every delivered database is laid out again
-from the mended RTL, keeping release 1.4's outline, pins, pin order and
-macro places. The base and the ECO database gave SIGNOFF PASS with
-`--record`, with every own check passing (run mend-2). The low-power
-database and the compact derivative are **not signed off**: the
-low-power database's sign-off reads five pins over the 0.75 ns slew limit
-(worst 0.7737 ns) on nets of cells that its downsizing stage made smaller,
-and the derivative's workload power and its own clock check miss their
-limits (signoff/pending; runs mend-1 and mend-2). No release run with the
-release bars was made for these layouts, and release 1.4's low-power
-database and derivative, which lack the mends, stay the last signed-off
-ones.
+sign-off's faults check runs. A frame now carries the start state of its
+scrambling code, taken at its first word, in every marker of its symbols,
+so the host may write SCRAMBLING_CODE at any time (interface, section
+6.3). Every delivered database is laid out again from the mended RTL,
+keeping release 1.4's outline, pins, pin order and macro places.
+The base gave SIGNOFF PASS with `--record`, with every own check passing
+(run mend-3). The ECO database gave SIGNOFF PASS with `--record` in a run of its own, with every own check passing (run mend-3). The low-power database and the compact derivative are
+**not signed off**. Their sign-offs end SIGNOFF OPEN, every check but
+goals passing: the low-power database's mean clk_core and clk_fe arrivals
+at the port registers are over their goals (3.180 against at most
+3.117 ns at ss), and the derivative's workload power reads 104.02 mW
+against its 104.0 mW goal. Both fail their own clock check, the latest
+clk_core sink at ss being 3.552 and 3.636 ns against the 3.5 ns limit,
+and the derivative's own spare check of its placed layout finds one bin
+151 um from the nearest group (signoff/pending; run mend-3). No release
+run with the release bars was made for these layouts, and release 1.4's
+low-power database and derivative, which lack the mends, stay the last
+signed-off ones.
 
 Four databases are delivered: the base on the original kit, the ECO
 database on the updated kit, the low-power database pdsch_jd_lp and the
@@ -181,61 +190,72 @@ downsizes cells while every path keeps 0.25 ns of setup slack
 ## Targets and results
 
 The table gives each target against the figures of the four databases of
-release 1.5, from their recorded sign-offs and own checks (run mend-2):
-the base's from the clean-checkout run, the ECO's and the low-power
-database's from the runs that followed it. The low-power database's
-sign-off failed its electrical check, and the compact derivative was not
-signed off; its column gives what was measured. The base is timed with
-the original kit, the others with the updated kit. SRAM timing and power
-rest on the macros' typical-only views and are estimates. The figures of
-release 1.4 and earlier are in runs/release-1.4.rst and the records
-before it.
+release 1.5 laid out from the mended RTL, from their recorded sign-offs
+and own checks (run mend-3), all in the working build: the base's, the
+low-power database's and the derivative's from one `make signoff
+SIGNOFF_FLAGS=--record`, the ECO's from its sign-off run again after the
+frozen check's except was corrected. The low-power database and the
+derivative are not signed off; their misses are marked **missed**. The
+base is timed with the original kit, the others with the updated kit.
+SRAM timing and power rest on the macros' typical-only views and are
+estimates. The figures of release 1.4 and earlier are in
+runs/release-1.4.rst and the records before it.
 
 | Target | Limit | Base | ECO | Low-power (not signed off) | Compact (not signed off) |
 |---|---|---|---|---|---|
-| Sign-off command (mend-2) | SIGNOFF PASS | SIGNOFF PASS, 31 checks (frozen, levels not applicable) | SIGNOFF PASS, 31 checks (levels, faults not applicable) | electrical fails: 5 slews over 0.75 ns, worst 0.7737 ns (pending); the other checks that finished passed (drc, lvs, faults and goals had not finished) | not run on its final layout; power goal and own clock check pending |
-| Project's own checks | all pass | floorplan, spares, scan shift, four-state, clock, hold area pass | the same, and the ECO count and planted replacement pass | floorplan, spares, scan shift, four-state (patched ID), clock, hold area pass (lp-checks) | clock check fails (insertion, clock-pin slew); floorplan with the outline, spares, scan shift, four-state, hold area, outline test pass |
-| Throughput, clk_core cycles per symbol | at most 325 | 308 | 308 | 308 (bench passes) | the low-power netlist's |
-| Mutants caught, all / control | 85% / 70% | 28 of 30 / 15 of 20 | 29 of 30 / 15 of 20 | mutants check passes on the patched RTL | the low-power netlist's |
-| Coverage, lines / branches | 90% | 100% / 99.3% | the same | coverage check passes | the low-power netlist's |
-| Setup slack at ss_100C_1v60, 5% OCV, 0.4 ns, func / shift | at least 0 | +0.720 / +2.951 ns | +0.630 / +2.645 ns | slack check passes; +0.389 ns func in the flow's extraction | +0.373 ns func in the flow's extraction |
-| Hold slack, every corner | at least 0 | +0.069 ns | +0.083 ns | slack check passes; +0.086 ns in the flow's extraction | +0.078 ns in the flow's extraction |
-| clk_core insertion at ss with OCV, latest sink (own check) | at most 3.5 ns | 3.403 ns | 3.493 ns | 3.393 ns | 3.629 ns (pending) |
-| clk_core skew at ss with OCV (own check; sign-off's figure) | at most 0.7 ns | 0.584 ns (0.282 ns) | 0.591 ns (0.334 ns) | 0.661 ns | 0.674 ns |
-| Clock-pin slew at typical (own check; sign-off's figure) | at most 150 ps, 140 ps for room | 122 ps (115 ps) | 129 ps (124 ps) | 136 ps | 157 ps (pending) |
-| Port skew | as specified | 0.116 ns | 0.106 ns | clocks check passes | not measured |
-| Mean clock arrival at the port registers, ss / ff (ns): clk_core, clk_fe, clk_reg | low-power: within 0.09 / 0.035 ns of the fix's (release 1.2) | 3.112 / 1.181, 1.986 / 0.752, 0.969 / 0.368 | 3.202 / 1.214, 2.017 / 0.764, 1.001 / 0.380 | within the goals on the layout before the last downsizing change (3.095 / 1.174, 2.203 / 0.844, 1.008 / 0.384); goals not run on the final one | not measured |
+| Sign-off command (mend-3) | SIGNOFF PASS | SIGNOFF PASS, 31 checks (frozen, levels not applicable) | SIGNOFF PASS, 31 checks (levels, faults not applicable) | SIGNOFF OPEN: 31 checks pass, goals **missed** (port arrivals, below) | SIGNOFF OPEN: 31 checks pass, goals **missed** (power, below) |
+| Project's own checks | all pass | floorplan, spares, scan shift, four-state, clock, hold area pass | the same, and the ECO count and planted replacement pass | clock check **missed** (below); floorplan, spares, scan shift, four-state (patched ID), hold area pass | clock check **missed** (below); spare check of the placed layout **missed**: one bin 151 um from a group (limit 150 um); floorplan, routed spare check, scan shift, four-state, hold area, mode stop, outline test pass |
+| Throughput, clk_core cycles per symbol | at most 325 | 308 | 308 | 308 | 308 |
+| Mutants caught, all / control | 85% / 70% | 28 of 30 / 15 of 20 | 28 of 30 / 15 of 20 | 29 of 30 / 15 of 20 | 28 of 30 / 15 of 20 |
+| Coverage, lines / branches | 90% | 100% / 99.3% | the same | the same | the same |
+| Setup slack at ss_100C_1v60, 5% OCV, 0.4 ns, func / shift | at least 0 | +0.949 / +1.960 ns | +0.860 / +1.563 ns | +0.484 / +1.197 ns | +0.564 / +1.624 ns |
+| Hold slack, every corner | at least 0 | +0.080 ns | +0.078 ns | +0.071 ns | +0.067 ns |
+| clk_core insertion at ss with OCV, latest sink (own check) | at most 3.5 ns | 3.274 ns | 3.363 ns | **3.552 ns, missed** | **3.636 ns, missed** |
+| clk_core skew at ss with OCV (own check; sign-off's figure) | at most 0.7 ns | 0.611 ns (0.293 ns) | 0.616 ns (0.282 ns) | **0.712 ns, missed** (0.387 ns) | 0.691 ns (0.412 ns) |
+| Clock-pin slew at typical (own check; sign-off's figure) | at most 150 ps, 140 ps for room | 120 ps (114 ps) | 128 ps (123 ps) | 137 ps (128 ps) | **151 ps, missed** (139 ps) |
+| Port skew | as specified | 0.099 ns | 0.095 ns | 0.113 ns | 0.141 ns |
+| Mean clock arrival at the port registers, ss / ff (ns): clk_core, clk_fe, clk_reg | low-power: within 0.09 / 0.035 ns of the fix's (release 1.2) | 2.978 / 1.136, 2.332 / 0.892, 1.163 / 0.441 | 3.070 / 1.170, 2.378 / 0.910, 1.200 / 0.455 | **3.180 / 1.195 and 2.277 / 0.855, missed** (at most 3.117 / 1.189 and 2.207 / 0.851); 1.038 / 0.395 | 3.270 / 1.249, 1.949 / 0.743, 0.942 / 0.362 (no goal) |
 | Outline | 1.5:1 at 45%, 4,700,000 to 4,726,000 um2 | 2660.18 x 1776.16 um (4,724,905 um2), 45.01%, as released | the same | the same; ports, pins and pin order equal the ECO database's (frozen passes) | its own, 2288.96 x 1525.92 um (3,492,770 um2), as released |
 | Pins, shapes and order | release 1.4's, for the top | equal (flow/base_pins.txt; pin view unchanged) | equal (frozen) | equal (frozen; pin view unchanged) | mapped onto its outline as in release 1.4 (pin view unchanged) |
-| Static IR drop per rail, 6 mW per SRAM, ideal met5 straps | at most 2% | 1.02 mV (0.064%) | 1.02 mV (0.064%) | ir check passes | not measured |
-| Spare groups: share of cell area (reach checked to 150 um) | 1 to 3% | 139 groups, 2.40% | 139 groups, 2.40%, no spare moved | 138 groups, 2.59% | 104 groups, 1.91% |
-| Hold buffers | under 8% of cell area | 180, 0.11% | 198, 0.12% | 310, 0.19% | 492, 0.29% |
-| Signals on met1 to met4 | met5 grid only | no signal wire on met5 | the same | routing check passes | not run |
-| DRC, LVS, antennas | clean | 0 DRC, LVS pass, antennas pass | the same | antennas pass; DRC and LVS not finished | not run |
-| Cells | about 36,000 planned, 72,000 ceiling | 48,667 synthesized, 68,872 placed and routed | 68,890 placed and routed | 49,425 synthesized | the low-power synthesis |
+| Static IR drop per rail, 6 mW per SRAM, ideal met5 straps | at most 2% | 1.02 mV (0.064%) | 1.02 mV (0.064%) | 1.02 mV (0.064%) | 1.03 mV (0.065%) |
+| Spare groups: share of cell area (reach checked to 150 um) | 1 to 3% | 138 groups, 2.43% | 138 groups, 2.43%, no spare moved | 138 groups, 2.52% | 104 groups, 1.86% |
+| Hold buffers | under 8% of cell area | 176, 0.11% | 229, 0.14% | 405, 0.24% | 375, 0.21% |
+| Signals on met1 to met4 | met5 grid only | no signal wire on met5 | the same | the same | the same |
+| DRC, LVS, antennas | clean | 0 DRC, LVS pass, antennas pass | the same | the same as the base | the same as the base |
+| Cells | about 36,000 planned, 72,000 ceiling | 48,815 synthesized, 66,768 placed and routed | 66,823 placed and routed | 49,063 synthesized, 69,267 placed and routed | 69,525 placed and routed, from the low-power synthesis |
 | Banned cells | none left after the ECO | three mux2i_1 (original kit) | none; the three replaced by mux2i_2 | none; synthesised without them | none |
-| ECO changes | at most 8% of instances |  | 25 of 68,872 (0.04%): 18 hold buffers added, 7 cells resized (the three mux2i_1 among them), one moved; frozen ports, pins, pin order, outline, logic, clock tree and placement pass |  |  |
-| Power on the workload at ss, 6 mW per SRAM | at most 104.0 mW for the low-power database and the derivative, else reported | 118.8 mW | 120.4 mW | power check passes; 103.3 mW by its instance report (goal check not finished) | 104.7 mW (pending) |
+| ECO changes | at most 8% of instances |  | 73 (0.11%): 55 hold buffers added, 18 cells resized (the three mux2i_1 among them), two of the replacements moved; frozen ports, pins, pin order, outline, logic, clock tree and placement pass |  |  |
+| Power on the workload at ss, 6 mW per SRAM | at most 104.0 mW for the low-power database and the derivative, else reported | 110.7 mW | 112.2 mW | 103.5 mW | **104.02 mW, missed** |
 
 ## Status
 
 Closed in release 1.5:
 
-- The three function mends (specification, section 15; design review,
-  F1 to F3): the history marker carries each symbol's number, a
-  first-of-frame bit, the slot's MODULATION and the frame's code epoch;
-  the chip generator restarts at a frame's first stored symbol and jumps
+- The four function mends (specification, section 15; design review,
+  F1 to F4): the history marker carries each symbol's number, a
+  first-of-frame bit, the slot's MODULATION and the start state of the
+  frame's scrambling code, taken at its first word; the chip generator
+  restarts at a frame's first stored symbol from that state and jumps
   past abandoned numbers; the symbol stored after an abandoned one has
-  no predecessor; jd_corr keeps two code start states; drop_toggle
-  changes once per counted drop. The interface, sections 3.3 and 6.3,
-  states the behaviour and each register's write window in terms of the
-  ports.
-- Tests inside the bench's twelve runs (mixed with case abandon, stall
-  and channel with case slots, registers with 100 drops on consecutive
-  edges), each failing on the RTL before the mend (run mend-1), and five
-  planted faults of the old behaviour in each faults file.
+  no predecessor; jd_corr keeps the start state of the last code formed
+  only; drop_toggle changes once per counted drop. The interface,
+  sections 3.3 and 6.3, states the behaviour and each register's write
+  window in terms of the ports, with no wait between SCRAMBLING_CODE
+  writes.
+- Tests inside the bench's twelve runs (mixed with cases abandon and
+  code_pair, stall with cases slots and code_stall, channel with case
+  slots, registers with 100 drops on consecutive edges), each failing on
+  the RTL before the mend (runs mend-1 and mend-3), and six planted
+  faults of the old behaviour in each faults file.
 - The reference model on the stream of input symbols, abandoned ones
-  included, with cases abandon and slots (model/README.rst).
+  included, with cases abandon, slots, code_stall and code_pair
+  (model/README.rst).
+- The interface's points that it stated wrongly or left open: reg_rdata
+  under rst_reg_n, the ID rows by delivered database, duplicates, the
+  history slot in use, unwritten channel entries, a recurring stall,
+  rst_core_n during an access, STATUS events during a W1C write and the
+  running bit, and clocks that do not stop (sections 3.3, 4.3, 5.3, 6.1,
+  6.2 and 7.1).
 - Every database laid out again. The base keeps release 1.4's pins from
   flow/base_pins.txt, so the pins, their shapes and their order are
   unchanged for the chip top in all four databases. Three clock gates
@@ -340,27 +360,35 @@ the studies of release 1.0 (impact-1, ir-endfed-1, sram-derate-1).
 
 Open and known weaknesses:
 
-- The low-power database is not signed off: five pins read over the
-  0.75 ns slew limit in the sign-off's extraction (worst 0.7737 ns), on
-  nets whose drivers the downsizing stage made smaller and which the
-  flow's extraction read under its 0.72 ns take-back. Three settings of
-  the stage were tried (run mend-1); a scripted change of those drivers
-  on the routed layout was not made.
-- The compact derivative is not signed off: its workload power reads
-  104.72 mW against its 104.0 mW goal, and its own clock check reads a
-  latest clk_core sink of 3.629 ns (limit 3.5 ns) and a clock-pin slew of
-  157 ps at tt (limit 150 ps) (signoff/pending; run mend-1).
+- The low-power database is not signed off. Its sign-off ends SIGNOFF
+  OPEN: the mean arrivals at the port registers are over their goals,
+  clk_core 3.180 ns at ss and 1.195 ns at ff (at most 3.117 and 1.189 ns)
+  and clk_fe 2.277 and 0.855 ns (at most 2.207 and 0.851 ns), once the
+  code start state added 85 clk_fe registers to the trees. Its own clock
+  check reads a latest clk_core sink of 3.552 ns (limit 3.5 ns) and a
+  skew of 0.712 ns (limit 0.7 ns), behind a lifted gate copy. Three tries
+  on its layout missed (run mend-3): clk_fe's lone buffer below its root
+  taken out, and lifted clusters held 0.15 and 0.30 ns ahead of the
+  latest in the tree stage. Its electrical check, which failed on the
+  layout before, passes.
+- The compact derivative is not signed off. Its sign-off ends SIGNOFF
+  OPEN on its workload power, 104.02 mW against its 104.0 mW goal. Its
+  own clock check reads a latest clk_core sink of 3.636 ns (limit
+  3.5 ns), behind a lifted gate copy, and a clock-pin slew of 151 ps at
+  tt (limit 150 ps), and its own spare check of the placed layout finds
+  one bin 151 um from the nearest group (limit 150 um) (signoff/pending;
+  run mend-3). No new try was made on it; its flow's downsizing stage
+  now steps up drivers over 0.69 ns after the take-back.
 - The ID values did not change with the mends, so software cannot tell
   a mended block from release 1.4 by reading ID.
-- SCRAMBLING_CODE writes must now be 20 symbol periods apart after
-  code_busy clears (interface, section 6.3), since the core keeps the
-  start states of two codes. Three bench runs (registers, reset_all,
-  reset_cross) write the code again sooner; they repeat the code or
-  restart the forming with no frame of an older code waiting, so their
-  results stand, but the bench does not check the rule.
-- A fault that takes the code epoch when the marker is written instead
-  of at the frame's first word passes every run, because the marker goes
-  out within a few clk_fe cycles of the first word (run mend-1).
+- A fault that takes the code start state when the marker is written
+  instead of at the frame's first word would pass every run, because
+  the marker goes out within a few clk_fe cycles of the first word; this
+  is a reading of the RTL, and the fault was not run on the present RTL
+  (the same fault of the earlier epoch bit passed every run, run mend-1).
+- Case code_pair expects the code formed when frame 3's first word came
+  (375); the interface also allows the code whose write lies between the
+  bounds of its table (181), which the bench does not accept.
 - A drop in the last two clk_fe cycles before rst_fe_n falls can go
   uncounted.
 - No review by engineers outside the mends was held on them (design
@@ -389,25 +417,25 @@ Open and known weaknesses:
 - Its four-state run uses a copy of the four-state bench that expects the
   patched ID 4A440101, since the bench expects the frozen RTL's 4A440100.
 - The end-fed IR studies and the clock-tree trial run outside make
-  signoff. The view SPEF checks against the sign-off's extraction were not
-  run on the layouts of release 1.5.
+  signoff. The view SPEF checks of all four databases passed against the
+  sign-off's extraction on the layouts of run mend-3.
 
-- The cell count, 48,667 synthesized in the base, is 35% above the plan's
+- The cell count, 48,815 synthesized in the base, is 36% above the plan's
   36,000 (the eight scaling multipliers take about 11,500 cells), under the
   ceiling of 72,000.
 - The clock tree differs from the plan's clkbuf_16 trunk (specification,
-  section 9). On the mended layouts the ECO database's latest clk_core
-  sink is 3.493 ns at ss, 7 ps under the 3.5 ns limit, and its tree pads
-  more sinks than release 1.4's did; the base's workload power rose from
-  111.1 to 118.8 mW, of which the clock trees take 31.4 mW (run mend-2).
+  section 9). On the layouts of run mend-3 the ECO database's latest
+  clk_core sink is 3.363 ns at ss and the base's workload power is
+  110.7 mW (111.1 mW in release 1.4), of which the clock tree takes
+  24.1 mW.
 - The SRAMs have typical-only views; their late derate margin at ss is
   10.97 times the typical view on release-3's layout (sram-derate-1).
-- Equivalence against the RTL is not a full proof: 1,151 of 32,882 compare
+- Equivalence against the RTL is not a full proof: 1,223 of 33,182 compare
   points rest on random cycles for the base, as the sign-off reports.
-  Seven mutants survive, 28 of 30 and 15 of 20 caught: the six of
-  runs/mutants-1.rst and a new one, the enable of jd_ctrl's symbol
-  records inverted behind their clock gate (mutant 25), for which no test
-  was written. No mutant was drawn in the counter fix's changed lines, so
+  Seven mutants survive in the base's draw, 28 of 30 and 15 of 20 caught
+  (run mend-3): numbers 25 (the enable of jd_ctrl's symbol records
+  inverted behind their clock gate), 31 (jd_corr's chip window never
+  reset), 95, 99, 101, 103 and 105; no test was written for mutant 25. No mutant was drawn in the counter fix's changed lines, so
   planted faults of that logic stand in for them
   (signoff/pdsch_jd_fix.faults.toml).
 - The coincident event of DROP_COUNT and LAG_COUNT, an event in the cycle
