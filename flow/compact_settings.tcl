@@ -63,11 +63,6 @@ set planned_nets_from  {rst_core_n rst_fe_n rst_reg_n}
 # across, less than an eighth of the pitch
 set spare_offset_parts 16
 
-# Groups stand on a lattice of 130 um: at the base's 134 um the group
-# nearest the output FIFO's entries at the north edge landed 151 um from
-# them once legalised, over the 150 um reach (run mend-3)
-set spare_pitch        130.0
-
 # ---------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------
