@@ -142,8 +142,8 @@ model-check:
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only $(CI_CHECKS) --out build/signoff/bench
 
-ci: model-check bench synth equivalence ci-flow kit-update-check fix-bench lp-ci-flow compact-ci-flow
-	@echo "ci: 10 passed, 0 failed"
+ci: model-check bench synth equivalence ci-flow kit-update-check fix-bench lp-ci-flow
+	@echo "ci: 9 passed, 0 failed"
 
 # ---------------------------------------------------------------
 # Clock tree to GDS and the sign-off run

@@ -763,6 +763,12 @@ the same layout (run release-1.3).
 13 Compact Derivative
 =====================
 
+The derivative is not delivered in release 1.5: its layout of the mended
+RTL missed its power goal and its own clock and spare checks (section 14
+and run mend-3). What follows describes release 1.4's derivative, which
+commit 91daaa7 builds and whose views are in views/compact there; it
+lacks the function mends of section 14.
+
 A fifth database, pdsch_jd_compact, carries the low-power database's
 function (ID 4A440101) into a 1.5:1 outline of 2288.96 x 1525.92 um
 (3,492,770 um2) for a module design with less room (PDSCH_JD
@@ -866,16 +872,17 @@ the ECO database replaces them by mux2i_2.
 
 The mean clock arrivals at the port registers, which the top balances its
 tree to (section 3.1), moved with the new trees. The table below gives
-them for the four databases, from the sign-off runs of run mend-3,
-without the on-chip variation derate (ss_100C_1v60 / ff_n40C_1v95).
+them for the three delivered databases, from the sign-off runs of run
+mend-3, without the on-chip variation derate (ss_100C_1v60 /
+ff_n40C_1v95).
 
-=========  ===============  ===============  ===============  ===============
-Clock      base             eco              lp               compact
-=========  ===============  ===============  ===============  ===============
-clk_core   2.978 / 1.136    3.070 / 1.170    3.180 / 1.195    3.270 / 1.249
-clk_fe     2.332 / 0.892    2.378 / 0.910    2.277 / 0.855    1.949 / 0.743
-clk_reg    1.163 / 0.441    1.200 / 0.455    1.038 / 0.395    0.942 / 0.362
-=========  ===============  ===============  ===============  ===============
+=========  ===============  ===============  ===============
+Clock      base             eco              lp
+=========  ===============  ===============  ===============
+clk_core   2.978 / 1.136    3.070 / 1.170    3.180 / 1.195
+clk_fe     2.332 / 0.892    2.378 / 0.910    2.277 / 0.855
+clk_reg    1.163 / 0.441    1.200 / 0.455    1.038 / 0.395
+=========  ===============  ===============  ===============
 
 The low-power database's clk_core and clk_fe figures are over its goals,
 which hold them within 0.09 ns at ss and 0.035 ns at ff of the fix
@@ -884,8 +891,9 @@ database's (release 1.2: 3.027 / 1.154 and 2.117 / 0.816 ns), by up to
 database must balance its tree to these figures, not to the fix
 database's.
 
-The other figures of the four databases are in the README's table and in
-run mend-3. The base and the ECO database are signed off. The low-power database's and the derivative's
-sign-offs end open on their goals, and both miss their own clock check,
-so release 1.4's low-power database and derivative stay the last
-signed-off ones, without the mends.
+The other figures of the databases are in the README's table and in run
+mend-3. The base and the ECO database are signed off. The low-power
+database's sign-off ends open on these arrival goals and it misses its
+own clock check, so release 1.4's low-power database stays the last
+signed-off one, without the mends. The compact derivative is not
+delivered (section 13).

@@ -934,6 +934,9 @@ a lone buffer taken out below clk_reg's root set them.
 14 Compact Derivative
 =====================
 
+The derivative is not delivered in release 1.5 (run mend-3); this section
+describes release 1.4's, which commit 91daaa7 builds.
+
 The compact derivative (pdsch_jd_compact) carries release 1.3's
 low-power function, the patched RTL with ID 4A440101, into a smaller
 outline for a module design with less room. It is laid out from the

@@ -184,15 +184,15 @@ eco-scan-sim: $(ECO_VIEWS) $(ECO_KIT_VIEWS) tb/scan/scan_tb.sv $(SRAM_MODELS)
 # ---------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------
-# Every result of the four databases is built first (from a clean
-# checkout, everything): the base on the installed kit, the ECO on the
-# updated kit, the low-power database from the counter fix's patched RTL
-# (lp.mk), the derivative in the smaller outline from that synthesis
-# (compact.mk), and the hand-off views of each. The own checks then run,
-# then the four sign-off runs, two at a time, then the view SPEF checks
-# against those runs. The metal-only counter fix (fix.mk) is no longer
-# built here: its change file names cells and nets of the layout of
-# release 1.4. Each check
+# Every result of the three delivered databases is built first (from a
+# clean checkout, everything): the base on the installed kit, the ECO on
+# the updated kit, the low-power database from the counter fix's patched
+# RTL (lp.mk), and the hand-off views of each. The own checks then run,
+# then the three sign-off runs, the base's and the ECO's side by side,
+# then the view SPEF checks against those runs. The metal-only counter
+# fix (fix.mk) is no longer built here: its change file names cells and
+# nets of the layout of release 1.4. Nor is the compact derivative
+# (compact.mk), which is no longer delivered. Each check
 # runs, whatever the ones before gave, and any failure fails the target.
 # A sign-off run takes 35 to 45 minutes and about 12 GB, so two fit side
 # by side.
@@ -202,18 +202,18 @@ ECO_CHECKS  := eco-check eco-floorplan eco-spare-check eco-scan-sim eco-clock-ch
 
 .PHONY: signoff-run-eco eco-floorplan eco-scan-sim final-spare-check eco-spare-check
 
-signoff_all_checks = $(BASE_CHECKS) $(ECO_CHECKS) $(LP_CHECKS) $(COMPACT_CHECKS)
-signoff_runs       = signoff-run signoff-run-eco signoff-run-lp signoff-run-compact
+signoff_all_checks = $(BASE_CHECKS) $(ECO_CHECKS) $(LP_CHECKS)
+signoff_runs       = signoff-run signoff-run-eco signoff-run-lp
 signoff_spef       = $(filter views-spef-check-%,$(signoff_all_checks))
 signoff_own        = $(filter-out $(signoff_runs) $(signoff_spef),$(signoff_all_checks))
 
-signoff: $(SYNTH_NETLIST) $(PNR_DIR)/placed.def $(FINAL_VIEWS) $(PNR_DIR)/final.gds eco views lp-all compact-all
+signoff: $(SYNTH_NETLIST) $(PNR_DIR)/placed.def $(FINAL_VIEWS) $(PNR_DIR)/final.gds eco views lp-all
 	@status=0; \
 	for check in $(signoff_own); do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || { echo "=== $$check FAILED"; status=1; }; \
 	done; \
-	for pair in "signoff-run signoff-run-eco" "signoff-run-lp signoff-run-compact"; do \
+	for pair in "signoff-run signoff-run-eco" "signoff-run-lp"; do \
 	  echo "=== $$pair"; \
 	  $(MAKE) --no-print-directory -j 2 -f $(firstword $(MAKEFILE_LIST)) $$pair || { echo "=== $$pair FAILED"; status=1; }; \
 	done; \

@@ -6,6 +6,11 @@
 # low-power settings and the derivative's own outline, macro places and
 # pin places on top. Each rule calls make again with the variables
 # below, so that the base's stage rules name COMPACT_DIR's files.
+#
+# The derivative is no longer delivered, and make signoff and CI leave it
+# out. These rules build the layout of the mended RTL that run mend-3
+# records; at commit 91daaa7 (release 1.4) they build the signed-off
+# derivative of that release.
 COMPACT_DIR       ?= build/compact
 COMPACT_SETTINGS  ?= flow/lp_settings.tcl flow/compact_settings.tcl
 COMPACT_CHECK_DIR := $(COMPACT_DIR)/checks

@@ -170,4 +170,4 @@ mend-3 records the mend of a frame's code while it waits in the history,
 its tests, the interface's nine points, and the recorded sign-offs of the
 four databases laid out again from that RTL; the low-power database and
 the derivative end SIGNOFF OPEN on their goals, with their rows from
-those runs.
+those runs, and the derivative is no longer delivered.

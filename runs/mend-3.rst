@@ -239,3 +239,36 @@ low-power layout is that of the committed settings.
 The arrivals at the port registers follow the whole tree's insertion,
 which the lifted gates and the added clk_fe registers raised; no try
 brought them under the goals.
+
+The derivative
+--------------
+
+CI's flow of the derivative through placement (compact-ci-flow, on a
+clean clone of commit 550112a, 992 s) failed the own spare check of the
+placed layout, as the own checks of the recorded run had:
+
+.. code-block:: text
+
+   FAIL 1 bins of cells are beyond 150 um from every group, such as 1185 1500 um (151 um)
+
+The bin holds the output FIFO's entries at the north edge; the nearest
+group (095) stands at 1286, 1459 um. Two tries followed:
+
+1. Spare groups on a 130 um lattice (the base's is 134 um): 113 groups,
+   and the placed layout's farthest bin 149 um from a group centre; CI
+   passed on that commit (82aff8b: "ci: 10 passed, 0 failed", 1085 s).
+   The routed layout then kept 0.156 ns of setup slack at ss before the
+   downsizing stage, and rerouting the downsized cells' nets stopped the
+   stage under its floor:
+   ``[ERROR FLW-0908] setup slack 0.092 ns at the slow corner is under
+   the downsizing stop of 0.25 ns``.
+2. The same with a downsizing guard of 0.45 ns in place of 0.25 ns:
+   ``[ERROR FLW-0908] setup slack 0.139 ns at the slow corner is under
+   the downsizing stop of 0.25 ns`` (the stop is the lower of 0.25 ns
+   and the slack before downsizing, less 0.01 ns).
+
+Neither layout reached its sign-off, and the recorded layout misses its
+power goal and its own clock and spare checks, so the derivative is no
+longer delivered: the settings went back to those of the recorded layout,
+make signoff and CI leave it out, and views/compact is removed (commit
+91daaa7 holds release 1.4's derivative and its views).

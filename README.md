@@ -39,29 +39,41 @@ passes after it, and a planted fault of the old behaviour that the
 sign-off's faults check runs. A frame now carries the start state of its
 scrambling code, taken at its first word, in every marker of its symbols,
 so the host may write SCRAMBLING_CODE at any time (interface, section
-6.3). Every delivered database is laid out again from the mended RTL,
-keeping release 1.4's outline, pins, pin order and macro places.
-The base gave SIGNOFF PASS with `--record`, with every own check passing
-(run mend-3). The ECO database gave SIGNOFF PASS with `--record` in a run of its own, with every own check passing (run mend-3). The low-power database and the compact derivative are
-**not signed off**. Their sign-offs end SIGNOFF OPEN, every check but
-goals passing: the low-power database's mean clk_core and clk_fe arrivals
-at the port registers are over their goals (3.180 against at most
-3.117 ns at ss), and the derivative's workload power reads 104.02 mW
-against its 104.0 mW goal. Both fail their own clock check, the latest
-clk_core sink at ss being 3.552 and 3.636 ns against the 3.5 ns limit,
-and the derivative's own spare check of its placed layout finds one bin
-151 um from the nearest group (signoff/pending; run mend-3). No release
-run with the release bars was made for these layouts, and release 1.4's
-low-power database and derivative, which lack the mends, stay the last
-signed-off ones.
+6.3). Every database is laid out again from the mended RTL, keeping
+release 1.4's outline, pins, pin order and macro places.
 
-Four databases are delivered: the base on the original kit, the ECO
-database on the updated kit, the low-power database pdsch_jd_lp and the
-compact derivative pdsch_jd_compact. The metal-only counter fix,
+The base gave SIGNOFF PASS with `--record`, with every own check passing
+(run mend-3). The ECO database gave SIGNOFF PASS with `--record` in a run
+of its own, with every own check passing (run mend-3). The low-power
+database is **not signed off**: its sign-off ends SIGNOFF OPEN, every
+check but goals passing, since its mean clk_core and clk_fe arrivals at
+the port registers are over their goals (clk_core 3.180 against at most
+3.117 ns at ss), and it fails its own clock check, the latest clk_core
+sink at ss being 3.552 ns against the 3.5 ns limit and the skew 0.712 ns
+against 0.7 ns (signoff/pending; run mend-3). No release run with the
+release bars was made for these layouts, and release 1.4's low-power
+database, which lacks the mends, stays the last signed-off one.
+
+Three databases are delivered: the base on the original kit, the ECO
+database on the updated kit and the low-power database pdsch_jd_lp. The
+compact derivative, pdsch_jd_compact, is **no longer delivered**: its
+layout of the mended RTL ended SIGNOFF OPEN on its workload power
+(104.02 mW against 104.0 mW) and failed its own clock check (latest
+clk_core sink 3.636 ns, clock-pin slew 151 ps at tt) and its own spare
+check of the placed layout (one bin 151 um from the nearest group,
+limit 150 um), and a spare lattice of 130 um that cleared the spare
+check stopped the layout's downsizing stage under its setup floor
+(run mend-3). Its flow, settings, configuration and targets
+(flow/compact.mk, flow/compact_settings.tcl,
+signoff/pdsch_jd_compact.toml) stay in the tree, outside `make signoff`
+and CI; at this commit they build the layout of run mend-3, and commit
+91daaa7 (release 1.4), whose views/compact holds its hand-off views,
+builds release 1.4's signed-off derivative, without the mends. The
+metal-only counter fix,
 pdsch_jd_fix, is no longer delivered: the mends change the base layers,
 so a metal-only change of the ECO database would save no mask, and the
 counter fix's function (ID 4A440101) is delivered in the low-power
-database and the derivative. Its change file, patches, configuration and
+database. Its change file, patches, configuration and
 rules (eco/fix_change.txt, signoff/pdsch_jd_fix.toml and the fix,
 fix-checks, fix-outcomes, fix-masks, fix-spares-used, views-fix and
 signoff-run-fix targets of flow/fix.mk) stay in the tree, outside
@@ -194,14 +206,15 @@ release 1.5 laid out from the mended RTL, from their recorded sign-offs
 and own checks (run mend-3), all in the working build: the base's, the
 low-power database's and the derivative's from one `make signoff
 SIGNOFF_FLAGS=--record`, the ECO's from its sign-off run again after the
-frozen check's except was corrected. The low-power database and the
-derivative are not signed off; their misses are marked **missed**. The
+frozen check's except was corrected. The low-power database is not
+signed off, and the derivative is not delivered; their misses are
+marked **missed**. The
 base is timed with the original kit, the others with the updated kit.
 SRAM timing and power rest on the macros' typical-only views and are
 estimates. The figures of release 1.4 and earlier are in
 runs/release-1.4.rst and the records before it.
 
-| Target | Limit | Base | ECO | Low-power (not signed off) | Compact (not signed off) |
+| Target | Limit | Base | ECO | Low-power (not signed off) | Compact (not delivered) |
 |---|---|---|---|---|---|
 | Sign-off command (mend-3) | SIGNOFF PASS | SIGNOFF PASS, 31 checks (frozen, levels not applicable) | SIGNOFF PASS, 31 checks (levels, faults not applicable) | SIGNOFF OPEN: 31 checks pass, goals **missed** (port arrivals, below) | SIGNOFF OPEN: 31 checks pass, goals **missed** (power, below) |
 | Project's own checks | all pass | floorplan, spares, scan shift, four-state, clock, hold area pass | the same, and the ECO count and planted replacement pass | clock check **missed** (below); floorplan, spares, scan shift, four-state (patched ID), hold area pass | clock check **missed** (below); spare check of the placed layout **missed**: one bin 151 um from a group (limit 150 um); floorplan, routed spare check, scan shift, four-state, hold area, mode stop, outline test pass |
@@ -258,7 +271,7 @@ Closed in release 1.5:
   6.2 and 7.1).
 - Every database laid out again. The base keeps release 1.4's pins from
   flow/base_pins.txt, so the pins, their shapes and their order are
-  unchanged for the chip top in all four databases. Three clock gates
+  unchanged for the chip top in the delivered databases. Three clock gates
   stop the registers that change once a symbol or once an access, for
   the low-power database's power goal (run mend-1).
 
@@ -371,14 +384,17 @@ Open and known weaknesses:
   taken out, and lifted clusters held 0.15 and 0.30 ns ahead of the
   latest in the tree stage. Its electrical check, which failed on the
   layout before, passes.
-- The compact derivative is not signed off. Its sign-off ends SIGNOFF
-  OPEN on its workload power, 104.02 mW against its 104.0 mW goal. Its
-  own clock check reads a latest clk_core sink of 3.636 ns (limit
-  3.5 ns), behind a lifted gate copy, and a clock-pin slew of 151 ps at
-  tt (limit 150 ps), and its own spare check of the placed layout finds
-  one bin 151 um from the nearest group (limit 150 um) (signoff/pending;
-  run mend-3). No new try was made on it; its flow's downsizing stage
-  now steps up drivers over 0.69 ns after the take-back.
+- The compact derivative is not delivered. On the mended RTL its
+  sign-off ends SIGNOFF OPEN on its workload power, 104.02 mW against
+  its 104.0 mW goal. Its own clock check reads a latest clk_core sink of
+  3.636 ns (limit 3.5 ns), behind a lifted gate copy, and a clock-pin
+  slew of 151 ps at tt (limit 150 ps), and its own spare check of the
+  placed layout finds one bin 151 um from the nearest group (limit
+  150 um). A 130 um spare lattice cleared the spare check (149 um) but
+  left the routed layout 0.156 ns of setup slack before downsizing, and
+  the downsizing stage stopped under its floor with guards of 0.25 and
+  0.45 ns (run mend-3). Its flow's downsizing stage steps up drivers over
+  0.69 ns after the take-back.
 - The ID values did not change with the mends, so software cannot tell
   a mended block from release 1.4 by reading ID.
 - A fault that takes the code start state when the marker is written
@@ -417,8 +433,8 @@ Open and known weaknesses:
 - Its four-state run uses a copy of the four-state bench that expects the
   patched ID 4A440101, since the bench expects the frozen RTL's 4A440100.
 - The end-fed IR studies and the clock-tree trial run outside make
-  signoff. The view SPEF checks of all four databases passed against the
-  sign-off's extraction on the layouts of run mend-3.
+  signoff. The view SPEF checks of the four databases' layouts of run
+  mend-3 passed against the sign-off's extraction.
 
 - The cell count, 48,815 synthesized in the base, is 36% above the plan's
   36,000 (the eight scaling multipliers take about 11,500 cells), under the
@@ -480,28 +496,28 @@ copy against the installed kit, and the counter fix's patched model
 checks and patched bench on the patched RTL under the low-power
 database's configuration (`make fix-bench`), and the low-power
 database's synthesis and flow through placement with the floorplan and
-spare checks and `signoff run --early` (`make lp-ci-flow`), and the
-compact derivative's flow through placement with the same checks and
-the outline test (`make compact-ci-flow`). `.ci/run` installs the Python
-packages and calls it; it takes about 12 minutes.
+spare checks and `signoff run --early` (`make lp-ci-flow`). `.ci/run`
+installs the Python packages and calls it; it takes about 15 minutes.
+The compact derivative's flow through placement (`make
+compact-ci-flow`) is no longer part of it, since the derivative is not
+delivered.
 
 `make signoff` rebuilds every result from a clean checkout: synthesis, every
 layout stage and the GDS of the base, the updated kit's copy, the ECO on the
 base's routed database, the counter fix's patched sources, the low-power
-database's synthesis, layout and GDS, the compact derivative's layout and
-GDS, and the hand-off views of the four databases. It then runs the
-project's own checks on each (floorplan and scan check, scan shift
-simulation of the routed netlist, four-state run of the RTL, clk_core
-insertion, skew and clock-pin slew, hold-buffer area, the spare groups and
-the spare check's own failing test, for the ECO the change count and the
-replacement of planted banned cells, for the low-power database the
-reference proof and its four-state run, and for the derivative the outline
-test and the stop in both modes) and the whole sign-off command for each
-configuration, signoff/pdsch_jd.toml, signoff/pdsch_jd_eco.toml,
-signoff/pdsch_jd_lp.toml and signoff/pdsch_jd_compact.toml, two at a
-time, and then compares each database's view SPEF with the sign-off's
-extraction, in about two and a half hours and up to 30 GB. The metal-only counter fix
-is not built (see Release).
+database's synthesis, layout and GDS, and the hand-off views of the three
+delivered databases. It then runs the project's own checks on each
+(floorplan and scan check, scan shift simulation of the routed netlist,
+four-state run of the RTL, clk_core insertion, skew and clock-pin slew,
+hold-buffer area, the spare groups and the spare check's own failing
+test, for the ECO the change count and the replacement of planted banned
+cells, and for the low-power database the reference proof and its
+four-state run) and the whole sign-off command for each configuration,
+signoff/pdsch_jd.toml and signoff/pdsch_jd_eco.toml side by side, then
+signoff/pdsch_jd_lp.toml, and then compares each database's view SPEF
+with the sign-off's extraction, in about two and a half hours and up to
+30 GB. The metal-only counter fix and the compact derivative are not
+built (see Release).
 `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, `SIGNOFF_FLAGS=--release`
 applies the release bars.
 
@@ -556,5 +572,5 @@ versions and steps.
 | flow/ | layout stages, spare stage, kit update, ECO and metal-only stages, hand-off views, studies, the base's released pin list |
 | scripts/ | floorplan, spare, clock, hold-area and ECO checks, spare list, studies, region densities, picture |
 | signoff/ | sign-off configurations, limits, faults, studies |
-| views/ | committed hand-off views of the four databases |
+| views/ | committed hand-off views of the three delivered databases |
 | runs/ | run table and records |
