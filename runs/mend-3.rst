@@ -272,3 +272,9 @@ power goal and its own clock and spare checks, so the derivative is no
 longer delivered: the settings went back to those of the recorded layout,
 make signoff and CI leave it out, and views/compact is removed (commit
 91daaa7 holds release 1.4's derivative and its views).
+
+The sign-offs' gate-level simulations ran the new cases on the routed
+netlists of the three delivered databases, and each passed (gatesim,
+``run.test=mixed`` and ``run.test=stall``, ``run.test=stall_counters``
+for the low-power database, seed 1 and the others: BENCH PASS, each log
+naming code_stall or code_pair).
