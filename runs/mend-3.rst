@@ -274,7 +274,7 @@ make signoff and CI leave it out, and views/compact is removed (commit
 91daaa7 holds release 1.4's derivative and its views).
 
 The sign-offs' gate-level simulations ran the new cases on the routed
-netlists of the three delivered databases, and each passed (gatesim,
-``run.test=mixed`` and ``run.test=stall``, ``run.test=stall_counters``
-for the low-power database, seed 1 and the others: BENCH PASS, each log
-naming code_stall or code_pair).
+netlists of the three delivered databases, and each passed: every
+gatesim item passed (24 of 24), and the seed-1 logs of ``run.test=mixed``
+and ``run.test=stall`` (``run.test=stall_counters`` for the low-power
+database) name case code_pair or code_stall and end BENCH PASS.
