@@ -852,8 +852,8 @@ see the following changes.
   write window in terms of the ports.
 * DROP_COUNT counts every drop, also drops on consecutive clk_fe edges.
 * The ID values are unchanged (4A440100 for the base and the ECO database,
-  4A440101 for the low-power database and the derivative), so software
-  cannot tell a mended block from release 1.4 by ID.
+  4A440101 for the low-power database), so software cannot tell a
+  mended block from release 1.4 by ID.
 
 The counter-fix database, pdsch_jd_fix, is no longer delivered, since the
 mends change the base layers and a metal-only fix would save no mask. The

@@ -252,7 +252,7 @@ the table returns 0, and a write there is ignored. Bits not listed read 0.
 Address   Name             Type  Reset     Contents
 ========  ===============  ====  ========  ====================================================
 0x0000    ID               RO    4A440100  block identifier, base and ECO database (pdsch_jd, pdsch_jd_eco)
-0x0000    ID               RO    4A440101  block identifier, low-power database and compact derivative (pdsch_jd_lp, pdsch_jd_compact)
+0x0000    ID               RO    4A440101  block identifier, low-power database (pdsch_jd_lp)
 0x0004    SCRAMBLING_CODE  RW    0         [14:0] scrambling code number
 0x0008    MODULATION       RW    0         [1:0] 0 QPSK, 1 16QAM, 2 64QAM
 0x000C    STATUS           RW1C  0         see below

@@ -634,8 +634,8 @@ database with spare cells (section 12), as the database pdsch_jd_fix, whose
 ID reads 4A440101. Nothing else changes. The function mends of section 15
 change the base layers of every database, so no metal-only fix is made on
 the mended ECO database. The patched RTL of this section, with the mends,
-is delivered in the low-power database and the derivative (sections 13 and
-14), and pdsch_jd_fix is no longer delivered.
+is delivered in the low-power database (section 13), and pdsch_jd_fix is
+no longer delivered.
 
 The table below gives the two behaviours. A clearing access is a read or a
 write of one of the three counters, and takes effect in the clk_core cycle

@@ -178,12 +178,11 @@ signed off on the updated kit. The low-power database, pdsch_jd_lp,
 implements the counter fix's function from its own synthesis on the
 updated kit with a clock tree and a power recovery stage that bring its
 workload power under 104.0 mW, as a drop-in for the ECO database
-(specification, section 13). The compact derivative, pdsch_jd_compact,
-lays the low-power netlist out again in a smaller outline
-(specification, section 14). Each comes with GDS, netlist, abstract LEF,
-Liberty timing views and SPEF for each corner, a standalone SDC, the pin
-order and the spare list (views/README.rst); doc/integration.rst holds
-the notes for the chip top.
+(specification, section 13). Each of the three delivered databases
+comes with GDS, netlist, abstract LEF, Liberty timing views and SPEF for
+each corner, a standalone SDC, the pin order and the spare list
+(views/README.rst); doc/integration.rst holds the notes for the chip
+top.
 
 ![Low-power database](runs/lp.png)
 
